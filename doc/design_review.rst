@@ -1,0 +1,192 @@
+Wasaga-IQC design review
+========================
+
+The plan of Wasaga-IQC was reviewed against its requirements before design
+work started. Each finding below has a failing case worked through the plan,
+and the fix now in the Specification, or the reason for none. A second review
+of the plan followed, and its cases are in the second table. The last column
+names the test or run that covers the case. Bench runs are named by their
+plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R1
+     - high
+     - With a delayed direct path x[n-1] at T = 4, a sample can leave only
+       with the next sample of its antenna, four or more cycles after its own
+       read. That gives 15 cycles at T = 4 and 19 at T = 6, against a limit
+       of 11.
+     - The direct path takes the newest sample, and the latency counts from
+       the read of the output's newest sample.
+     - * RTL latency assertion in every bench run
+       * latency report (make latency)
+   * - R2
+     - high
+     - A block captured with the uplink idle gives c_tt = 0 and R = 0, a zero
+       pivot and a metric of 0/0, and the update drives the taps to full
+       scale. A pause of tx_valid during a capture misaligns t and x.
+     - Such a block is discarded with no solve and no commit, and counted:
+       c_tt below a floor, a tx_valid gap over a limit, or a small pivot.
+     - * bench run test=discards
+       * unit benches tests/unit/estimator and tests/unit/solver
+   * - R3
+     - high
+     - With the uplink on a subband of 16 to 20%, R has a condition number of
+       10^4 to 10^12. In the model at T = 4 and 6 the tap magnitudes grew to
+       1.56 to 3.6 and the image got 10 to 28 dB worse while the metric fell
+       and declared convergence.
+     - Diagonal loading by a programmed power of two times c_tt, and every
+       coefficient saturated at its format's edges. The loading was later
+       moved into the normal equations (S1). At the reset shifts a subband
+       block ends as a pivot discard, which is safe but corrects nothing.
+     - * Modelling study of the solver loading, Subband uplink
+       * bench run test=subband
+   * - R4
+     - medium
+     - A fixed rotation with bubbles puts zeros into a shared delay line
+       (12.6% of slots with no wait). Any wait on a stopped lane stretches
+       the rotation to 5 cycles, 225 Msps a lane, and the live FIFOs
+       overflow within 0.39 us.
+     - Per-antenna histories that shift only on their own antenna's samples,
+       and a scheduler that skips an empty, held or reset lane at once.
+     - * bench runs test=schedule, test=lanes and test=capacity
+       * unit bench tests/unit/datapath
+   * - R5
+     - high
+     - A lane clock stopped during core_rst_n keeps its write pointer (Gray
+       0101). After the release six stale samples leave with out_valid high,
+       and the restart moves two Gray bits at once. The lane reset bit
+       clears the two pointers nanoseconds apart, and gated flops miss
+       synchronous resets.
+     - Lane write pointers, Gray copies and flags reset asynchronously with a
+       scan mux, the read side waits for a reset-done flag from the lane, and
+       clock gates are enabled during reset.
+     - * bench runs test=lanereset and test=resets
+       * unit bench tests/unit/datapath
+   * - R6
+     - high
+     - The 12 um SRAM channels leave rows of about 8 um after the halos,
+       shorter than the 14 um that the tap command serves. Cells there lie
+       66 to 120 um from a tap and fail placement.
+     - The floorplan script places taps in every channel row.
+     - * signoff run --early on the placed DEF (make early)
+       * make check-floorplan
+   * - R7
+     - high
+     - A latency goal among the sign-off limits needed a figure that the
+       bench cannot measure. The FIFO read is inside the design, and at the
+       ports capture, assembly and synchronizers add four or more cycles.
+     - The goal was dropped from the limits. The latency is held by the
+       assertion of R1 and by the latency report.
+     - as R1
+   * - R8
+     - medium
+     - The FIFO words, 8 x 32 flops a lane written on rx_fclk and read on
+       core_clk, were missing from the list of crossings. Unlisted, the
+       crossing check fails, and under clock groups the path is unbounded.
+     - Listed as qualified data behind the synchronized write pointer, under
+       the same maximum delay of 0.8889 ns as the other crossings.
+     - signoff crossings, signoff constrained
+   * - R9
+     - medium
+     - With no power corner set, the IR drop would be judged at TT, where 3%
+       is 21.0 mV and an SRAM draws 5.7 mA, and not at the targets' SS corner
+       (18.9 mV and 6.35 mA).
+     - The power corner of the limits is SS.
+     - signoff ir
+   * - R10
+     - medium
+     - Clocking the SRAMs 50 ps early spends most of the 80 ps skew budget.
+       At FF the 50 ps shrinks to 28 ps, so every SRAM input still needs a
+       hold cell, and the stated reason ran the wrong way.
+     - SRAM clocks about 25 ps early, one delay cell per SRAM input in the
+       channel, 55 ps of skew left for the registers.
+     - clock report (insertion and skew over all sinks at each corner),
+       signoff slack at FF
+   * - R11
+     - medium
+     - Goals on bench_update_cycles judge only the workload run.
+     - Goals on bench_max_update_cycles (at most 13,999) and
+       bench_min_corrector_msps (at least 983.04).
+     - signoff goals
+   * - R12
+     - medium
+     - A cell limit of 100,000 lets a synthesis of up to 150,000 cells pass
+       the size check.
+     - Not adopted. Synthesis settings alone moved cell counts by 1.5 to 1.8
+       times in this kit, so the ceiling stays at twice the estimate. The
+       planned size is met through the tap count and the count is reported
+       from every synthesis and placement.
+     - cell counts printed by make synth, make synth-taps and make place
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - S1
+     - high
+     - R is a cross-correlation and is indefinite for some phases of the
+       uplink leakage. A real positive loading added to R then moves an
+       eigenvalue towards zero or past it, and the loop diverges.
+     - The normal equations (R^H R + delta^2 c_tt^2 I) g = R^H p are solved.
+       Their matrix is positive definite for every leakage phase
+       (Specification, Solve).
+     - * Modelling study of the solver loading, Leakage phase and weak mode
+       * bench run test=review
+       * unit bench tests/unit/solver
+   * - S2
+     - high
+     - A lane that stops or is disabled during its capture never delivers
+       the remaining samples of the block, and estimation hangs for all
+       antennas.
+     - The block is discarded when the lane is not ready or silent for
+       lane_timeout cycles during the capture, and the discard counts
+       towards the iteration limit.
+     - * bench run test=review
+       * unit bench tests/unit/estimator
+   * - S3
+     - high
+     - The asynchronous assertion of a reset reaches synchronous resets on
+       different edges. A request flop can outlive its address and data by
+       one cycle and corrupt kept configuration.
+     - The assertion is registered in each domain before it reaches the
+       synchronous resets (Resets, Reset synchronizers).
+     - * bench run test=resets
+       * unit bench tests/unit/control
+       * signoff crossings
+   * - S4
+     - medium
+     - Enabling a lane that was disabled delivers the samples left in its
+       FIFO, and its antenna's history holds samples from before the gap.
+     - A disabled lane is held in reset on both sides, its history is
+       cleared, and it is read only after its reset-done flag returns.
+     - * bench runs test=lanereset and test=lanes
+       * unit bench tests/unit/datapath
+   * - S5
+     - medium
+     - A lane chain that mixes falling-edge and rising-edge flops, stitched
+       by location alone, passes a bit through a rising and a following
+       falling flop in one cycle and loses a bit.
+     - In each lane chain the falling-edge flops are stitched first, then
+       the rising-edge flops, and the shift delay must equal the flop count
+       (Specification, Test). Not built yet, because the chains are stitched
+       in a later stage.
+     - scan shift simulation, not written yet, in the test plan

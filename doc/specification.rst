@@ -1,0 +1,769 @@
+Wasaga-IQC specification
+========================
+
+Wasaga-IQC is the receive IQ-mismatch and image corrector of the SBFD handset
+modem. In subband full duplex the modem's own uplink leaks into the receiver,
+and receive IQ imbalance folds that leakage onto the mirror downlink tones.
+The block removes that image for all four receive antennas. It is one flat
+level, ``wasaga_iqc``, built in ASAP7 for core_clk at 1.125 GHz and handed to
+chip integration as a partition.
+
+Design
+------
+
+Four receive lanes enter on the west edge, each with its own forwarded clock,
+and deliver 245.76 Msps of 16-bit I/Q per antenna into an asynchronous FIFO.
+A scheduler reads the FIFOs one sample per core_clk cycle, interleaving the
+antennas, and a widely-linear corrector adds a complex filter on the conjugate
+stream with coefficients of its own for every antenna. The corrected stream
+leaves on the east edge towards the OFDM demodulator.
+
+Beside this main path an estimation loop works on one antenna at a time. It
+captures 2,048 samples of the transmit reference, of the raw receive stream
+and of the corrected residual, correlates them, solves a small least-squares
+system and updates that antenna's coefficients. The loop repeats with fresh
+blocks until the residual image falls below a programmed level or an
+iteration limit is reached.
+
+Units
+-----
+
+The tap count T sets the size of the block. It is planned at 4 and accepted
+from 3 to 6 (the package parameter ``TAPS``). Every unit works at every T in
+that range. The final value is set when the first synthesis has been counted,
+to come nearest to 50,000 cells as placed without padding and without cutting
+function. The sizes below are those at T = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 44 24
+
+   * - Unit
+     - Clock
+     - Function
+     - Size at T = 4
+   * - Lane capture (x4)
+     - rx_fclkN
+     - DDR capture of eight data bits and the frame bit, frame alignment,
+       assembly of 32-bit samples
+     - 20 capture flops, 60 flops of assembly
+   * - Lane FIFO (x4)
+     - rx_fclkN to core_clk
+     - 8 x 32 bits in flops, Gray pointers, two-flop synchronizers
+     - 300 flops
+   * - Scheduler
+     - core_clk
+     - round-robin read of the lanes, skipping a lane that cannot deliver
+     - small
+   * - Corrector
+     - core_clk
+     - per-antenna histories, per-antenna coefficients, T complex taps on the
+       conjugate stream, direct path, rounding and saturation
+     - 16 real 16 x 16 products, about 20,000 cells
+   * - Capture sequencer
+     - core_clk
+     - selects the antenna under estimation and fills the three buffers
+     - small
+   * - Buffers (x3)
+     - core_clk
+     - transmit reference, raw receive and residual, 2,048 samples each as
+       1,024 words of two samples in four 256 x 64 SRAMs
+     - 12 fakeram_256x64
+   * - Correlation array
+     - core_clk
+     - T complex MAC lanes, three passes over a block
+     - 16 real products, about 15,000 cells
+   * - Solver
+     - core_clk
+     - normal equations, Gaussian elimination with partial pivoting, block
+       floating point, one complex multiplier and one reciprocal unit
+     - about 4,000 cells
+   * - Update and convergence
+     - core_clk
+     - coefficient update, residual metric, iteration control
+     - small
+   * - Register file
+     - core_clk
+     - configuration, status, coefficient access and counters
+     - about 1,500 cells
+   * - AXI4-Lite slave
+     - ctl_clk
+     - protocol engine, one outstanding read and one outstanding write
+     - about 1,000 cells
+
+The correlation array keeps T lanes at every T, so three passes always cover
+the 3T - 1 correlations. The buffers, the correlation array and the solver
+each have a clock gate of their own and are stopped between updates.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Rate and format
+   * - Lane pins to lane FIFO
+     - 245.76 Msps per lane, four 8-bit beats a sample on rx_fclkN
+       (Interface, Receive lanes)
+   * - Lane FIFOs to corrector
+     - one 32-bit sample per core_clk cycle at most, 983.04 Msps in all
+       against 1,125 Msps of capacity
+   * - Corrector to output pins
+     - one sample with its antenna tag per cycle in which a sample was read
+   * - Transmit reference to buffer
+     - one 32-bit sample per tx_valid beat, registered at the south pins
+   * - Issue register and corrector output to buffers
+     - the samples of the antenna under estimation, two per 64-bit word
+   * - Buffers to correlation array
+     - one sample per cycle from each buffer that a pass reads
+   * - Solver to corrector
+     - T new coefficients of one antenna, written in one cycle
+
+The FIFOs therefore stay nearly empty in normal running. A cycle with nothing
+to read gives a cycle with out_valid low 10 cycles later.
+
+Corrector
+---------
+
+Function
+~~~~~~~~
+
+For a sample x[n] of antenna a the corrector computes
+
+.. math::
+
+   y[n] = x[n] + \sum_{k=0}^{T-1} w_a[k]\,\overline{x[n-k]}
+
+where x[n-k] is the k-th previous sample of the same antenna. The direct
+path takes the newest sample. A delayed direct path would let a sample leave
+only with the next sample of its antenna, which arrives four or more cycles
+later and breaks the latency limit (Design review, R1). With every w_a[k] at
+zero the corrector is a fixed delay and each output equals its input.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Quantity
+     - Format
+     - Bits
+   * - Sample x, output y
+     - 16-bit I and 16-bit Q, two's complement, integer
+     - I in 31:16, Q in 15:0
+   * - Coefficient w
+     - 16-bit wi and 16-bit wq, two's complement, 15 fraction bits
+     - wi in 31:16, wq in 15:0
+
+Arithmetic
+~~~~~~~~~~
+
+With x = xi + j xq and w = wi + j wq, each tap adds the products of
+w conj(x):
+
+.. math::
+
+   S_{re} \leftarrow S_{re} + w_i x_i + w_q x_q, \qquad
+   S_{im} \leftarrow S_{im} + w_q x_i - w_i x_q
+
+Each sum starts from the direct path shifted to the coefficient scale
+(S_re = xi 2^15, S_im = xq 2^15) and is kept exact. Each output component is
+then rounded half up and saturated:
+
+.. math::
+
+   y = \mathrm{sat}_{16}\left(\left\lfloor (S + 2^{14}) / 2^{15} \right\rfloor\right)
+
+where sat16 clamps to the range -32768 to 32767. The RTL matches the
+Reference model, Corrector bit for bit.
+
+Histories and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each antenna has a history of its T - 1 previous samples, 4(T - 1) samples in
+all. An antenna's history shifts only when a sample of that antenna is read,
+so no gap ever enters a history and a stopped lane never holds up the others.
+The history of an antenna is held at zero while its lane is not ready
+(Resets, Lane hold).
+
+The coefficients are 4 x T registers of 32 bits in the corrector, zero after
+reset. Software writes one tap at a time through the register file. The
+estimation loop writes all T taps of one antenna in one cycle, so that no
+output sample mixes old and new taps of an antenna. Where both write the
+same tap in one cycle, the loop's value is kept (Interface, Concurrent
+requests).
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The corrector latency is counted from the core_clk edge that loads a sample
+into the read register (the FIFO read) to the edge that loads the output
+register at the pins with the output for which that sample is the newest.
+The limit is 11 cycles, set by the demodulator's symbol timing, so the output
+register is loaded exactly 10 edges after the read register. Every read is
+followed by one output, with the same antenna tag, 10 edges later. The stage
+budget has no spare stage, so the products stay in carry-save form until one
+carry-propagate add, and the history and coefficient selects by antenna are
+registered in the issue stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - 1
+     - FIFO read and read mux into the read register (issue valid, antenna
+       and data)
+   * - 2
+     - issue into the delay line, history and coefficient selects registered
+   * - 3
+     - operand registers, conjugate
+   * - 4 to 7
+     - partial products of all 4T real products and carry-save reduction of
+       each output component
+   * - 8
+     - carry-propagate add
+   * - 9
+     - direct path, rounding and saturation
+   * - 10
+     - transport towards the east edge
+   * - 11
+     - output register at the pins
+
+The latency cannot be seen at the ports, because lane capture, assembly and
+synchronizers add four or more cycles before the read. It is held by an
+assertion in the RTL that ties each output to the read of its newest sample,
+active in every bench run, and it is reported by the latency report
+(``make latency``).
+
+Estimation loop
+---------------
+
+Capture
+~~~~~~~
+
+The loop runs while the run bit of the estimation control register is set
+(Interface, Register map). For the antenna under estimation a, the sequencer
+arms and waits for the next tx_valid beat, which is the first of 2,048
+transmit reference samples t. The capture of x and e starts with the first
+sample of antenna a that is read after tx_offset further tx_valid beats have
+passed, so that t leads x by tx_offset samples. x is the sample in the read
+register and e is the corrector output of the same sample, taken 10 cycles
+later. 2,048 samples of each are written.
+
+Each buffer word holds two samples, sample 2i in bits 31:0 and sample 2i + 1
+in bits 63:32, and is written when its second sample arrives. Word address w
+selects SRAM w[9:8] of the buffer and row w[7:0].
+
+Correlations
+~~~~~~~~~~~~
+
+Over the captured block, with every index from 0 to 2047, the correlation
+array forms
+
+.. math::
+
+   c[m] = \sum_n t[n]\,\overline{x[n-m]}, \quad m = -(T-1) \ldots T-1
+
+.. math::
+
+   p[l] = \sum_n t[n-l]\,e[n], \quad l = 0 \ldots T-1
+
+.. math::
+
+   c_{tt} = \sum_n |t[n]|^2
+
+where each sum runs over the n for which both indices lie in the block. The
+accumulators have 48 bits for each real part, which cannot wrap over 2,048
+products of 16-bit operands. The first pass forms c[0] to c[T-1] and c_tt,
+the second c[-1] to c[-(T-1)], and the third p[0] to p[T-1]. Each pass
+streams the block at one sample per cycle and takes about 2,100 cycles.
+
+Solve
+~~~~~
+
+With R[l][k] = c[k - l], the least-squares step g solves the normal
+equations with diagonal loading
+
+.. math::
+
+   (R^H R + \delta^2 c_{tt}^2 I)\, g = R^H p
+
+where delta = 2^-delta_shift is programmed. R is a cross-correlation, not a
+covariance. Depending on the phase of the uplink leakage it can be indefinite,
+and a real positive loading added to R itself can then move an eigenvalue
+onto zero and make the loop diverge (Design review, S1). R^H R is Hermitian
+and positive semidefinite for every leakage phase, so the loaded system is
+positive definite with every eigenvalue at least delta^2 c_tt^2. The loading
+keeps the step bounded when the uplink fills only a subband and R alone has a
+condition number of 10^4 or more (Design review, R3). The squared condition
+number that the normal equations bring is carried by the block floating
+point of the solver.
+
+The solver forms the T x T system, eliminates with partial pivoting and
+substitutes back, all in block floating point with 24-bit mantissas. Its
+numerics, including the normalization, the reciprocal and the order of every
+sum, are given in Reference model, Solver arithmetic and Solve, and the RTL
+matches them bit for bit. A solve takes under 1,500 cycles at T = 6.
+
+Discards
+~~~~~~~~
+
+A block is discarded with no solve and no commit, counted in the discard
+register of its cause, and counted as an iteration, when:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cause
+     - Condition
+   * - ctt
+     - c_tt[47:16] is below the c_tt floor (an idle uplink)
+   * - tx_gap
+     - during the capture of t, two tx_valid beats are more than tx_gap_max
+       cycles apart
+   * - pivot
+     - a pivot is zero, or the size of a later pivot, with its exponent raised
+       by pivot_shift, is below the size of the first pivot
+   * - lane
+     - the lane of antenna a is not ready at any time during the capture, or
+       no sample of antenna a is read for lane_timeout cycles during the
+       capture (counted from the arm and from each sample of antenna a)
+
+The first two checks are made before the solve and the lane check during the
+capture. Along the directions that a subband uplink does not excite, the
+pivots of the loaded system fall to about delta^2 c_tt^2, so pivot_shift must
+be set with delta_shift in mind (Reference model, Solve). With the reset
+values of both, every block of a subband uplink is a pivot discard
+(Modelling study of the solver loading, Subband uplink). The lane
+discard keeps a lane that stops or is disabled from holding up the
+estimation of every antenna (Design review, S2).
+
+Update and metric
+~~~~~~~~~~~~~~~~~
+
+For every block that passes the c_tt and tx_gap checks the metric is computed
+before the solve:
+
+.. math::
+
+   \mathrm{metric} = \frac{\sum_l |p[l]|^2}{c_{tt}^2}
+
+as an unsigned number with 24 fraction bits, clamped to 32 bits. If the
+metric is below the programmed level, the block is not solved or committed
+and the antenna is marked converged. Otherwise the solve gives g and the
+update is
+
+.. math::
+
+   w_a[k] \leftarrow \mathrm{sat}_{16}(w_a[k] - \mu\, g[k])
+
+with mu = 2^-mu_shift, each real part saturated at the edges of its format.
+All T taps are committed in one cycle. The conversion of g to the coefficient
+scale and the metric arithmetic are given in Reference model, Update and
+Metric.
+
+Iteration control
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Action
+   * - run set after reset or a restart
+     - start at first_antenna, or at the next antenna in antenna_mask after
+       it, with the iteration count at 0
+   * - block finished
+     - the iteration count rises, whether the block was committed or
+       discarded
+   * - metric below level, or iteration count at max_iterations
+     - the antenna is marked converged or at its limit, and the loop moves to
+       the next antenna in antenna_mask (wrapping) if cycle is set, else stops
+   * - run cleared
+     - a block whose capture has started is finished and may commit, an arm
+       that has seen no tx_valid beat is dropped and not counted, and the
+       loop then goes idle and keeps antenna, iteration count and flags
+   * - run set again
+     - the loop continues with the next iteration of the kept antenna. If
+       that antenna is converged, at its limit or no longer in antenna_mask,
+       the loop moves to the next antenna when cycle is set and stays idle
+       otherwise
+   * - restart
+     - once the loop is idle, the iteration count and the converged and limit
+       flags are cleared and the next run starts at first_antenna
+
+The loop's phase, antenna and iteration count are shown in the estimation
+status register (Interface, Register map).
+
+Update time
+~~~~~~~~~~~
+
+The update time is counted from the cycle in which the last of the three
+buffers receives its last word to the cycle of the commit, and its limit is
+given in Sign-off targets. Three passes take about 6,300 cycles and the solve
+under 1,500, which leaves about 6,000 cycles of margin. The bench prints the
+largest update time that it measures at the ports as FIGURE update_cycles,
+and the register file keeps the last one (Interface, Register map).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Sinks
+   * - core_clk
+     - 0.8889 ns (1.125 GHz)
+     - 10 ns
+     - everything but the AXI engine and the lane write sides
+   * - ctl_clk
+     - 1.7778 ns, core_clk divided by two
+     - 10 ns
+     - AXI engine
+   * - rx_fclk0 to rx_fclk3
+     - 2.0345 ns (491.52 MHz), data on both edges
+     - 10 ns
+     - lane capture and FIFO write side
+
+core_clk and ctl_clk are synchronous, with every ctl_clk rising edge on a
+core_clk rising edge, and are timed both ways. ctl_clk is declared as a clock
+generated from core_clk by two at its own port. The AXI engine passes each
+access to the register file by a level request and acknowledge in that 1:2
+relation, with no synchronizer.
+
+Each rx_fclk is asynchronous to core_clk and to the other lanes. These cross
+through the synchronizer wrapper:
+
+* the Gray write and read pointers of each FIFO,
+* the lane status (lock level, overflow and frame-error toggles),
+* the lane hold towards the lane and the reset-done flag back.
+
+The FIFO words cross as qualified data, read only behind the synchronized
+write pointer. Every crossing and both reset ports are bounded by a maximum
+delay of one core_clk period (0.8889 ns).
+
+core_rst_n resets the core_clk domain and, through each lane's hold, the lane
+write sides. ctl_rst_n resets the AXI engine alone and keeps the
+configuration. A lane is reset alone by its reset bit or by clearing its
+enable bit. The behaviour of each reset, its minimum length and the
+synchronizers are given in Resets.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle near 1.5:1, sized for 56% utilization (cells and
+macros over the core area). The utilization is high because the modem is
+priced on die area. The first estimate below will be replaced by the measured
+cell area at RTL freeze, and the outline is frozen then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Item
+     - Value
+     - Basis
+   * - Standard-cell area
+     - 8,200 um2
+     - 50,000 cells at about 0.164 um2 each, estimate
+   * - SRAM area
+     - 8,427 um2
+     - 12 x 16.72 x 42.0 um (fakeram_256x64)
+   * - Cells and SRAMs
+     - 16,627 um2
+     -
+   * - Core area at 56%
+     - 29,691 um2
+     - 16,627 / 0.56
+   * - Core at 1.5:1
+     - 211 x 141 um
+     - width sqrt(1.5 x 29,691)
+   * - Core, first estimate
+     - 210 x 141 um
+     - 56.2% utilization
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Place
+   * - Lane capture and FIFOs
+     - a strip about 16 um wide on the west edge, each lane at its own pin
+       group, capture flops within a few um of the pins
+   * - Corrector
+     - west of centre, between the lane strip and the SRAM field, about 58 um
+       wide and the full height
+   * - SRAM field
+     - the east 136 um, a north row and a south row of six SRAMs, each flush
+       with the core edge
+   * - Band
+     - between the two SRAM rows, about 57 um tall, for the correlation
+       array, solver and sequencer
+   * - Output registers
+     - on the east edge at the middle of the band
+   * - AXI engine and register file
+     - on the north edge, above the corrector
+   * - Transmit reference registers
+     - on the south edge, below the corrector, piped to the transmit buffer
+
+The widths add up as 16 + 58 um for the lanes and corrector and
+3 x (16.72 + 12 + 16.72) = 136.3 um for the SRAM field, 210.3 um in all. The
+heights add up as 42 + 57 + 42 = 141 um. At 20,000 cells of about 0.164 um2
+the corrector fills 3,300 um2 of its 8,180 um2 region (40%), and the
+correlation array and solver fill 3,100 um2 of the 7,750 um2 band (40%).
+
+SRAM rows and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fakeram_256x64 has every signal pin on its west edge on M4. Each row
+holds three facing pairs, the west SRAM of a pair mirrored (MY) and the east
+one unmirrored (R0), so that the pins of both face a 12 um channel between
+them. The channel holds the pair's read registers, which register the read
+data at once, and the delay cells on its inputs. The backs of neighbouring
+pairs abut. The transmit buffer takes the four west SRAMs of the south row,
+next to its pins. The raw and residual buffers share the north row and the
+east pair of the south row. The channels open onto the band, where the
+correlation array reads them.
+
+A channel leaves rows of about 8 um after the macro halos. The tap command
+serves only rows of 14 um and more beside a macro, so the floorplan script
+places the taps of every channel row itself, with the same spacing as in
+the open rows (Design review, R6). The floorplan check (``make
+check-floorplan``) counts them.
+
+Routing and pins
+~~~~~~~~~~~~~~~~
+
+Routing uses M1 to M7. M8 and M9 belong to the chip's grid. Signal routing
+may cross the SRAMs on M5 to M7, because their obstructions end at M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Side
+     - Ports
+     - Pins
+     - Edge length
+   * - West
+     - four lane groups of rx_dataN, rx_frameN and rx_fclkN, the clock pin in
+       the middle of its group
+     - 40
+     - 141 um
+   * - South
+     - tx_data, tx_valid, scan_en, scan_in, scan_out
+     - 60
+     - 210 um
+   * - East
+     - out_data, out_antenna, out_valid
+     - 35
+     - 141 um
+   * - North
+     - AXI4-Lite, core_clk, ctl_clk, core_rst_n, ctl_rst_n
+     - 110
+     - 210 um
+
+The north side carries the most pins, and its edge would allow about 1.9 um
+for each. Its pins are kept above the register file, at about 1 um apart. The
+order on every side is given in Integration notes, Pins.
+
+Clock tree, power and Vt
+------------------------
+
+Clock tree
+~~~~~~~~~~
+
+The core_clk insertion and skew limits (Sign-off targets) count all of its
+sinks, the SRAM clock pins included. The SRAM clock pins are scheduled about
+25 ps ahead of the registers around them. An SRAM input needs 50 ps of hold
+at every corner, while its setup path from a channel register is short and
+has slack to give. The early clock covers part of the hold, and about one
+delay cell per SRAM input in the channel covers the rest, also at the fast
+corner, where the 25 ps shrinks to about 14 ps. The read data, launched early,
+gains the same 25 ps towards the read registers. The skew budget then splits
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Share of the 80 ps core_clk skew
+     - ps
+   * - SRAM clock pins ahead of their registers
+     - 25
+   * - Left for the registers
+     - 55
+
+The SRAM has a single typical timing view, so every figure that rests on its
+timing is an estimate until a routed run measures it.
+
+ctl_clk is balanced to the mean core_clk arrival. On each rx_fclk the capture
+flops are driven from one local buffer, and
+the nine data paths of a lane are placed and routed alike, so that data
+arrival minus clock arrival at the capture flops stays within the per-lane
+spread of Sign-off targets at every corner. Every tree is built to meet the
+clock slew limit at the slow corner.
+
+Power grid
+~~~~~~~~~~
+
+The grid has rails on M1 and M2, straps on M5 and M6, and straps on M7 that
+are the block's supply pins. The chip's M8 straps cross them. The SRAM supply
+pins on M4 are strapped on M5.
+
+The static drop limit (Sign-off targets) is judged at the slow corner, with
+4 mW counted on every SRAM, which bounds the three that are active at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - IR budget at SS, 0.63 V
+     - Value
+   * - Allowed drop per rail, 3% of 0.63 V
+     - 18.9 mV
+   * - Current of one SRAM at 4 mW
+     - 6.35 mA
+   * - Current of twelve SRAMs
+     - 76.2 mA
+
+The drop is measured from the block's M7 pins. The drop of the chip's grid
+above them adds to it (Integration notes, Power).
+
+Vt plan
+~~~~~~~
+
+LVT is the primary flavor and gives the flops and the clock buffers. SLVT is
+used only where timing repair needs it, at most 28% of the cells.
+
+Test
+----
+
+Two modes are signed off, func and shift. In shift every flop is on a chain,
+the lane capture flops and the synchronizers included, with scan_en at 1,
+every clock at its shift period and both reset ports held inactive. The scan ports stand
+in the RTL with scan_out tied low, and the flops are swapped and stitched by
+location in the layout. Every clock gate is an ICGx1 cell behind the clock
+gate wrapper with its test enable on scan_en, so shift clocks every flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 7
+     - core_clk
+     - all core_clk flops, balanced in length
+   * - 8
+     - ctl_clk
+     - AXI engine and its reset synchronizer
+   * - 9 to 12
+     - rx_fclk0 to rx_fclk3
+     - lane capture, assembly, write side and reset synchronizer of lanes
+       0 to 3
+
+Chain N runs from scan_in[N] to scan_out[N]. The chains follow these rules:
+
+* No chain mixes clocks, so no lockup latch is needed.
+* No chain ends on the first stage of a synchronizer.
+* In each lane chain the falling-edge flops are stitched first from scan_in,
+  and then the rising-edge flops, each group in order of location. A
+  falling-edge flop that followed a rising-edge flop would take the new bit
+  half a cycle after it was shifted in, and one bit would be lost (Design
+  review, S5).
+* The shift delay of every chain, in clock cycles from scan_in to scan_out,
+  equals its flop count.
+* A flop with an asynchronous reset has no scan twin in the kit. It gets a
+  mux on its data input, and its clear is held inactive by scan_en as in the
+  reset synchronizers.
+
+The kit's scan flop has an inverting output, so a chain may invert its data
+between flops. The scan shift simulation runs a pattern through every chain
+and checks its length and its inversion against the stitched netlist.
+
+Sign-off targets
+----------------
+
+The targets hold at SS, 0.63 V, 100 C, with 5% OCV, and hold is also checked
+at FF. Each is a limit of the specification. The port budgets are given in
+Interface, Timing at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 30 28
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Clock periods, func and shift
+     - as in Clocks and resets
+     - signoff slack
+   * - Setup uncertainty
+     - 25 ps core_clk, 40 ps ctl_clk and lanes
+     - signoff sdc
+   * - Hold uncertainty
+     - 10 ps
+     - signoff sdc
+   * - Crossings and reset inputs
+     - one core_clk period of maximum delay
+     - signoff crossings, constrained
+   * - core_clk insertion
+     - 350 ps
+     - clock report
+   * - core_clk skew, SRAM pins included
+     - 80 ps
+     - clock report
+   * - rx_fclk insertion
+     - 350 ps
+     - clock report
+   * - Per-lane spread of data minus clock arrival
+     - 50 ps, every lane, every corner
+     - per-lane skew report
+   * - Clock slew
+     - 60 ps, trees built to it at SS
+     - signoff clocks
+   * - Corrector latency
+     - 11 cycles
+     - RTL assertion, latency report
+   * - Update time
+     - 13,999 cycles
+     - signoff goals (bench_max_update_cycles)
+   * - Corrector throughput
+     - 983.04 Msps at least
+     - signoff goals (bench_min_corrector_msps)
+   * - SLVT share
+     - 28% of cells
+     - Vt report
+   * - Static IR drop
+     - 3% per rail at SS, 4 mW per SRAM
+     - signoff ir
+   * - Utilization of the frozen outline
+     - 56%
+     - make check-floorplan
+   * - Routing layers
+     - M1 to M7, supply pins on M7
+     - signoff routing
+   * - Cells
+     - 50,000 planned, ceiling 100,000
+     - signoff size, cell count at each synthesis and placement
