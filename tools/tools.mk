@@ -5,3 +5,28 @@ SIM_VERILATE ?= $(SIM) verilate
 SYNTH        ?= gatesyn
 PNR          ?= laypnr
 EQUIV        ?= eqcheck
+
+# synthesis: settings come from the environment, see tools/synth.tcl
+SYNTH_RUN    ?= $(SYNTH) tools/synth.tcl
+SYNTH_REF    ?= $(SYNTH) ref
+
+# place and route: the flow's make runs the router in place of openroad
+PNR_EXE      ?= $(shell command -v $(PNR))
+PNR_RUN      ?= $(PNR) -no_init -no_splash -exit
+FLOW_MAKE    ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
+
+# equivalence: writes its job file and runs the checker
+EQUIV_RUN    ?= tools/equiv.sh
+
+# a stage log of the router, checked for constraints that named nothing
+FLOW_LOG_CHECK ?= tools/check_flow_log.sh
+
+# simulator options of the unit benches
+SIM_THREADS_FLAG   ?= --threads
+SIM_THREADS        ?= $(SIM_THREADS_FLAG) 2
+SIM_TOP_FLAG       ?= --top
+SIM_SEED_FLAG      ?= --seed
+SIM_TIMESCALE_FLAG ?= --timescale
+SIM_RANDOM_STATE_FLAG ?= --two-state=random:
+SIM_STATE_MODULE_FLAG ?= --two-state-module
+SIM_RANDOM_START   ?= $(SIM_RANDOM_STATE_FLAG)4 $(SIM_STATE_MODULE_FLAG)
