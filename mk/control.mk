@@ -31,7 +31,7 @@ unit-control: $(foreach taps,$(CONTROL_TAPS),$(CONTROL_BUILD)/taps$(taps)/wiq_pk
 	    log=$(CONTROL_BUILD)/unit_taps$${taps}_seed$$seed.log; \
 	    echo "taps $$taps seed $$seed"; \
 	    status=0; \
-	    $(SIM_RUN) --threads $(CONTROL_THREADS) --top wiq_control_tb --seed $$seed \
+	    $(SIM_RUN) $(SIM_THREADS_FLAG) $(CONTROL_THREADS) $(SIM_TOP_FLAG) wiq_control_tb $(SIM_SEED_FLAG) $$seed \
 	      $(CONTROL_BUILD)/taps$$taps/wiq_pkg.sv $(CONTROL_RTL) $(CONTROL_BENCH) +seed=$$seed > $$log 2>&1 || status=$$?; \
 	    $(call control_check,$$log); \
 	  done; \
@@ -40,9 +40,9 @@ unit-control: $(foreach taps,$(CONTROL_TAPS),$(CONTROL_BUILD)/taps$(taps)/wiq_pk
 	  log=$(CONTROL_BUILD)/unit_random_start_seed$$seed.log; \
 	  echo "random start, seed $$seed"; \
 	  status=0; \
-	  $(SIM_RUN) --threads $(CONTROL_THREADS) --top wiq_control_tb --seed $$seed \
-	    --two-state=random:$$seed --two-state-module wiq_axi_slave --two-state-module wiq_regfile \
-	    --two-state-module wiq_reset_sync \
+	  $(SIM_RUN) $(SIM_THREADS_FLAG) $(CONTROL_THREADS) $(SIM_TOP_FLAG) wiq_control_tb $(SIM_SEED_FLAG) $$seed \
+	    $(SIM_RANDOM_STATE_FLAG)$$seed $(SIM_STATE_MODULE_FLAG) wiq_axi_slave $(SIM_STATE_MODULE_FLAG) wiq_regfile \
+	    $(SIM_STATE_MODULE_FLAG) wiq_reset_sync \
 	    $(CONTROL_BUILD)/taps4/wiq_pkg.sv $(CONTROL_RTL) $(CONTROL_BENCH) +seed=$$seed > $$log 2>&1 || status=$$?; \
 	  $(call control_check,$$log); \
 	done

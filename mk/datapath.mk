@@ -21,7 +21,7 @@ $(DATAPATH_BUILD)/taps%/wiq_pkg.sv: rtl/wiq_pkg.sv
 
 # a run passes only with a clean exit and BENCH PASS as its last line
 define datapath_run
-	$(SIM_RUN) --threads $(DATAPATH_THREADS) $(1) > $(2) 2>&1; \
+	$(SIM_RUN) $(SIM_THREADS_FLAG) $(DATAPATH_THREADS) $(1) > $(2) 2>&1; \
 	status=$$?; \
 	grep -E 'corrector|latency|: received|served|BENCH' $(2) | tail -n 3; \
 	test $$status -eq 0 && tail -n 1 $(2) | grep -q '^BENCH PASS'
@@ -32,15 +32,15 @@ unit-datapath-corrector: $(foreach taps,$(DATAPATH_TAPS),$(DATAPATH_BUILD)/taps$
 	@set -e; \
 	for taps in $(DATAPATH_TAPS); do \
 	  test -f tests/cases/corrector/taps$$taps.txt; \
-	  $(call datapath_run,--top corrector_tb --seed 1 $(DATAPATH_BUILD)/taps$$taps/wiq_pkg.sv $(DATAPATH_CORRECTOR) $(DATAPATH_UNIT)/corrector_tb.sv +vectors=tests/cases/corrector/taps$$taps.txt,$(DATAPATH_BUILD)/corrector_vectors_taps$$taps.log); \
-	  $(call datapath_run,--top corrector_tb --seed $$taps $(DATAPATH_BUILD)/taps$$taps/wiq_pkg.sv $(DATAPATH_CORRECTOR) $(DATAPATH_UNIT)/corrector_tb.sv,$(DATAPATH_BUILD)/corrector_random_taps$$taps.log); \
+	  $(call datapath_run,$(SIM_TOP_FLAG) corrector_tb $(SIM_SEED_FLAG) 1 $(DATAPATH_BUILD)/taps$$taps/wiq_pkg.sv $(DATAPATH_CORRECTOR) $(DATAPATH_UNIT)/corrector_tb.sv +vectors=tests/cases/corrector/taps$$taps.txt,$(DATAPATH_BUILD)/corrector_vectors_taps$$taps.log); \
+	  $(call datapath_run,$(SIM_TOP_FLAG) corrector_tb $(SIM_SEED_FLAG) $$taps $(DATAPATH_BUILD)/taps$$taps/wiq_pkg.sv $(DATAPATH_CORRECTOR) $(DATAPATH_UNIT)/corrector_tb.sv,$(DATAPATH_BUILD)/corrector_random_taps$$taps.log); \
 	done
 
 unit-datapath-lane:
 	@set -e; \
 	mkdir -p $(DATAPATH_BUILD); \
 	for seed in $(DATAPATH_SEEDS); do \
-	  $(call datapath_run,--top lane_tb --seed $$seed $(DATAPATH_LANE) $(DATAPATH_UNIT)/lane_tb.sv,$(DATAPATH_BUILD)/lane_seed$$seed.log); \
+	  $(call datapath_run,$(SIM_TOP_FLAG) lane_tb $(SIM_SEED_FLAG) $$seed $(DATAPATH_LANE) $(DATAPATH_UNIT)/lane_tb.sv,$(DATAPATH_BUILD)/lane_seed$$seed.log); \
 	done
 
 # the lane from a random start state; SIM_RANDOM_START holds the simulator's
@@ -49,20 +49,20 @@ unit-datapath-random-start:
 	@set -e; \
 	mkdir -p $(DATAPATH_BUILD); \
 	test -n "$(SIM_RANDOM_START)" || { echo "SIM_RANDOM_START is not set"; exit 1; }; \
-	$(call datapath_run,--top lane_tb --seed 4 $(SIM_RANDOM_START) wiq_lane $(DATAPATH_LANE) $(DATAPATH_UNIT)/lane_tb.sv,$(DATAPATH_BUILD)/lane_random_start.log)
+	$(call datapath_run,$(SIM_TOP_FLAG) lane_tb $(SIM_SEED_FLAG) 4 $(SIM_RANDOM_START) wiq_lane $(DATAPATH_LANE) $(DATAPATH_UNIT)/lane_tb.sv,$(DATAPATH_BUILD)/lane_random_start.log)
 
 unit-datapath-scheduler:
 	@set -e; \
 	mkdir -p $(DATAPATH_BUILD); \
 	for seed in $(DATAPATH_SEEDS); do \
-	  $(call datapath_run,--top scheduler_tb --seed $$seed rtl/wiq_scheduler.sv $(DATAPATH_UNIT)/scheduler_tb.sv,$(DATAPATH_BUILD)/scheduler_seed$$seed.log); \
+	  $(call datapath_run,$(SIM_TOP_FLAG) scheduler_tb $(SIM_SEED_FLAG) $$seed rtl/wiq_scheduler.sv $(DATAPATH_UNIT)/scheduler_tb.sv,$(DATAPATH_BUILD)/scheduler_seed$$seed.log); \
 	done
 
 # cycles from a FIFO read to the output register, measured on the whole top
 latency:
 	@set -e; \
 	mkdir -p $(DATAPATH_BUILD); \
-	$(call datapath_run,--top latency_tb --seed 1 $(DATAPATH_TOP) $(DATAPATH_UNIT)/latency_tb.sv,$(DATAPATH_BUILD)/latency.log); \
+	$(call datapath_run,$(SIM_TOP_FLAG) latency_tb $(SIM_SEED_FLAG) 1 $(DATAPATH_TOP) $(DATAPATH_UNIT)/latency_tb.sv,$(DATAPATH_BUILD)/latency.log); \
 	grep -q '^corrector latency' $(DATAPATH_BUILD)/latency.log
 
 # the shared package's unused constants are not the datapath's, the reset

@@ -30,7 +30,7 @@ $(ESTIMATOR_BUILD)/taps%/wiq_pkg.sv: rtl/wiq_pkg.sv
 # a run passes only with a clean exit and BENCH PASS as its last line
 define estimator_run
 	status=0; \
-	$(SIM_RUN) --timescale 1ns/1ps --threads $(ESTIMATOR_THREADS) $(1) > $(2) 2>&1 || status=$$?; \
+	$(SIM_RUN) $(SIM_TIMESCALE_FLAG) 1ns/1ps $(SIM_THREADS_FLAG) $(ESTIMATOR_THREADS) $(1) > $(2) 2>&1 || status=$$?; \
 	tail -n 1 $(2); \
 	if [ $$status -ne 0 ] || ! tail -n 1 $(2) | grep -q '^BENCH PASS'; then echo "failed: $(2)"; exit 1; fi
 endef
@@ -42,12 +42,12 @@ unit-estimator-correlator: $(foreach taps,$(ESTIMATOR_TAPS),$(ESTIMATOR_BUILD)/t
 	  for vectors in $(ESTIMATOR_CASES)/taps$${taps}_*.txt; do \
 	    if [ ! -f $$vectors ]; then echo "no vectors for $$taps taps"; exit 1; fi; \
 	    log=$(ESTIMATOR_BUILD)/taps$$taps/correlator_$$(basename $$vectors .txt).log; \
-	    $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv rtl/wiq_correlator_product.sv rtl/wiq_correlator_lane.sv rtl/wiq_correlator.sv $(ESTIMATOR_UNIT)/tb_correlator.sv --top tb_correlator +case=$$vectors,$$log); \
+	    $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv rtl/wiq_correlator_product.sv rtl/wiq_correlator_lane.sv rtl/wiq_correlator.sv $(ESTIMATOR_UNIT)/tb_correlator.sv $(SIM_TOP_FLAG) tb_correlator +case=$$vectors,$$log); \
 	    cases=$$((cases + 1)); \
 	  done; \
 	  for vectors in negative extremes; do \
 	    log=$(ESTIMATOR_BUILD)/taps$$taps/correlator_$$vectors.log; \
-	    $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv rtl/wiq_correlator_product.sv rtl/wiq_correlator_lane.sv rtl/wiq_correlator.sv $(ESTIMATOR_UNIT)/tb_correlator.sv --top tb_correlator +case=$$vectors,$$log); \
+	    $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv rtl/wiq_correlator_product.sv rtl/wiq_correlator_lane.sv rtl/wiq_correlator.sv $(ESTIMATOR_UNIT)/tb_correlator.sv $(SIM_TOP_FLAG) tb_correlator +case=$$vectors,$$log); \
 	  done; \
 	done; \
 	if [ $$cases -lt 4 ]; then echo "only $$cases vector files"; exit 1; fi
@@ -57,7 +57,7 @@ unit-estimator-loop: $(ESTIMATOR_BUILD)/taps4/wiq_pkg.sv $(ESTIMATOR_BUILD)/taps
 	for taps in 4 6; do \
 	  for test in $(ESTIMATOR_TESTS); do \
 	    log=$(ESTIMATOR_BUILD)/taps$$taps/loop_$$test.log; \
-	    $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv $(ESTIMATOR_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv $(ESTIMATOR_UNIT)/estimator_bench_pkg.sv $(ESTIMATOR_UNIT)/wiq_solver_standin.sv $(ESTIMATOR_UNIT)/tb_estimator.sv --top tb_estimator +test=$$test,$$log); \
+	    $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv $(ESTIMATOR_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv $(ESTIMATOR_UNIT)/estimator_bench_pkg.sv $(ESTIMATOR_UNIT)/wiq_solver_standin.sv $(ESTIMATOR_UNIT)/tb_estimator.sv $(SIM_TOP_FLAG) tb_estimator +test=$$test,$$log); \
 	  done; \
 	done
 
@@ -68,7 +68,7 @@ unit-estimator-solver: $(ESTIMATOR_BUILD)/taps4/wiq_pkg.sv $(ESTIMATOR_BUILD)/ta
 	@set -e; \
 	for taps in 4 6; do \
 	  log=$(ESTIMATOR_BUILD)/taps$$taps/loop_solver.log; \
-	  $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv $(ESTIMATOR_SOLVER) $(ESTIMATOR_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv $(ESTIMATOR_UNIT)/estimator_bench_pkg.sv $(ESTIMATOR_UNIT)/tb_estimator.sv --top tb_estimator +test=solver +real_solver,$$log); \
+	  $(call estimator_run,$(ESTIMATOR_BUILD)/taps$$taps/wiq_pkg.sv $(ESTIMATOR_SOLVER) $(ESTIMATOR_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv $(ESTIMATOR_UNIT)/estimator_bench_pkg.sv $(ESTIMATOR_UNIT)/tb_estimator.sv $(SIM_TOP_FLAG) tb_estimator +test=solver +real_solver,$$log); \
 	  grep '^FIGURE update_cycles' $$log; \
 	done
 
