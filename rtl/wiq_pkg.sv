@@ -1,7 +1,7 @@
 package wiq_pkg;
 
   // sizing
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int ANTENNAS = 4;
   localparam int BLOCK_SAMPLES = 2048;
   localparam int ACC_WIDTH = 48;

@@ -35,6 +35,20 @@ placed 1,092 of its own (one in every channel row).
 
 Later synthesis of the same tap count gave 18,713 to 18,717 um2 (55.4% of
 this core), inside the 2 points that the floorplan check allows. The plan's
-first estimate gave 210 x 141 um from 8,200 um2 of cells. The outline will
-have to be derived again if the package moves to TAPS = 3, which gives
-16,950 um2 and a core near 213.8 x 142.6 um.
+first estimate gave 210 x 141 um from 8,200 um2 of cells. The package then moved to TAPS = 3, and the outline was derived again from
+that synthesis:
+
+==============================  ========================================
+Quantity                        Value at TAPS = 3
+==============================  ========================================
+Cells and SRAMs                 16,950.2 um2
+Core area at 56%                16,950.2 / 0.56 = 30,268 um2
+Height at 1.5:1                 sqrt(30,268 / 1.5) = 142.05 um
+Height on the 2.16 um grid      66 x 2.16 = 142.56 um
+Width                           30,268 / 142.56 = 212.32, so 3,932 sites = 212.328 um
+Aspect ratio                    1.489
+Die                             216.648 x 146.880 um
+==============================  ========================================
+
+The SRAM field keeps its 136.32 um, which leaves 76.0 um on the west, and the
+band between the rows is 142.56 - 84 = 58.56 um, close to the plan's 57 um.

@@ -21,6 +21,7 @@ Run                 core_clk     ctl_clk      TNS        Overflow    Cells
 1                   -19.9 ps     -802.9 ps    -2,951 ps  not read
 2                   +30.2 ps     -422.3 ps    -1,167 ps  0.099       74,747
 3 (d9f7d2c)         +59.3 ps     +418.0 ps    0          0.099       74,901
+4 (TAPS = 3)        +56.9 ps     +404.2 ps    0          not read    63,208
 ==================  ===========  ===========  =========  ==========  ========
 
 Run 1
@@ -86,3 +87,20 @@ command's early run judged only the constraints and the taps. The 110 grid
 warnings where an SRAM's M4 supply pin only partly meets an M5 strap (PDN-0110)
 were not followed up, though every supply net passed the grid's connection
 check.
+
+Run 4
+-----
+
+The package was set to TAPS = 3, the tap count nearest the planned size, and
+the outline derived again (212.328 x 142.56 um, see the floorplan record).
+The same scripts placed 63,208 cells (68,500 instances with 5,280 taps and
+the twelve SRAMs), 7.7% of them SLVT, at 60.6% placed utilization. Slack at
+the slow corner with ideal clocks: core_clk +56.9 ps, ctl_clk +404.2 ps, lanes
++237.3 ps; hold at the fast corner -14.3 ps before the tree. The floorplan
+check passed (99.4% of 10,958 flops are scan flops, the other 67 reset
+asynchronously), and the placed netlist was proved equivalent to the RTL with
+scan_en held at 0 in 21 s.
+
+.. code-block:: sh
+
+   make place check-floorplan equivalence layout-picture
