@@ -56,10 +56,9 @@ the release, software brings the block up in this order:
 #. Wait for the ready and locked bits of those lanes in LANE_STATUS, then
    clear LANE_FAULT.
 #. Write the estimation settings, then set run in EST_CTRL with the antenna
-   mask. The reset values of delta_shift, mu_shift and pivot_shift discard
-   every block of a subband uplink. The settings 4, 3 and 12 corrected both
-   subband cases of the Modelling study of the solver loading (Subband
-   uplink).
+   mask. The reset values of delta_shift, mu_shift and pivot_shift (4, 3
+   and 12) corrected both subband cases of the Modelling study of the solver
+   loading (Subband uplink).
 
 The corrector runs from the first sample with zero coefficients, which pass
 the samples through unchanged, and needs no setting.

@@ -387,7 +387,7 @@ read-write, RO read-only and W1C write-one-to-clear.
    * - 0x014
      - EST_CONFIG
      - RW
-     - 0x0010_0C18
+     - 0x0010_0C34
      - loading, step, pivot and iteration settings
    * - 0x018
      - EST_LIMITS
@@ -440,7 +440,7 @@ read-write, RO read-only and W1C write-one-to-clear.
      - 0x0000_0000
      - coefficient k of antenna a, for a = 0 to 3 and k = 0 to T - 1
 
-TT in the ID reset value is the tap count T (0x04 at T = 4). Coefficient
+TT in the ID reset value is the tap count T (0x03 at T = 3). Coefficient
 addresses with k of T or more are not in the map.
 
 ID (0x000)
@@ -587,11 +587,11 @@ EST_CONFIG (0x014)
      - Function
    * - 3:0
      - delta_shift
-     - 8
+     - 4
      - loading delta = 2^-delta_shift
    * - 7:4
      - mu_shift
-     - 1
+     - 3
      - step mu = 2^-mu_shift
    * - 12:8
      - pivot_shift

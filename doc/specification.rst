@@ -32,7 +32,10 @@ The tap count T sets the size of the block. It is planned at 4 and accepted
 from 3 to 6 (the package parameter ``TAPS``). Every unit works at every T in
 that range. The final value is set when the first synthesis has been counted,
 to come nearest to 50,000 cells as placed without padding and without cutting
-function. The sizes below are those at T = 4.
+function. The first synthesis gave 60,198 cells at T = 3 and 71,395 at T = 4,
+so T is 3 (Synthesis at each tap count, run record). The sizes below are the
+plan's at T = 4, with the measured figure where a unit was synthesized alone
+at T = 4.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +62,8 @@ function. The sizes below are those at T = 4.
      - core_clk
      - per-antenna histories, per-antenna coefficients, T complex taps on the
        conjugate stream, direct path, rounding and saturation
-     - 16 real 16 x 16 products, about 20,000 cells
+     - 16 real 16 x 16 products, planned about 20,000 cells, 16,300
+       synthesized
    * - Capture sequencer
      - core_clk
      - selects the antenna under estimation and fills the three buffers
@@ -72,12 +76,13 @@ function. The sizes below are those at T = 4.
    * - Correlation array
      - core_clk
      - T complex MAC lanes, three passes over a block
-     - 16 real products, about 15,000 cells
+     - 16 real products, planned about 15,000 cells, 18,400 synthesized
    * - Solver
      - core_clk
      - normal equations, Gaussian elimination with partial pivoting, block
        floating point, one complex multiplier and one reciprocal unit
-     - about 4,000 cells
+     - planned about 4,000 cells, 22,000 synthesized (its flop arrays for the
+       matrix, the inverses and the solution take 12,600)
    * - Update and convergence
      - core_clk
      - coefficient update, residual metric, iteration control
@@ -339,9 +344,11 @@ register of its cause, and counted as an iteration, when:
 The first two checks are made before the solve and the lane check during the
 capture. Along the directions that a subband uplink does not excite, the
 pivots of the loaded system fall to about delta^2 c_tt^2, so pivot_shift must
-be set with delta_shift in mind (Reference model, Solve). With the reset
-values of both, every block of a subband uplink is a pivot discard
-(Modelling study of the solver loading, Subband uplink). The lane
+be set with delta_shift in mind (Reference model, Solve). The reset values
+(delta_shift 4, mu_shift 3, pivot_shift 12) were chosen by that study: the
+earlier choice of 8, 1 and 12 discarded every block of a subband uplink and
+let the image over the full band grow (Modelling study of the solver loading,
+Subband uplink). The lane
 discard keeps a lane that stops or is disabled from holding up the
 estimation of every antenna (Design review, S2).
 
@@ -496,6 +503,15 @@ cell area at RTL freeze, and the outline is frozen then.
    * - Core, first estimate
      - 210 x 141 um
      - 56.2% utilization
+   * - Core at T = 3, from synthesis
+     - 212.328 x 142.56 um
+     - 16,950 um2 of cells and SRAMs over 56%, rows on a 2.16 um grid
+       (Floorplan derivation, run record)
+
+The first estimate is replaced by the figure from the synthesis at T = 3.
+The height is a multiple of 2.16 um, the least common multiple of the row
+height and the M4 track pitch, so the SRAM pins of both rows fall on tracks.
+The outline is frozen at RTL freeze.
 
 Regions
 ~~~~~~~
