@@ -291,8 +291,8 @@ tx_data carries the uplink's baseband reference at the receive sample rate,
 one sample for each cycle in which tx_valid is high. There is no flow
 control. Both ports are registered at the pins on core_clk. The reference is
 used only by the estimation loop while it captures, so tx_valid may be low
-for any number of cycles. During a capture, tx_valid beats more than
-tx_gap_max cycles apart discard the block (Specification, Discards). Both
+for any number of cycles. During a capture, more than tx_gap_max
+cycles without a tx_valid beat discard the block (Specification, Discards). Both
 ports are ignored while core_rst_n is asserted.
 
 Corrected output

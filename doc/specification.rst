@@ -331,8 +331,8 @@ register of its cause, and counted as an iteration, when:
    * - ctt
      - c_tt[47:16] is below the c_tt floor (an idle uplink)
    * - tx_gap
-     - during the capture of t, two tx_valid beats are more than tx_gap_max
-       cycles apart
+     - during the capture of t, more than tx_gap_max cycles pass without a
+       tx_valid beat (two beats more than tx_gap_max + 1 cycles apart)
    * - pivot
      - a pivot is zero, or the size of a later pivot, with its exponent raised
        by pivot_shift, is below the size of the first pivot
