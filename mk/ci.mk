@@ -1,0 +1,26 @@
+# the test command of the README: every step runs, and the summary counts them
+CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-control \
+            signoff-function place check-floorplan equivalence early
+CI_LOG   := build/ci
+
+.PHONY: ci signoff-function
+
+# lock, design, bench and mutants of the sign-off command, in a folder of their own
+signoff-function:
+	signoff run signoff/wasaga_iqc.toml --only lock,design,bench,mutants -j 3 --out build/signoff/function
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	  if [ $$verdict = FAIL ]; then tail -n 25 $(CI_LOG)/$$step.log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
