@@ -40,9 +40,15 @@ module wiq_lane (
   logic lane_srst_n;
   logic reset_done_q;
 
+  // the hold flop shifts scan data on a core_clk chain, so scan_en keeps
+  // it off the clear of the lane's synchronizer, whose flops shift too
+  logic lane_hold_n;
+
+  assign lane_hold_n = hold_n_q | scan_en;
+
   wiq_reset_sync u_lane_reset (
     .clk     (rx_fclk),
-    .rst_n   (hold_n_q),
+    .rst_n   (lane_hold_n),
     .scan_en (scan_en),
     .arst_n  (lane_arst_n),
     .srst_n  (lane_srst_n)
