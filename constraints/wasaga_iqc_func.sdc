@@ -77,8 +77,11 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12} {
   set clock [lindex $chain_clocks $chain]
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  # a lane chain starts on its falling-edge flops, so its scan input is
+  # launched on the falling edge and keeps the whole period less the budget
+  set edge [expr {$chain >= 9 ? "-clock_fall" : ""}]
+  set_input_delay {*}$outside {*}$edge -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
