@@ -111,7 +111,8 @@ First review
        hold cell, and the stated reason ran the wrong way.
      - SRAM clocks about 25 ps early, one delay cell per SRAM input in the
        channel, 55 ps of skew left for the registers.
-     - clock report (insertion and skew over all sinks at each corner),
+     - make own-checks, clock report (insertion and skew over all sinks at
+       each corner),
        signoff slack at FF
    * - R11
      - medium
@@ -187,6 +188,9 @@ Second review
        falling flop in one cycle and loses a bit.
      - In each lane chain the falling-edge flops are stitched first, then
        the rising-edge flops, and the shift delay must equal the flop count
-       (Specification, Test). Not built yet, because the chains are stitched
-       in a later stage.
-     - scan shift simulation, not written yet, in the test plan
+       (Specification, Test). The stitch script orders every chain so, and
+       checks it.
+     - * make scan-shift (shift simulation through every chain of the
+         netlist, delay against flop count; seen to fail on a chain with a
+         rising-edge flop ahead of a falling-edge one)
+       * scan record in runs/

@@ -712,7 +712,11 @@ Chain N runs from scan_in[N] to scan_out[N]. The chains follow these rules:
   equals its flop count.
 * A flop with an asynchronous reset has no scan twin in the kit. It gets a
   mux on its data input, and its clear is held inactive by scan_en as in the
-  reset synchronizers.
+  reset synchronizers. The kit has no two-input mux cell, so the mux is an
+  AO22 with an inverter of scan_en, both kept from later resizing and
+  remapping (dont_touch), since a repair that merged them lost the chain.
+* The lane-hold flop shifts data on a core_clk chain, so scan_en also holds
+  its path into the clear of the lane's reset synchronizer inactive.
 
 The kit's scan flop has an inverting output, so a chain may invert its data
 between flops. The scan shift simulation runs a pattern through every chain
