@@ -45,22 +45,42 @@ def cut(stream, antenna, start, offset, note, idle=False):
     return Slot(antenna, tx, rx[start - LEAD:start], rx[start:start + BLOCK], note)
 
 
-def two_paths(seed, separation, turn=-0.25):
+def two_paths(seed, separation):
     """Leakage on a direct path and a weaker one separation samples later, for antenna 0 only."""
     import numpy as np
     stream = model.scenario(n=6 * BLOCK, seed=seed)
     t = np.array([complex(*sample) for sample in stream["tx"]])
-    z = 0.5 * t
-    if separation:
-        z = z + 0.1 * np.concatenate([np.zeros(separation), t[:-separation]])
+    z = 0.5 * t + 0.1 * np.concatenate([np.zeros(separation), t[:-separation]])
     k1, k2 = model.imbalance(0.4, 3.0)
     x = k1 * z + k2 * np.conj(z)
-    if not separation:
-        # an image stronger than the signal puts the ideal tap 0 beyond full scale in both parts
-        x = 0.3 * z + 0.8 * np.exp(1j * turn * np.pi) * np.conj(z)
     rx = model.quantize(x * 0.5 * 32768 / np.max(np.abs(np.concatenate([x.real, x.imag]))))
     silent = [(0, 0)] * len(rx)
     return dict(tx=stream["tx"], rx=[rx, silent, silent, silent])
+
+
+def image_filter(seed, turn, gain=0.8, length=6):
+    """An image through a six-tap filter whose ideal taps lie beyond full scale in both parts, for antenna 0 only."""
+    import numpy as np
+    stream = model.scenario(n=6 * BLOCK, seed=seed)
+    t = np.array([complex(*sample) for sample in stream["tx"]])
+    z = 0.5 * t
+    x = 0.3 * z
+    for k in range(length):
+        delayed = np.concatenate([np.zeros(k), z[:len(z) - k]])
+        x = x + gain * np.exp(1j * np.pi * (turn + 0.5 * k)) * np.conj(delayed)
+    rx = model.quantize(x * 0.5 * 32768 / np.max(np.abs(np.concatenate([x.real, x.imag]))))
+    silent = [(0, 0)] * len(rx)
+    return dict(tx=stream["tx"], rx=[rx, silent, silent, silent])
+
+
+def alternating(level, value):
+    """A transmit reference that alternates in sign against a constant sample, for antenna 0 only.
+
+    Every even lag then correlates to zero, and c[-1] is (0, -level * value), a power of two whose
+    normalized imaginary part is exactly -2^23."""
+    tx = [(level if n % 2 == 0 else -level, 0) for n in range(BLOCK)]
+    return Slot(0, tx, [(0, value)] * LEAD, [(0, value)] * BLOCK,
+                "alternating reference against a constant sample, zero correlations and a conjugate of -2^23")
 
 
 def plans():
@@ -109,13 +129,15 @@ def plans():
              slots=[cut(two_paths(23, 3), 0, start(0), 3,
                         "second leakage path three samples later, the pivot search takes the last row at T = 4")]),
         dict(config=dict(mask=0x1, first=0, cycle=0, max_iterations=1, tx_offset=0, level=None, delta_shift=6),
-             slots=[cut(two_paths(29, 0), 0, start(0), 0,
-                        "image stronger than the signal, coefficients near full scale saturate at both edges")],
-             saturate=(-1, 1)),
+             slots=[cut(image_filter(37, 0.25), 0, start(1), 0,
+                        "image filter beyond full scale, every part of every tap saturates")],
+             saturate=True),
         dict(config=dict(mask=0x1, first=0, cycle=0, max_iterations=1, tx_offset=0, level=None, delta_shift=6),
-             slots=[cut(two_paths(31, 0, 0.75), 0, start(1), 0,
-                        "image stronger than the signal, the other edges of both parts")],
-             saturate=(1, -1))]
+             slots=[cut(image_filter(37, 1.25), 0, start(1), 0,
+                        "the same image turned by half a cycle, every part saturates at its other edge")],
+             saturate=True),
+        dict(config=dict(mask=0x1, first=0, cycle=0, max_iterations=1, tx_offset=0, level=None, delta_shift=6),
+             slots=[alternating(8, 1024)])]
     return cases
 
 
@@ -171,26 +193,27 @@ def converging_level(run, taps, initial):
 
 
 def saturating_start(run, taps, level, initial, base):
-    """Coefficients near full scale whose update saturates at both edges."""
+    """Every part of every tap at the edge towards which the first update steps, so that each saturates."""
     a = run["slots"][0].antenna
-    sign_i, sign_q = run["saturate"]
+    cfg = settings(run["config"], level)
+    first, _ = run_blocks(run, taps, level, initial, base)
+    toward = first[0]["w_new"]
     for edge in (30000, 24000, 16000):
         start = dict(initial)
-        start[a] = [(sign_i * edge, sign_q * edge)] + [(0, 0)] * (taps - 1)
+        start[a] = [(edge if wi > 0 else -edge, edge if wq > 0 else -edge) for wi, wq in toward]
         results, _ = run_blocks(run, taps, level, start, base)
-        first = results[0]
-        if first["outcome"] != "commit":
+        if results[0]["outcome"] != "commit":
             continue
-        raw = []
-        g = model.solve(first["corr"]["c"], first["corr"]["p"], first["corr"]["ctt"], taps,
-                        settings(run["config"], level)["delta_shift"], settings(run["config"], level)["pivot_shift"],
-                        level)["g"]
-        mu = settings(run["config"], level)["mu_shift"]
+        corr = results[0]["corr"]
+        g = model.solve(corr["c"], corr["p"], corr["ctt"], taps, cfg["delta_shift"], cfg["pivot_shift"], level)["g"]
+        saturated = True
         for (wi, wq), (gre, gim, ge) in zip(start[a], g):
-            raw += [wi - model.step(gre, ge, mu), wq - model.step(gim, ge, mu)]
-        if max(raw) > 32767 and min(raw) < -32768:
+            for w, v in ((wi, gre), (wq, gim)):
+                raw = w - model.step(v, ge, cfg["mu_shift"])
+                saturated = saturated and (raw > 32767 if w > 0 else raw < -32768)
+        if saturated:
             return start
-    raise SystemExit("taps %d: no start gives saturation at both edges" % taps)
+    raise SystemExit("taps %d: no start saturates every part of every tap" % taps)
 
 
 def write_results(path, case, taps):

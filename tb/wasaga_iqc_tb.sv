@@ -173,6 +173,7 @@ module wasaga_iqc_tb;
   real     core_period = 0.8889;
   real     core_high = 0.444;
   real     core_low = 0.445;
+  bit      core_stop = 1'b0;
 
   initial begin : clocks
     int period_ps;
@@ -182,6 +183,7 @@ module wasaga_iqc_tb;
     core_low = (period_ps - period_ps / 2) / 1000.0;
     forever begin
       #(core_low);
+      wait (!core_stop);
       cycle = cycle + 1;
       core_clk = 1'b1;
       ctl_clk = cycle[0];
@@ -202,11 +204,13 @@ module wasaga_iqc_tb;
   bit          lane_paused [4] = '{default: 1'b0};
   bit          lane_live [4] = '{default: 1'b0};
   bit          lane_corrupt [4] = '{default: 1'b0};
-  logic [32:0] lane_script [4][$];
+  // script entries: idle cycle, sample not expected at the output, pause after, sample
+  logic [34:0] lane_script [4][$];
   logic [31:0] lane_seed [4] = '{32'h1f2e3d4c, 32'h5a6b7c8d, 32'h9e0f1a2b, 32'h3c4d5e6f};
   longint      lane_count [4] = '{default: 0};
   logic [15:0] lane_epoch [4] = '{default: 16'h0};
   int          lane_stuck [4] = '{default: 0};
+  bit          lane_strict [4] = '{default: 1'b0};
   logic [3:0]  lane_enable_now = 4'h0;
   logic [3:0]  lane_reset_now = 4'h0;
 
@@ -255,22 +259,33 @@ module wasaga_iqc_tb;
   endtask
 
   task automatic lane_driver(input int l);
+    logic [34:0] entry;
     logic [31:0] value;
     logic        pause_after;
     logic        corrupt;
     forever begin
+      // a lane keeps its own time while core_clk is stopped
       while (lane_paused[l] || !lane_run[l] || (lane_script[l].size() == 0 && !lane_fill[l])) begin
-        @(posedge core_clk);
+        if (core_stop) begin
+          #(0.2);
+        end else begin
+          @(posedge core_clk or posedge core_stop);
+        end
       end
       if (lane_script[l].size() > 0) begin
-        {pause_after, value} = lane_script[l].pop_front();
+        entry = lane_script[l].pop_front();
       end else begin
-        value = next_fill(l);
-        pause_after = 1'b0;
+        entry = {3'b000, next_fill(l)};
       end
+      if (entry[34]) begin
+        lane_cycle(l, 8'h00, 8'h00, 1'b0, 1'b0);
+        continue;
+      end
+      value = entry[31:0];
+      pause_after = entry[32];
       corrupt = lane_corrupt[l];
       lane_corrupt[l] = 1'b0;
-      if (lane_live[l] && !corrupt) begin
+      if (lane_live[l] && !corrupt && !entry[33]) begin
         sent_q[l].push_back('{value: value, epoch: lane_epoch[l]});
       end
       lane_count[l]++;
@@ -506,6 +521,9 @@ module wasaga_iqc_tb;
   bit      unjudged [4] = '{default: 1'b0};
   longint  purge_cycle [4] = '{default: 0};
   int      skip_allow [4] = '{default: 0};
+  int      exact_left [4] = '{default: 0};
+  int      exact_drop [4] = '{default: 0};
+  int      exact_skip [4] = '{default: 0};
   longint  outputs [4] = '{default: 0};
   longint  output_count = 0;
   longint  quiet_from = 0;
@@ -634,7 +652,7 @@ module wasaga_iqc_tb;
       // the history is zero after a release, and every sample that fits starts a sequence
       h = '0;
       track_count[a] = 0;
-      for (int j = 0; j < sent_q[a].size() && j < RESYNC_WINDOW; j++) begin
+      for (int j = 0; j < sent_q[a].size() && j < (lane_strict[a] ? 1 : RESYNC_WINDOW); j++) begin
         x = sent_q[a][j].value;
         if (sent_q[a][j].epoch == lane_epoch[a] &&
             (correct(x, h, coef[a]) == y || (coef_pending[a] && correct(x, h, coef_next[a]) == y)) &&
@@ -649,11 +667,13 @@ module wasaga_iqc_tb;
       end
       if (found < 0) begin
         fail($sformatf("antenna %0d: output %08h matches none of the first %0d samples sent since its lane was released (%0d queued)",
-                       a, y, RESYNC_WINDOW, sent_q[a].size()));
+                       a, y, lane_strict[a] ? 1 : RESYNC_WINDOW, sent_q[a].size()));
         unjudged[a] = 1'b1;
+        lane_strict[a] = 1'b0;
         return;
       end
       synced[a] = 1'b1;
+      lane_strict[a] = 1'b0;
       for (int j = 0; j <= found; j++) begin
         void'(sent_q[a].pop_front());
       end
@@ -727,6 +747,17 @@ module wasaga_iqc_tb;
       void'(sent_q[a].pop_front());
     end
     history[a] = {history[a][MAX_TAPS-2:0], x};
+
+    // after the samples that a full FIFO held, the next ones must be missing
+    if (exact_left[a] > 0) begin
+      exact_left[a]--;
+      if (exact_left[a] == 0) begin
+        for (int j = 0; j < exact_drop[a] && sent_q[a].size() > 0; j++) begin
+          void'(sent_q[a].pop_front());
+        end
+        skip_allow[a] = exact_skip[a];
+      end
+    end
   endfunction
 
   always @(posedge core_clk) begin : output_check
@@ -828,6 +859,30 @@ module wasaga_iqc_tb;
     end while (((status[3:0] & status[7:4] & mask) != mask) && guard < 400);
     if (guard >= 400) begin
       fail($sformatf("lanes %04b not ready and locked, LANE_STATUS %08h", mask, status));
+    end
+  endtask
+
+  // lanes released with their clocks stopped, then idle cycles, two samples to lock on, which are never
+  // written, and the scripted samples; the first output of each must be the first scripted sample
+  task automatic release_aligned(input logic [3:0] mask, input int samples, input bit pause);
+    lane_control(lane_enable_now & ~mask, lane_reset_now);
+    for (int l = 0; l < 4; l++) begin
+      if (mask[l]) begin
+        lane_fill[l] = 1'b0;
+      end
+    end
+    core_wait(20);
+    lane_control(lane_enable_now | mask, lane_reset_now);
+    for (int l = 0; l < 4; l++) begin
+      if (mask[l]) begin
+        lane_strict[l] = 1'b1;
+        repeat (12) lane_script[l].push_back({3'b100, 32'h0});
+        repeat (2) lane_script[l].push_back({3'b010, next_fill(l)});
+        for (int n = 0; n < samples; n++) begin
+          lane_script[l].push_back({2'b00, (pause && n == samples - 1), next_fill(l)});
+        end
+        lane_fill[l] = !pause;
+      end
     end
   endtask
 
@@ -1144,7 +1199,8 @@ module wasaga_iqc_tb;
     s = decode_status(data);
   endtask
 
-  task automatic wait_armed(input int a, input int iteration);
+  task automatic wait_armed(input int a, input int iteration, input logic [3:0] converged = 4'h0,
+                            input logic [3:0] limit = 4'h0);
     status_t s;
     longint start;
     start = cycle;
@@ -1164,6 +1220,10 @@ module wasaga_iqc_tb;
     end
     if (s.iteration != 8'(iteration)) begin
       fail($sformatf("antenna %0d armed at iteration %0d, expected %0d", a, s.iteration, iteration));
+    end
+    if (s.converged != converged || s.limit_reached != limit) begin
+      fail($sformatf("antenna %0d armed at iteration %0d with converged %04b and limit %04b, expected %04b and %04b", a,
+                     iteration, s.converged, s.limit_reached, converged, limit));
     end
   endtask
 
@@ -1219,7 +1279,8 @@ module wasaga_iqc_tb;
     return total / (ctt * ctt);
   endfunction
 
-  task automatic run_block(input int b, input int iteration, input int tx_offset, input bit last, input int run);
+  task automatic run_block(input int b, input int iteration, input int tx_offset, input bit last, input int run,
+                           input logic [3:0] converged, input logic [3:0] limit);
     int          slot;
     int          a;
     int          outcome;
@@ -1248,7 +1309,7 @@ module wasaga_iqc_tb;
       end
     end
 
-    wait_armed(a, iteration);
+    wait_armed(a, iteration, converged, limit);
     reg_read(REG_EST_UPDATES, updates_before);
     reg_read(REG_EST_DISCARDS, discards_before);
 
@@ -1397,6 +1458,33 @@ module wasaga_iqc_tb;
     end
   endtask
 
+  // a converged antenna that the loop cycles back to keeps its flag through a block that reaches neither the
+  // level nor the limit, here a transmit gap discard
+  task automatic cycle_back(input status_t done);
+    int          a;
+    status_t     s;
+    logic [31:0] discards;
+    a = 0;
+    while (!done.converged[a]) begin
+      a++;
+    end
+    reg_read(REG_EST_DISCARDS, discards);
+    reg_write(REG_EST_CTRL, 32'((1 << (a + 8)) | (a << 4) | 3));
+    wait_armed(a, 0, done.converged, done.limit_reached);
+    for (int n = 0; n < 100; n++) begin
+      tx_script.push_back(next_fill(a));
+    end
+    wait_armed(a, 1, done.converged, done.limit_reached);
+    reg_write(REG_EST_CTRL, 32'((1 << (a + 8)) | (a << 4)));
+    core_wait(20);
+    read_status(s);
+    if (s.busy || s.iteration != 8'd1) begin
+      fail($sformatf("run cleared after cycling back to antenna %0d: busy %b iteration %0d", a, s.busy, s.iteration));
+    end
+    discards[15:8] = discards[15:8] + 1;
+    reg_expect(REG_EST_DISCARDS, discards, "transmit gap after cycling back");
+  endtask
+
   // with every masked antenna done and cycle clear, setting run again starts no block, and restart
   // clears the flags
   task automatic run_again(input int r, input status_t done);
@@ -1412,6 +1500,9 @@ module wasaga_iqc_tb;
     end
     reg_expect(REG_EST_UPDATES, updates, "run set again");
     reg_write(REG_EST_CTRL, 32'((run_mask[r] << 8) | (run_first[r] << 4)));
+    if (done.converged != 4'h0 && run_iterations[r] > 1) begin
+      cycle_back(done);
+    end
     reg_write(REG_EST_CTRL, 32'((run_mask[r] << 8) | (run_first[r] << 4) | 4));
     core_wait(20);
     read_status(s);
@@ -1455,7 +1546,7 @@ module wasaga_iqc_tb;
         int a;
         b = run_block_first[r] + i;
         a = block_antenna[b];
-        run_block(b, iteration[a], run_offset[r], i == run_blocks[r] - 1, r);
+        run_block(b, iteration[a], run_offset[r], i == run_blocks[r] - 1, r, converged, limit);
         iteration[a]++;
         if (block_outcome[b] == OUTCOME_CONVERGED) begin
           converged[a] = 1'b1;
@@ -1516,12 +1607,44 @@ module wasaga_iqc_tb;
     reg_expect(REG_LANE_FAULT, 32'h0000_000F, "every lane above the corrector's share overflows");
   endtask
 
+  // an arm that has seen no tx_valid beat is dropped, and not counted, when run clears or restart is written
+  task automatic arms_dropped();
+    status_t     s;
+    logic [31:0] updates;
+    logic [31:0] discards;
+    reg_read(REG_EST_UPDATES, updates);
+    reg_read(REG_EST_DISCARDS, discards);
+    reg_write(REG_EST_CTRL, 32'h0000_0211);
+    wait_armed(1, 0);
+    reg_write(REG_EST_CTRL, 32'h0000_0210);
+    core_wait(20);
+    read_status(s);
+    if (s.busy || s.phase != 3'd0 || s.antenna != 2'd1 || s.iteration != 8'd0) begin
+      fail($sformatf("run cleared while armed: busy %b phase %0d antenna %0d iteration %0d", s.busy, s.phase, s.antenna,
+                     s.iteration));
+    end
+    reg_write(REG_EST_CTRL, 32'h0000_0211);
+    wait_armed(1, 0);
+    reg_write(REG_EST_CTRL, 32'h0000_0625);
+    wait_armed(2, 0);
+    reg_write(REG_EST_CTRL, 32'h0000_0620);
+    core_wait(20);
+    read_status(s);
+    if (s.busy || s.antenna != 2'd2 || s.iteration != 8'd0 || s.converged != 4'h0 || s.limit_reached != 4'h0) begin
+      fail($sformatf("restart while armed: busy %b antenna %0d iteration %0d converged %04b limit %04b", s.busy,
+                     s.antenna, s.iteration, s.converged, s.limit_reached));
+    end
+    reg_expect(REG_EST_UPDATES, updates, "arms dropped");
+    reg_expect(REG_EST_DISCARDS, discards, "arms dropped");
+  endtask
+
   task automatic test_discards();
     watchdog_ns = $realtime + 250000.0;
     start_traffic(4'hF);
     measure_stuck(4'hF);
     run_estimation("discards", 1'b0);
     check_coefficients("after the discards");
+    arms_dropped();
   endtask
 
   task automatic test_subband();
@@ -2171,6 +2294,43 @@ module wasaga_iqc_tb;
     wait_lanes_ready(4'hF);
     core_wait(1500);
     reg_expect(REG_LANE_FAULT, 32'h0, "after the lane faults");
+
+    // each FIFO holds exactly eight samples while core_clk stops; one sample has been read first, so the
+    // read pointer is not at its reset value
+    release_aligned(4'hF, 2, 1'b1);
+    for (int l = 0; l < 4; l++) begin
+      while (!lane_paused[l]) begin
+        @(posedge core_clk);
+      end
+    end
+    core_wait(60);
+    for (int l = 0; l < 4; l++) begin
+      if (!synced[l] || sent_q[l].size() != 1) begin
+        fail($sformatf("lane %0d: %0d samples outstanding before core_clk stops, expected 1", l, sent_q[l].size()));
+      end
+      exact_left[l] = 8;
+      exact_drop[l] = 1;
+      exact_skip[l] = 24;
+    end
+    @(negedge core_clk);
+    core_stop = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      lane_fill[l] = 1'b1;
+      lane_paused[l] = 1'b0;
+    end
+    #(60.0);
+    core_stop = 1'b0;
+    core_wait(300);
+    for (int l = 0; l < 4; l++) begin
+      if (exact_left[l] != 0) begin
+        fail($sformatf("lane %0d: %0d of the eight held samples missing after core_clk restarts", l, exact_left[l]));
+      end
+    end
+    reg_expect(REG_LANE_FAULT, 32'h0000_000F, "every lane overflows while core_clk stops");
+    reg_expect(REG_LANE_STATUS, 32'h0000_00FF, "lanes stay locked through the overflow");
+    reg_write(REG_LANE_FAULT, 32'h0000_000F);
+    core_wait(300);
+    reg_expect(REG_LANE_FAULT, 32'h0, "after the overflow while core_clk stopped");
   endtask
 
   task automatic test_schedule();
@@ -2227,6 +2387,16 @@ module wasaga_iqc_tb;
     lane_control(4'hF, 4'h0);
     wait_lanes_ready(4'hF);
     core_wait(800);
+
+    // a released lane locks on two complete samples and writes from the third
+    release_aligned(4'hF, 4, 1'b0);
+    wait_lanes_ready(4'hF);
+    core_wait(200);
+    for (int l = 0; l < 4; l++) begin
+      if (!synced[l] || lane_strict[l]) begin
+        fail($sformatf("lane %0d: no output since its aligned release", l));
+      end
+    end
 
     // a lane clock stopped across core_rst_n and restarted late
     #(0.3);
