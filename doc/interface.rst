@@ -684,6 +684,10 @@ EST_STATUS (0x030)
      - 0
      - bit a is set when antenna a reached max_iterations
 
+The converged and limit_reached bits of an antenna give the outcome of its
+last finished pass. A later pass of the same antenna writes both bits again
+when it finishes, and restart or a core reset clears them.
+
 Estimation results
 ~~~~~~~~~~~~~~~~~~
 
