@@ -111,7 +111,7 @@ First review
        hold cell, and the stated reason ran the wrong way.
      - SRAM clocks about 25 ps early, one delay cell per SRAM input in the
        channel, 55 ps of skew left for the registers.
-     - make own-checks, clock report (insertion and skew over all sinks at
+     - make clock-report (insertion and skew over all sinks at
        each corner),
        signoff slack at FF
    * - R11

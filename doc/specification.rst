@@ -750,22 +750,22 @@ Interface, Timing at the ports.
      - signoff crossings, constrained
    * - core_clk insertion
      - 350 ps
-     - clock report
+     - make clock-report
    * - core_clk skew, SRAM pins included
      - 80 ps
-     - clock report
+     - make clock-report
    * - rx_fclk insertion
      - 350 ps
-     - clock report
+     - make clock-report
    * - Per-lane spread of data minus clock arrival
      - 50 ps, every lane, every corner
-     - per-lane skew report
+     - make lane-skew
    * - Clock slew
      - 60 ps, trees built to it at SS
-     - signoff clocks
+     - signoff clocks, make clock-slew (every pin of every tree)
    * - Corrector latency
      - 11 cycles
-     - RTL assertion, latency report
+     - RTL assertion, make latency
    * - Update time
      - 13,999 cycles
      - signoff goals (bench_max_update_cycles)
@@ -774,7 +774,7 @@ Interface, Timing at the ports.
      - signoff goals (bench_min_corrector_msps)
    * - SLVT share
      - 28% of cells
-     - Vt report
+     - make vt-share
    * - Static IR drop
      - 3% per rail at SS, 4 mW per SRAM
      - signoff ir
