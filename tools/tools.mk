@@ -15,6 +15,9 @@ PNR_EXE      ?= $(shell command -v $(PNR))
 PNR_RUN      ?= $(PNR) -no_init -no_splash -exit
 FLOW_MAKE    ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 
+# the router's tree builder makes pin latencies, set before the tree, into skew
+PNR_TREE_ARGS ?= -latency_as_skew
+
 # equivalence: writes its job file and runs the checker
 EQUIV_RUN    ?= tools/equiv.sh
 
