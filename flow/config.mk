@@ -50,4 +50,29 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 
+# scan chains are stitched by location once the cells have places. The pins are
+# placed with the floorplan, so the flow skips its placement without pins and
+# the first placement is the one with them. Nothing is sourced while the script is absent.
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(PROJECT_DIR)/flow/scan_stitch.tcl)
+
+# the constraints again once the tree stands, under a name that outlives the floorplan
+export TIMING_SDC          = $(SDC_FILE)
+
+# clock tree: lvt buffers, clock wires estimated on m5, sram clock pins early.
+# TREE_ARGS holds the router's own options for the builder, from the tool include.
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS            = -buf_list {$(CTS_BUF_LIST)} $(TREE_ARGS)
+export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(PROJECT_DIR)/flow/post_tree.tcl
+
+# timing repair, in ps; hold is repaired at both corners of the session
+export SETUP_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN   = 8
+export TNS_END_PERCENT     = 100
+
+# routing, repaired again on global-route wires
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
 export SKIP_REPORT_METRICS = 1

@@ -24,3 +24,15 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the whole sign-off from a clean checkout: the layout to GDS with its ECO,
+# the sign-off command, then the project's own scripts, each run whatever
+# the one before it gave
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in signoff-full scan-shift own-checks; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "make signoff failed:$${failed:- none}"; \
+	test -z "$$failed"

@@ -8,6 +8,7 @@ listed_rtl    := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load
 rtl_sources   := $(listed_rtl) $(filter-out $(listed_rtl),$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: synth floorplan place early check-floorplan equivalence layout-picture synth-taps flow-clean FORCE
+.PHONY: tree global-route route final eco handoff signoff-slack signoff-full route-picture
 
 # a stage's key changes only with the content of its inputs, so that a stage
 # reruns when, and only when, something it reads has changed
@@ -52,10 +53,11 @@ orfs_results := $(FLOW_DIR)/orfs/results/asap7/$(FLOW_TOP)/base
 orfs_logs    := $(FLOW_DIR)/orfs/logs/asap7/$(FLOW_TOP)/base
 orfs_reports := $(FLOW_DIR)/orfs/reports/asap7/$(FLOW_TOP)/base
 orfs         := $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(orfs_work) \
-                NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(synth_netlist))
+                NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(synth_netlist)) \
+                TREE_ARGS="$(PNR_TREE_ARGS)"
 
 floorplan_inputs := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/grid.tcl
-place_inputs     := flow/config.mk flow/place.tcl
+place_inputs     := flow/config.mk flow/place.tcl $(wildcard flow/scan_stitch.tcl)
 
 floorplan: $(orfs_results)/2_floorplan.def
 place: $(orfs_results)/3_place.def
@@ -80,6 +82,99 @@ $(orfs_results)/3_place.def: $(FLOW_DIR)/place.key $(orfs_results)/2_floorplan.d
 	$(orfs) do-place
 	DB_IN=$(orfs_results)/3_place.odb DEF_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $(orfs_logs)/3_def.log 2>&1
 	@grep "worst setup" $(orfs_logs)/3_5_place_dp.log
+
+# clock tree and the timing repair that follows it
+tree_inputs  := flow/config.mk flow/tree.tcl flow/post_tree.tcl $(FLOW_SDC) tools/tools.mk
+route_inputs := flow/config.mk flow/global_route.tcl
+
+tree: $(orfs_results)/4_cts.def
+global-route: $(orfs_results)/5_1_grt.odb
+route: $(orfs_results)/5_route.def
+final: $(orfs_results)/6_final.gds
+
+$(FLOW_DIR)/tree.key: $(FLOW_DIR)/place.key FORCE
+	$(call content_key,$(FLOW_DIR)/place.key $(tree_inputs))
+
+$(orfs_results)/4_cts.def: $(FLOW_DIR)/tree.key $(orfs_results)/3_place.def
+	rm -f $(orfs_results)/[456]_*
+	$(orfs) do-cts
+	DB_IN=$(orfs_results)/4_cts.odb DEF_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $(orfs_logs)/4_def.log 2>&1
+	@grep -A3 "worst slack" $(orfs_reports)/4_tree_timing.rpt | head -8
+
+# global routing, with repair on its wires; detailed routing starts from it
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/tree.key FORCE
+	$(call content_key,$(FLOW_DIR)/tree.key $(route_inputs))
+
+$(orfs_results)/5_1_grt.odb: $(FLOW_DIR)/route.key $(orfs_results)/4_cts.def
+	rm -f $(orfs_results)/[56]_*
+	$(orfs) do-grt
+	@grep "worst setup" $(orfs_logs)/5_1_grt.log
+
+$(orfs_results)/5_route.def: $(orfs_results)/5_1_grt.odb
+	rm -f $(orfs_results)/5_2_* $(orfs_results)/5_3_* $(orfs_results)/5_route.* $(orfs_results)/6_*
+	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB_IN=$(orfs_results)/5_route.odb DEF_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $(orfs_logs)/5_def.log 2>&1
+
+# extraction, final netlist and the stream with the platform's layer map
+$(orfs_results)/6_final.gds: $(orfs_results)/5_route.def
+	rm -rf $(eco_dir)
+	$(orfs) do-finish do-gds
+	@test -s $@
+
+# the last misses, mended on the routed database in two rounds: hold in the
+# shift mode, whose functional inputs have no budget to spare, then setup and
+# hold in the functional mode. Each round extracts the wires it starts from.
+# The shift round keeps a margin of 5 ps only: 8 ps padded 566 endpoints with
+# 2,198 buffers where 36 had missed, and 3 ps left 8 of them 1.2 ps short at FF.
+eco_dir     := $(FLOW_DIR)/eco
+eco_results := $(FLOW_DIR)/orfs/results/asap7/$(FLOW_TOP)/eco
+eco_run      = TIMING_SDC=$(1) REPAIR="$(2)" HOLD_MARGIN=$(5) DB_IN=$(3) DB_OUT=$(eco_dir)/$(4).odb DEF_OUT=$(eco_dir)/$(4).def \
+               VERILOG_OUT=$(eco_dir)/$(4).v REPORT_OUT=$(eco_dir)/$(4)_timing.rpt \
+               SCAN_EN_FREE=1 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+               $(PNR_RUN) flow/eco.tcl > $(eco_dir)/$(4).log 2>&1 || { tail -30 $(eco_dir)/$(4).log; exit 1; }
+
+eco: $(eco_dir)/$(FLOW_TOP).gds
+
+$(eco_dir)/shift.odb: $(orfs_results)/6_final.gds flow/eco.tcl constraints/wasaga_iqc_shift.sdc
+	@mkdir -p $(eco_dir)
+	$(call eco_run,constraints/wasaga_iqc_shift.sdc,-hold,$(orfs_results)/6_final.odb,shift,5)
+	@grep -A1 "worst slack" $(eco_dir)/shift_timing.rpt
+
+$(eco_dir)/$(FLOW_TOP).odb: $(eco_dir)/shift.odb $(FLOW_SDC)
+	$(call eco_run,$(FLOW_SDC),,$(eco_dir)/shift.odb,$(FLOW_TOP),8)
+	@grep -A1 "worst slack" $(eco_dir)/$(FLOW_TOP)_timing.rpt
+
+$(eco_dir)/$(FLOW_TOP).gds: $(eco_dir)/$(FLOW_TOP).odb
+	@mkdir -p $(eco_results) $(FLOW_DIR)/orfs/logs/asap7/$(FLOW_TOP)/eco
+	cp $(eco_dir)/$(FLOW_TOP).def $(eco_results)/6_final.def
+	$(orfs) FLOW_VARIANT=eco do-gds
+	cp $(eco_results)/6_final.gds $@
+
+# stable paths of the mended layout, for sign-off and the project's own
+# measurements. A file is copied only where it differs, and never in place,
+# since a sign-off run may be reading it.
+handoff_dir := $(FLOW_DIR)/final
+
+handoff: $(eco_dir)/$(FLOW_TOP).gds
+	@mkdir -p $(handoff_dir)
+	@for kind in odb def v gds; do \
+	  cmp -s $(eco_dir)/$(FLOW_TOP).$$kind $(handoff_dir)/$(FLOW_TOP).$$kind || \
+	    { cp $(eco_dir)/$(FLOW_TOP).$$kind $(handoff_dir)/$(FLOW_TOP).$$kind.new && \
+	      mv -f $(handoff_dir)/$(FLOW_TOP).$$kind.new $(handoff_dir)/$(FLOW_TOP).$$kind; } || exit 1; \
+	done
+
+# slack and electrical checks between layouts, and the whole sign-off
+signoff-slack: handoff
+	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --only slack,electrical --out build/signoff/slack -j $(FLOW_THREADS)
+
+signoff-full: handoff
+	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --out build/signoff/full -j $(FLOW_THREADS) --record
+
+# a small picture of the routed layout
+route-picture: handoff
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(handoff_dir)/$(FLOW_TOP).def) IMAGE_OUT=$(abspath runs/wasaga_iqc_route.png) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
+	@test -s runs/wasaga_iqc_route.png
 
 # constraints and taps of the placed design, judged by the sign-off command
 early: $(orfs_results)/3_place.def

@@ -7,3 +7,15 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,working tree while units landed,place,-0.422,-1.167,-0.014,0.099,,11693,74747,scan_en given the whole period in the flow; axi readies from core_clk remain
 2026-12-25,d9f7d2c with flow files uncommitted,place,0.059,0.000,-0.015,0.099,,11735,74901,core_clk +0.059 slow corner; hold before the clock tree
 2026-12-25,TAPS=3 on 7afa60b,place,0.057,0.000,-0.014,,,9756,63208,core 212.328 x 142.56; outline derived again for TAPS 3
+2026-12-25,working tree with backend files uncommitted,cts tree 1,0.011,0.000,0.008,,,,,sram clock pins hung on leaf-buffer inputs after the tree; buffer read registers at 359 ps; 3599 hold buffers
+2026-12-25,working tree with backend files uncommitted,cts tree 2,0.011,0.000,0.008,,,,,one buffer a sram; srams 40 to 60 ps late; 2919 hold buffers
+2026-12-25,working tree with backend files uncommitted,cts tree 3,0.012,0.000,0.008,,,,,srams on the tree 35 ps early asked; ctl_clk delayed to core_clk mean; 1331 hold buffers
+2026-12-25,working tree with backend files uncommitted,cts tree 4,0.019,0.000,0.008,,,,,28 ps asked; lane capture flops on one buffer each; 1607 hold buffers
+2026-12-25,working tree with backend files uncommitted,global route tree 4,0.047,0.000,0.008,0,,,,overflow cleared in two extra iterations
+2026-12-25,working tree with backend files uncommitted,route tree 4,,,,0,0,10195,67417,detailed route clean after four iterations; 408521 um of wire
+2026-12-25,working tree with backend files uncommitted,signoff first,0.060,,-0.020,0,0,10195,67417,SIGNOFF FAIL: coverage structure crossings slack electrical; see signoff_first.rst
+2026-12-25,01f0693 with backend files uncommitted,eco shift margin 3 ps,0.033,0.000,0.008,,0,,,shift round 111 hold buffers on 36 endpoints; func round 22 hold buffers; slack on the eco's own extraction
+2026-12-25,01f0693 with backend files uncommitted,signoff second,0.040,,-0.001,0,0,10069,65881,SIGNOFF FAIL: slack only; hold shift FF -1.2 ps on 8 endpoints, worst rx_data0[5] to its capture flop
+2026-12-25,01f0693 with backend files uncommitted,eco shift margin 5 ps,0.034,0.000,0.008,,0,,,shift round 121 hold buffers on 36 endpoints; func round 19 hold buffers
+2026-12-25,01f0693 with backend files uncommitted,signoff slack electrical,0.043,,0.001,,,,,both pass; hold shift FF +0.8 ps is the least
+2026-12-25,01f0693 with backend files uncommitted,signoff eco,0.043,,0.001,0,0,10071,65888,SIGNOFF PASS; see signoff_eco.rst

@@ -31,3 +31,30 @@ scheme = "reset"
 from = ["core_rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released by a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.write_gray_q", "g_lane[*].u_lane.u_fifo.read_gray_q", "g_lane[*].u_lane.u_capture.locked_q", "g_lane[*].u_lane.u_capture.overflow_q", "g_lane[*].u_lane.u_capture.frame_error_q"]
+reason = "Gray pointers, the lock level and the overflow and frame-error toggles of each lane enter two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_lane.hold_n_q", "g_lane[*].u_lane.reset_done_q"]
+modes = ["func"]
+reason = "the lane hold clears the lane's reset synchronizer asynchronously, and reset-done returns to core_clk through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_fifo.memory_q"]
+to = ["u_scheduler.issue_data"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the engine answers OKAY or SLVERR only, so the low bit of every response is 0"
+
+[[coverage.exclude]]
+module = "wiq_estimation_control"
+text = ["default: begin"]
+reason = "the sequencer state takes only its six enumerated codes from reset on, so no input reaches the default arm of its case"

@@ -1,0 +1,76 @@
+set platform $::env(PLATFORM_DIR)
+
+# slow and fast libraries, lvt and slvt, with the sram's one view in both
+define_corners slow fast
+foreach corner {slow fast} code {SS FF} {
+  foreach flavor {LVT SLVT} {
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${code}_nldm_2*]] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+read_db $::env(DB_IN)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*}
+
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# every cell as it stands, to find what the repair moved, resized or added
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing {*}$::env(REPAIR) -setup_margin 5 -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+
+# the wires of every net on a changed cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::info FLW 961 "routing [dict size $touched] nets again"
+
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(DB_OUT)]_drc.rpt -verbose 1
+
+# the rows of either flavor take their own fill
+set fillers {}
+foreach flavor {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$flavor }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)
+write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $::env(VERILOG_OUT)
+
+# timing of the mended layout on its own extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set report $::env(REPORT_OUT)
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
