@@ -1,13 +1,13 @@
 # the test command of the README: every step runs, and the summary counts them
 CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-control \
-            signoff-function place check-floorplan equivalence early
+            signoff-function place check-floorplan scan-shift equivalence early
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function
 
-# lock, design, bench and mutants of the sign-off command, in a folder of their own
+# lock, design, bench, coverage and mutants of the sign-off command, in a folder of their own
 signoff-function:
-	signoff run signoff/wasaga_iqc.toml --only lock,design,bench,mutants -j 3 --out build/signoff/function
+	signoff run signoff/wasaga_iqc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 ci:
 	@mkdir -p $(CI_LOG)
