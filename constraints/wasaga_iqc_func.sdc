@@ -73,9 +73,11 @@ set_output_delay {*}$ctl_outside -min 0 $axi_outputs
 set_input_delay {*}$core_outside -max [expr {$scan_en_free ? 0 : 355.6}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3}
+# periods written out, since a generated clock has no period before timing is updated
+set chain_periods {888.9 888.9 888.9 888.9 888.9 888.9 888.9 888.9 1777.8 2034.5 2034.5 2034.5 2034.5}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12} {
   set clock [lindex $chain_clocks $chain]
-  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set budget [expr {0.4 * [lindex $chain_periods $chain]}]
   set outside [at_mean_arrival $clock]
   # a lane chain starts on its falling-edge flops, so its scan input is
   # launched on the falling edge and keeps the whole period less the budget
