@@ -511,7 +511,20 @@ cell area at RTL freeze, and the outline is frozen then.
 The first estimate is replaced by the figure from the synthesis at T = 3.
 The height is a multiple of 2.16 um, the least common multiple of the row
 height and the M4 track pitch, so the SRAM pins of both rows fall on tracks.
-The outline is frozen at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at T = 3 with the outline above: a core of 212.328 x
+142.56 um (30,269 um2) inside a die of 216.648 x 146.88 um (31,821 um2), from
+56% utilization of the synthesized cells and the twelve SRAMs (Floorplan
+derivation, run record; the die area is the one that the sign-off command
+read in the run recorded under Sign-off after the ECO stage). The placed
+layout fills 61.6% of the core. Derived from the placed cells instead, the
+outline would be 221.346 x 146.88 um; that layout missed hold in the shift
+mode and was not adopted (Outline from the placed cells, run record). Any
+later change of the RTL needs a reason from a report, a review or a failing
+test, and is made as an ECO.
 
 Regions
 ~~~~~~~

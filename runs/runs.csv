@@ -19,3 +19,4 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,01f0693 with backend files uncommitted,eco shift margin 5 ps,0.034,0.000,0.008,,0,,,shift round 121 hold buffers on 36 endpoints; func round 19 hold buffers
 2026-12-25,01f0693 with backend files uncommitted,signoff slack electrical,0.043,,0.001,,,,,both pass; hold shift FF +0.8 ps is the least
 2026-12-25,01f0693 with backend files uncommitted,signoff eco,0.043,,0.001,0,0,10071,65888,SIGNOFF PASS; see signoff_eco.rst
+2026-12-25,b5080c3 with core 221.346 x 146.88,signoff outline from placed cells,,,-0.013,,,,,SIGNOFF FAIL: slack; hold shift FF -12.6 ps on 36 lane 3 inputs; see outline_placed.rst

@@ -9,11 +9,11 @@ solves a small least-squares system and updates each antenna's coefficients.
 It is one flat level, `wasaga_iqc`, in ASAP7, handed to chip integration as a
 partition. The specification is in [doc/](doc/index.rst).
 
-![placed layout](runs/wasaga_iqc_place.png)
+![routed layout](runs/wasaga_iqc_route.png)
 
-The picture is the placement density of run 4 in
-[runs/place.rst](runs/place.rst): SRAMs in two rows on the east, lanes on the
-west edge.
+The routed layout of the run in [runs/signoff_eco.rst](runs/signoff_eco.rst),
+drawn with its placement density: twelve SRAMs in two rows on the east, the
+four lanes on the west edge, the corrector between them.
 
 ## State
 
