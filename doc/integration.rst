@@ -146,9 +146,11 @@ stages and the targets that write the views are not written yet.
 Sign-off state
 --------------
 
-The partition is not signed off. At this revision no routed layout has been
-made, so none of the layout, timing, power and deck checks of sign-off has
-been run on it, and the hand-off views do not exist yet. The scan chains are
-not stitched, and the scan shift simulation through every chain has not been
-written (Design review, S5). The outline (210 x 141 um) is the first
-estimate from the Specification and is not yet frozen.
+The routed layout at the frozen outline (Specification, RTL freeze) passes
+the whole sign-off in both modes at SS, TT and FF, and the project's own
+measurements of the lanes, the clock trees, the Vt share and the outputs
+after reset pass with it (Sign-off from a clean checkout, run record). The
+GDS, DEF and netlist are written by make signoff under build/flow/final. Make
+does not yet write the LEF, the SS and FF timing views and the SPEF as
+hand-off files of their own. Power, IR drop and the paths through the SRAMs
+rest on the SRAM's typical-only view and are estimates.

@@ -38,3 +38,15 @@ and not here. No second round was run, so the frozen outline stays the one
 derived from the synthesized cells, which also gives the smaller die. The
 outline from placed cells, and a hold margin for the lane inputs in the shift
 mode that does not rest on the ECO's own extraction, remain open.
+
+A second round with the ECO's shift margin raised from 5 to 12 ps (the ECO
+reported +12.0 ps on its own extraction) did worse at sign-off, read by
+``make signoff-slack``::
+
+   fail hold/shift/SS: -0.027167 ns (at least 0), rx_data3[5] to g_lane[3].u_lane.u_capture.rise_q[5]$_DFF_P_/D; 36 of 22669 endpoints miss, by 0.232 ns in all
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: rx_data3[5]
+
+The ECO's hold buffer went in between the port and its input buffer, and the
+ECO's own extraction does not see what sign-off sees on those paths, so the
+rounds do not converge. The attempt was stopped there. The cause to work on
+is the lane 3 input paths of the shift mode, not the outline.

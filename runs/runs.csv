@@ -20,3 +20,5 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,01f0693 with backend files uncommitted,signoff slack electrical,0.043,,0.001,,,,,both pass; hold shift FF +0.8 ps is the least
 2026-12-25,01f0693 with backend files uncommitted,signoff eco,0.043,,0.001,0,0,10071,65888,SIGNOFF PASS; see signoff_eco.rst
 2026-12-25,b5080c3 with core 221.346 x 146.88,signoff outline from placed cells,,,-0.013,,,,,SIGNOFF FAIL: slack; hold shift FF -12.6 ps on 36 lane 3 inputs; see outline_placed.rst
+2026-12-25,22c734e with core 221.346 x 146.88 and shift ECO margin 12 ps,signoff slack electrical,,,-0.027,,,,,FAIL: hold shift SS -27.2 ps on 36 lane 3 inputs; rx_data3[5] without port buffer after the ECO
+2026-12-25,b5080c3 clean clone,signoff make signoff,0.043,0.000,0.001,0,0,10071,65888,SIGNOFF PASS and own checks pass; see signoff_clean.rst
