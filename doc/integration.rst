@@ -140,8 +140,8 @@ Hand-off views
 The views are built by make from a clean checkout. The timing views are
 written from constraints without the driving cell at the clock ports,
 because that cell's delay would otherwise be counted into every arc. At this
-revision the make targets reach placement (make place), and the later
-stages and the targets that write the views are not written yet.
+revision make writes the GDS, the DEF and the netlist (make handoff); the
+targets that write the LEF and the timing views are not written yet.
 
 Sign-off state
 --------------
