@@ -12,7 +12,7 @@ to the build folder, so the RTL itself was not edited.
 
 Each run used the slow-corner LVT and SLVT libraries, the functional
 constraints and registers kept as written, on 8 threads, in about 30 s. The
-figures are synthesis's own (its FLOW-040 note). Cell area leaves out the
+figures are the synthesis estimate. Cell area leaves out the
 twelve SRAMs (8,426.9 um2).
 
 ====  ========  =========  ==============  =====================
