@@ -21,8 +21,8 @@ export CORNER          = WC
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*
 
 # floorplan: core and die in um, derived in the floorplan run record
-export CORE_WIDTH      = 212.328
-export CORE_HEIGHT     = 142.56
+export CORE_WIDTH      = 221.346
+export CORE_HEIGHT     = 146.88
 export CORE_MARGIN_X   = 2.16
 export CORE_MARGIN_Y   = 2.16
 export DIE_AREA        = $(shell awk 'BEGIN { printf "0 0 %.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y) }')

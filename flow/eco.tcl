@@ -30,10 +30,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# the buffers at the input ports stay: a repair once took one out, and the
+# port then met logic directly
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers $inst }
+  }
+}
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
+
 remove_fillers
 global_route -start_incremental
 repair_timing {*}$::env(REPAIR) -setup_margin 5 -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
+foreach inst $port_buffers { $inst setDoNotTouch 0 }
 
 # the wires of every net on a changed cell are routed again
 set touched {}

@@ -20,9 +20,11 @@ proc port_flops {net} {
   return $flops
 }
 
-# each lane's capture flops hang on one buffer of their own beside the pins, fed
-# from the net above the leaf buffers that the builder gave them, so that the
-# nine data paths of a lane see one clock arrival
+# each lane's capture flops hang on one buffer of their own beside the pins, so
+# that the nine data paths of a lane see one clock arrival. The buffer is fed
+# from the tree's first net below the port: fed from the net above the leaves,
+# it came a level deeper than the lane's mean arrival where the builder made
+# three levels, and the inputs then missed hold in the shift mode.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach lane {0 1 2 3} {
   set flops {}
@@ -45,6 +47,11 @@ foreach lane {0 1 2 3} {
   }
   set leaf [$block findNet [lindex [dict keys $leaves] 0]]
   set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  while {[$feed getFirstOutput] ne "NULL"} {
+    set above [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    if {[llength [$above getBTerms]]} break
+    set feed $above
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master "lane${lane}_capture_buffer"]
   set net [odb::dbNet_create $block "lane${lane}_capture_clock"]
@@ -66,7 +73,7 @@ foreach lane {0 1 2 3} {
     odb::dbInst_destroy [[$old getFirstOutput] getInst]
     odb::dbNet_destroy $old
   }
-  utl::info FLW 955 "lane $lane capture flops moved from [dict size $leaves] leaf buffers to lane${lane}_capture_buffer"
+  utl::info FLW 955 "lane $lane capture flops moved from [dict size $leaves] leaf buffers to lane${lane}_capture_buffer on [$feed getName]"
 }
 
 # ctl_clk's tree is a fraction of core_clk's, so buffers go in at its port until

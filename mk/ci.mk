@@ -31,7 +31,7 @@ ci:
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in signoff-full scan-shift own-checks; do \
+	for step in signoff-full scan-shift-final own-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "make signoff failed:$${failed:- none}"; \

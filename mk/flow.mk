@@ -121,11 +121,15 @@ $(orfs_results)/6_final.gds: $(orfs_results)/5_route.def
 	$(orfs) do-finish do-gds
 	@test -s $@
 
-# the last misses, mended on the routed database in two rounds: hold in the
-# shift mode, whose functional inputs have no budget to spare, then setup and
-# hold in the functional mode. Each round extracts the wires it starts from.
-# The shift round keeps a margin of 5 ps only: 8 ps padded 566 endpoints with
-# 2,198 buffers where 36 had missed, and 3 ps left 8 of them 1.2 ps short at FF.
+# the last misses, mended on the routed database in two rounds: setup and hold
+# in the functional mode, then hold in the shift mode, whose functional inputs
+# have no budget to spare. Each round extracts the wires it starts from. The
+# functional round takes out no buffers, since in that mode the scan inputs
+# are untimed and their hold buffers looked idle; run second, it took out 245,
+# the input buffer of a lane port among them, and the shift mode missed hold
+# again. The shift round keeps a margin of 5 ps
+# only: 8 ps padded 566 endpoints with 2,198 buffers where 36 had missed, and
+# 3 ps left 8 of them 1.2 ps short at FF.
 eco_dir     := $(FLOW_DIR)/eco
 eco_results := $(FLOW_DIR)/orfs/results/asap7/$(FLOW_TOP)/eco
 eco_run      = TIMING_SDC=$(1) REPAIR="$(2)" HOLD_MARGIN=$(5) DB_IN=$(3) DB_OUT=$(eco_dir)/$(4).odb DEF_OUT=$(eco_dir)/$(4).def \
@@ -135,13 +139,13 @@ eco_run      = TIMING_SDC=$(1) REPAIR="$(2)" HOLD_MARGIN=$(5) DB_IN=$(3) DB_OUT=
 
 eco: $(eco_dir)/$(FLOW_TOP).gds
 
-$(eco_dir)/shift.odb: $(orfs_results)/6_final.gds flow/eco.tcl constraints/wasaga_iqc_shift.sdc
+$(eco_dir)/func.odb: $(orfs_results)/6_final.gds flow/eco.tcl $(FLOW_SDC)
 	@mkdir -p $(eco_dir)
-	$(call eco_run,constraints/wasaga_iqc_shift.sdc,-hold,$(orfs_results)/6_final.odb,shift,5)
-	@grep -A1 "worst slack" $(eco_dir)/shift_timing.rpt
+	$(call eco_run,$(FLOW_SDC),-skip_buffer_removal,$(orfs_results)/6_final.odb,func,8)
+	@grep -A1 "worst slack" $(eco_dir)/func_timing.rpt
 
-$(eco_dir)/$(FLOW_TOP).odb: $(eco_dir)/shift.odb $(FLOW_SDC)
-	$(call eco_run,$(FLOW_SDC),,$(eco_dir)/shift.odb,$(FLOW_TOP),8)
+$(eco_dir)/$(FLOW_TOP).odb: $(eco_dir)/func.odb constraints/wasaga_iqc_shift.sdc
+	$(call eco_run,constraints/wasaga_iqc_shift.sdc,-hold,$(eco_dir)/func.odb,$(FLOW_TOP),5)
 	@grep -A1 "worst slack" $(eco_dir)/$(FLOW_TOP)_timing.rpt
 
 $(eco_dir)/$(FLOW_TOP).gds: $(eco_dir)/$(FLOW_TOP).odb

@@ -8,7 +8,7 @@ scan_results  = $(if $(filter scan,$(SCAN_FLOW)),$(SCAN_DIR)/orfs/results/asap7/
 SCAN_DB      ?= $(scan_results)/3_place.odb
 SCAN_CHAINS  ?= $(scan_results)/scan_chains.txt
 
-.PHONY: scan-place scan-netlist scan-chains scan-shift scan-shift-run scan-shift-faults scan-equivalence scan-enable-tree
+.PHONY: scan-place scan-netlist scan-chains scan-shift scan-shift-final scan-shift-run scan-shift-faults scan-equivalence scan-enable-tree
 
 # the flow once more through placement, in this area's own folder
 scan_orfs_work = $(abspath $(SCAN_DIR)/orfs)
@@ -46,6 +46,10 @@ scan_sim_dir := $(SCAN_DIR)/shift
 scan-shift: scan-chains
 	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=$(scan_netlist) SCAN_RUN_DIR=$(scan_sim_dir) \
 	  SCAN_CHAIN_TABLE=$(SCAN_DIR)/chains/chains.txt
+
+# the same shift through the final routed netlist, clock trees and hold buffers included
+scan-shift-final: handoff
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(handoff_dir)/$(FLOW_TOP).odb SCAN_DIR=$(SCAN_DIR)/final
 
 scan_libs      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 scan_liberty   = $(foreach flavor,LVT SLVT,$(scan_libs)/asap7sc7p5t_AO_$(flavor)_TT_nldm_211120.lib.gz \

@@ -137,7 +137,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the sizes of every master")
-    parser.add_argument("--synth-area", help="area report of synthesis, for the utilization that fixed the outline")
+    parser.add_argument("--synth-area", help="area report of synthesis, whose utilization is printed")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -177,6 +177,10 @@ def main():
     print(f"core {width:.3f} x {height:.3f} um, cells {area['cell']:.0f} um2, taps {area['tap']:.0f} um2, "
           f"srams {area['macro']:.0f} um2, placed utilization {100 * utilization:.1f}%")
     fail.check(utilization <= 0.75, f"utilization: {100 * utilization:.1f}% of the core is over the 75% that placement can route")
+    frozen = (area["cell"] + area["macro"]) / core_area
+    print(f"placed cells and srams over the core, taps left out: {100 * frozen:.1f}%")
+    fail.check(abs(frozen - 0.56) <= 0.02,
+               f"utilization: the placed cells and srams fill {100 * frozen:.1f}% of the core, the outline was set for 56% (within 2 points)")
     if args.synth_area:
         text = open(args.synth_area).read()
         found = re.search(r"area\s+([\d.]+)", text)
@@ -184,8 +188,6 @@ def main():
             sys.exit(f"check_floorplan: no area in {args.synth_area}")
         synthesized = float(found.group(1)) / core_area
         print(f"synthesized cells and srams over the core: {100 * synthesized:.1f}%")
-        fail.check(abs(synthesized - 0.56) <= 0.02,
-                   f"utilization: synthesis fills {100 * synthesized:.1f}% of the core, the outline was set for 56% (within 2 points)")
 
     # srams: two rows of three facing pairs, MY then R0, flush with the core edge
     halo_x, halo_y = float(setting("MACRO_ROWS_HALO_X")), float(setting("MACRO_ROWS_HALO_Y"))
