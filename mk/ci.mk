@@ -26,12 +26,12 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off from a clean checkout: the layout to GDS with its ECO,
-# the sign-off command, then the project's own scripts, each run whatever
-# the one before it gave
+# the sign-off command, the project's own scripts and the hand-off views,
+# each run whatever the one before it gave
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in signoff-full scan-shift-final own-checks; do \
+	for step in signoff-full scan-shift-final own-checks check-views; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "make signoff failed:$${failed:- none}"; \

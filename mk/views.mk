@@ -1,0 +1,83 @@
+views_dir      := $(FLOW_DIR)/views
+views_threads  := 4
+views_platform := $(FLOW_HOME)/platforms/asap7
+views_work     := $(FLOW_DIR)/views_work
+
+handoff_odb := $(handoff_dir)/$(FLOW_TOP).odb
+handoff_def := $(handoff_dir)/$(FLOW_TOP).def
+
+view_lef     := $(views_dir)/$(FLOW_TOP).lef
+view_libs    := $(views_dir)/$(FLOW_TOP)_SS.lib $(views_dir)/$(FLOW_TOP)_FF.lib
+view_spefs   := $(views_dir)/$(FLOW_TOP)_SS.spef $(views_dir)/$(FLOW_TOP)_FF.spef
+view_sdcs    := $(views_dir)/$(FLOW_TOP)_func.sdc $(views_dir)/$(FLOW_TOP)_shift.sdc
+view_written := $(views_dir)/$(FLOW_TOP)_func_layout.sdc $(views_dir)/$(FLOW_TOP)_shift_layout.sdc
+view_netlist := $(views_dir)/$(FLOW_TOP).v
+view_gds     := $(views_dir)/$(FLOW_TOP).gds
+view_pins    := $(views_dir)/$(FLOW_TOP)_pins.csv
+view_files   := $(view_lef) $(view_libs) $(view_spefs) $(view_sdcs) $(view_written) $(view_netlist) $(view_gds) $(view_pins)
+
+# constraints of the timing models, generated and never committed
+view_model_sdc := $(views_work)/$(FLOW_TOP)_func_model.sdc
+
+.PHONY: views view-files check-views test-views
+.NOTPARALLEL: view-files check-views test-views
+
+# the file targets read only the hand-off files, so they never start the flow
+views: handoff
+	$(MAKE) --no-print-directory view-files
+
+view-files: $(view_files)
+
+$(view_model_sdc): constraints/$(FLOW_TOP)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell ' $< > $@.new
+	test $$(grep -c '^ *set_driving_cell ' $<) -ge 1
+	! grep -q 'set_driving_cell' $@.new
+	mv -f $@.new $@
+
+# one session for each corner with only its libraries; the platform has one
+# set of extraction rules, so both corners get the same parasitics
+$(views_dir)/$(FLOW_TOP)_%.lib $(views_dir)/$(FLOW_TOP)_%.spef: $(handoff_odb) $(view_model_sdc) flow/views_timing.tcl
+	@mkdir -p $(views_dir) $(views_work)
+	PLATFORM_DIR=$(views_platform) VIEW_CORNER=$* VIEW_THREADS=$(views_threads) VIEW_DB=$(handoff_odb) \
+	  VIEW_SDC=$(view_model_sdc) VIEW_SPEF=$(views_work)/$(FLOW_TOP)_$*.spef \
+	  VIEW_LIBRARY=$(FLOW_TOP)_$* VIEW_LIB=$(views_work)/$(FLOW_TOP)_$*.lib \
+	  $(PNR_RUN) flow/views_timing.tcl > $(views_work)/timing_$*.log 2>&1 || { tail -20 $(views_work)/timing_$*.log; exit 1; }
+	mv -f $(views_work)/$(FLOW_TOP)_$*.spef $(views_work)/$(FLOW_TOP)_$*.lib $(views_dir)
+
+$(view_lef): $(handoff_odb) flow/views_lef.tcl
+	@mkdir -p $(views_dir) $(views_work)
+	VIEW_THREADS=$(views_threads) VIEW_DB=$(handoff_odb) VIEW_LEF=$(views_work)/$(@F) \
+	  $(PNR_RUN) flow/views_lef.tcl > $(views_work)/lef.log 2>&1 || { tail -20 $(views_work)/lef.log; exit 1; }
+	mv -f $(views_work)/$(@F) $@
+
+$(view_pins): $(handoff_odb) flow/views_pins.tcl
+	@mkdir -p $(views_dir) $(views_work)
+	VIEW_THREADS=$(views_threads) VIEW_DB=$(handoff_odb) VIEW_PINS=$(views_work)/$(@F) \
+	  $(PNR_RUN) flow/views_pins.tcl > $(views_work)/pins.log 2>&1 || { tail -20 $(views_work)/pins.log; exit 1; }
+	mv -f $(views_work)/$(@F) $@
+
+# each mode's constraints as they apply to the routed layout, written out by the router
+$(views_dir)/$(FLOW_TOP)_%_layout.sdc: $(handoff_odb) constraints/$(FLOW_TOP)_%.sdc flow/views_sdc.tcl
+	@mkdir -p $(views_dir) $(views_work)
+	PLATFORM_DIR=$(views_platform) VIEW_THREADS=$(views_threads) VIEW_DB=$(handoff_odb) \
+	  VIEW_SDC=constraints/$(FLOW_TOP)_$*.sdc VIEW_SDC_OUT=$(views_work)/$(@F) \
+	  $(PNR_RUN) flow/views_sdc.tcl > $(views_work)/sdc_$*.log 2>&1 || { tail -20 $(views_work)/sdc_$*.log; exit 1; }
+	mv -f $(views_work)/$(@F) $@
+
+# copies of the constraints, the netlist and the stream
+$(view_sdcs): $(views_dir)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@.new && mv -f $@.new $@
+
+$(view_netlist) $(view_gds): $(views_dir)/%: $(handoff_dir)/%
+	@mkdir -p $(@D)
+	cp $< $@.new && mv -f $@.new $@
+
+check-views: $(view_files) $(handoff_def)
+	$(PYTHON_EXE) scripts/check_views.py --views $(views_dir) --top $(FLOW_TOP) --def $(handoff_def)
+
+# the check must refuse views with a known fault, each in a copy of its own
+test-views: $(view_files) $(handoff_def) $(view_model_sdc)
+	PYTHON_EXE=$(PYTHON_EXE) PLATFORM_DIR=$(views_platform) VIEW_THREADS=$(views_threads) VIEW_SDC=$(view_model_sdc) \
+	  tests/views/test_check_views.sh $(views_dir) $(handoff_def) $(views_work)/test
