@@ -66,9 +66,11 @@ the samples through unchanged, and needs no setting.
 Pins
 ----
 
-The pin order is written by the flow's pin script (``flow/pins.tcl``), which
+The pin order is set by the flow's pin script (``flow/pins.tcl``), which
 finds the die size from the floorplan. West and east pins are on M4, north
-and south pins on M5.
+and south pins on M5. The hand-off file ``wasaga_iqc_pins.csv`` lists every
+port of the routed layout with its side, its place along that side, its layer
+and its position.
 
 .. list-table::
    :header-rows: 1
@@ -114,43 +116,56 @@ partition's share.
 Hand-off views
 --------------
 
+``make views`` writes the views from the routed layout into
+``build/flow/views``, and ``make check-views`` holds them to the final netlist
+and the DEF.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``wasaga_iqc.gds``
      - the routed layout with the SRAMs merged
-   * - LEF
-     - the abstract, with pins and the M7 supply straps
-   * - Liberty
-     - timing models at SS and FF, each written with its corner alone
-       loaded, so that the fast view does not take the slow clock-to-output
-   * - Netlist
+   * - ``wasaga_iqc.lef``
+     - the abstract, with every signal pin and the M7 supply straps; M1 to
+       M7 are blocked over the die
+   * - ``wasaga_iqc_SS.lib``, ``wasaga_iqc_FF.lib``
+     - timing models of the functional mode, each written in a session with
+       only its corner's libraries loaded, so that the fast model does not
+       take the slow clock-to-output
+   * - ``wasaga_iqc.v``
      - the final netlist, scan chains included
-   * - SPEF
-     - the extracted parasitics at each corner
-   * - SDC
-     - the constraints of the func and shift modes, with a written reason
-       for every exception
-   * - Pin order
-     - as above, from the pin script
+   * - ``wasaga_iqc_SS.spef``, ``wasaga_iqc_FF.spef``
+     - the extracted parasitics; the kit has one set of extraction rules, so
+       both hold the same values
+   * - ``wasaga_iqc_func.sdc``, ``wasaga_iqc_shift.sdc``
+     - the constraints of both modes as written, with the reason for every
+       exception; they source the sign-off command's helper for the mean
+       clock arrival
+   * - ``wasaga_iqc_func_layout.sdc``, ``wasaga_iqc_shift_layout.sdc``
+     - the same constraints as they apply to the routed layout, written out
+       by the router, with each port budget counted from a named register at
+       the lane's or clock's mean arrival and no helper needed
+   * - ``wasaga_iqc_pins.csv``
+     - the pin order
 
-The views are built by make from a clean checkout. The timing views are
-written from constraints without the driving cell at the clock ports,
-because that cell's delay would otherwise be counted into every arc. At this
-revision make writes the GDS, the DEF and the netlist (make handoff); the
-targets that write the LEF and the timing views are not written yet.
+The timing models are written from the functional constraints without the
+driving cells, because that cell's delay would otherwise be counted into
+every arc. The check fails on a missing port or pin, a wrong direction or
+size, a model whose corner conditions are not its own, a fast model whose
+clock-to-output is not below the slow one's on every arc, a port without
+parasitics, and a written SDC that still sources a file. The models do not
+cover the shift mode, and they keep the 5% derates of the constraints.
 
 Sign-off state
 --------------
 
 The routed layout at the frozen outline (Specification, RTL freeze) passes
-the whole sign-off in both modes at SS, TT and FF, and the project's own
-measurements of the lanes, the clock trees, the Vt share and the outputs
-after reset pass with it (Sign-off from a clean checkout, run record). The
-GDS, DEF and netlist are written by make signoff under build/flow/final. Make
-does not yet write the LEF, the SS and FF timing views and the SPEF as
-hand-off files of their own. Power, IR drop and the paths through the SRAMs
-rest on the SRAM's typical-only view and are estimates.
+the whole sign-off in both modes at SS, TT and FF. The scan shift simulation
+through the final netlist, the project's own measurements of the lanes, the
+clock trees, the Vt share and the outputs after reset, and the check of the
+hand-off views pass with it (Sign-off from a clean checkout, run record).
+Power, IR drop and the paths through the SRAMs rest on the SRAM's
+typical-only view and are estimates.

@@ -505,26 +505,27 @@ cell area at RTL freeze, and the outline is frozen then.
      - 56.2% utilization
    * - Core at T = 3, from synthesis
      - 212.328 x 142.56 um
-     - 16,950 um2 of cells and SRAMs over 56%, rows on a 2.16 um grid
-       (Floorplan derivation, run record)
+     - 16,950 um2 of synthesized cells and SRAMs over 56%
+   * - Core at RTL freeze, from placement
+     - 221.346 x 146.88 um
+     - 18,204 um2 of placed cells and SRAMs over 56%
 
-The first estimate is replaced by the figure from the synthesis at T = 3.
-The height is a multiple of 2.16 um, the least common multiple of the row
-height and the M4 track pitch, so the SRAM pins of both rows fall on tracks.
+The first estimate was replaced by the figure from the synthesis at T = 3,
+and that by the figure from the placed cells at RTL freeze (Floorplan
+derivation, run record). The height is a multiple of 2.16 um, the least
+common multiple of the row height and the M4 track pitch, so the SRAM pins of
+both rows fall on tracks.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at T = 3 with the outline above: a core of 212.328 x
-142.56 um (30,269 um2) inside a die of 216.648 x 146.88 um (31,821 um2), from
-56% utilization of the synthesized cells and the twelve SRAMs (Floorplan
-derivation, run record; the die area is the one that the sign-off command
-read in the run recorded under Sign-off after the ECO stage). The placed
-layout fills 61.6% of the core. Derived from the placed cells instead, the
-outline would be 221.346 x 146.88 um; that layout missed hold in the shift
-mode and was not adopted (Outline from the placed cells, run record). Any
-later change of the RTL needs a reason from a report, a review or a failing
-test, and is made as an ECO.
+The RTL is frozen at T = 3. The outline is frozen with it: a core of
+221.346 x 146.88 um (32,511 um2) inside a die of 225.666 x 151.20 um
+(34,121 um2), from 56% utilization of the placed cells of the frozen netlist
+and the twelve SRAMs (Floorplan derivation, run record; the die area is the
+one that the sign-off command read in the run recorded under Sign-off from a
+clean checkout). Any later change of the RTL needs a reason from a report, a
+review or a failing test, and is made as an ECO.
 
 Regions
 ~~~~~~~
@@ -646,8 +647,10 @@ The SRAM has a single typical timing view, so every figure that rests on its
 timing is an estimate until a routed run measures it.
 
 ctl_clk is balanced to the mean core_clk arrival. On each rx_fclk the capture
-flops are driven from one local buffer, and
-the nine data paths of a lane are placed and routed alike, so that data
+flops are driven from one local buffer, fed from the first net of the lane's
+tree so that they sit no deeper in the tree than the lane's other registers,
+whose mean arrival the port budgets of the shift mode count from. The nine
+data paths of a lane are placed and routed alike, so that data
 arrival minus clock arrival at the capture flops stays within the per-lane
 spread of Sign-off targets at every corner. Every tree is built to meet the
 clock slew limit at the slow corner.
@@ -733,7 +736,8 @@ Chain N runs from scan_in[N] to scan_out[N]. The chains follow these rules:
 
 The kit's scan flop has an inverting output, so a chain may invert its data
 between flops. The scan shift simulation runs a pattern through every chain
-and checks its length and its inversion against the stitched netlist.
+and checks its length and its inversion, in CI on the stitched placement and
+in make signoff on the final routed netlist.
 
 Sign-off targets
 ----------------

@@ -1,8 +1,9 @@
 Floorplan derivation
 ====================
 
-The outline follows from 56% utilization of the synthesized cells and the
-twelve SRAMs over the core, at an aspect ratio near 1.5:1. It was derived from
+The outline follows from 56% utilization of the cells and the twelve SRAMs
+over the core, at an aspect ratio near 1.5:1. Until RTL freeze the cells were
+those of synthesis, and from then on those of placement. It was first derived from
 the synthesis of the package's tap count (TAPS = 4), whose netlist held
 18,880.8 um2 including the SRAMs.
 
@@ -52,3 +53,26 @@ Die                             216.648 x 146.880 um
 
 The SRAM field keeps its 136.32 um, which leaves 76.0 um on the west, and the
 band between the rows is 142.56 - 84 = 58.56 um, close to the plan's 57 um.
+
+At RTL freeze the outline was derived once more, from the placed cells of
+that outline's layout (detailed placement with the scan chains stitched, taps
+left out), since placement adds port and repair buffers to the synthesized
+netlist:
+
+==============================  ========================================
+Quantity                        Value at RTL freeze
+==============================  ========================================
+Placed cells, taps excluded     9,777.5 um2
+Cells and SRAMs                 18,204.3 um2
+Core area at 56%                18,204.3 / 0.56 = 32,508 um2
+Height at 1.5:1                 sqrt(32,508 / 1.5) = 147.21 um
+Height on the 2.16 um grid      68 x 2.16 = 146.88 um
+Width                           32,508 / 146.88 = 221.32, so 4,099 sites = 221.346 um
+Aspect ratio                    1.507
+Die                             225.666 x 151.200 um, 34,121 um2
+==============================  ========================================
+
+The SRAM field keeps its 136.32 um, which leaves 85.0 um on the west, and the
+band between the rows is 146.88 - 84 = 62.88 um. Placed again in this
+outline, the cells took 9,772 um2, which is 56.0% of the core with the SRAMs
+(make check-floorplan, commit 720dc18).

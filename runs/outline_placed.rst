@@ -1,7 +1,7 @@
 Outline from the placed cells
 =============================
 
-The frozen outline (212.328 x 142.56 um) was derived from 56% utilization of
+The first layouts' outline (212.328 x 142.56 um) was derived from 56% utilization of
 the synthesized cells and the twelve SRAMs (see the floorplan record). Derived
 instead from the placed cells, as the freeze was to be computed, it grows to
 221.346 x 146.88 um:
@@ -34,10 +34,7 @@ These are the lane inputs of the shift mode, which have no minimum input
 delay, on the same 36 endpoints that the first whole sign-off of the frozen
 outline missed. The ECO's shift round repairs them against its own
 extraction with a margin of 5 ps, which held at the smaller outline (+0.8 ps)
-and not here. No second round was run, so the frozen outline stays the one
-derived from the synthesized cells, which also gives the smaller die. The
-outline from placed cells, and a hold margin for the lane inputs in the shift
-mode that does not rest on the ECO's own extraction, remain open.
+and not here.
 
 A second round with the ECO's shift margin raised from 5 to 12 ps (the ECO
 reported +12.0 ps on its own extraction) did worse at sign-off, read by
@@ -46,7 +43,47 @@ reported +12.0 ps on its own extraction) did worse at sign-off, read by
    fail hold/shift/SS: -0.027167 ns (at least 0), rx_data3[5] to g_lane[3].u_lane.u_capture.rise_q[5]$_DFF_P_/D; 36 of 22669 endpoints miss, by 0.232 ns in all
    fail port_buffers: 1 ports meet logic with no buffer or pad between: rx_data3[5]
 
-The ECO's hold buffer went in between the port and its input buffer, and the
-ECO's own extraction does not see what sign-off sees on those paths, so the
-rounds do not converge. The attempt was stopped there. The cause to work on
-is the lane 3 input paths of the shift mode, not the outline.
+Cause
+-----
+
+The failing path of the second round runs from the port straight into the
+capture flop, with neither the port's input buffer nor a hold buffer on it.
+The ECO's own report of +12 ps was that of the shift round, which ran first.
+The functional round after it found no setup miss and still took out 245
+buffers and resized 5,510 cells, since the router's repair sizes every cell
+for slack and area before routing. In the functional mode the scan inputs are
+untimed, so the hold buffers that only the shift mode needs looked idle, and
+the port buffer of rx_data3[5] went with them. The rounds did not disagree
+on extraction; the second undid the first.
+
+A second, smaller cause lay in the tree. The lane's capture buffer was fed
+from the net above the capture flops' former leaf buffers. At this outline
+the builder gave rx_fclk3 three levels, so the capture buffer hung a level
+below the root's second stage and its flops were clocked 15 ps (SS) after the
+FIFO register at the lane's mean arrival, which is where the shift mode's
+input budgets start.
+
+Fix
+---
+
+* The ECO runs the functional round first, with no buffer removal, and the
+  shift hold round last, so nothing undoes the shift repair.
+* The input port buffers are held (do not touch) during each round.
+* Each capture buffer is fed from the first net of its lane's tree.
+
+All three are in commit 720dc18, with the outline from the placed cells.
+
+==============================  ===============  ===============  ===============
+Figure                          First try        Second try       720dc18
+==============================  ===============  ===============  ===============
+ECO shift margin                5 ps             12 ps            5 ps
+ECO round order                 shift, func      shift, func      func, shift
+Hold, shift, FF                 -12.6 ps         (not run)        +4.9 ps
+Hold, shift, SS                 -8.2 ps          -27.2 ps         +22.4 ps
+Setup, func, SS                 (not read)       (not read)       +35.7 ps
+Port buffers                    pass             1 port bare      pass
+==============================  ===============  ===============  ===============
+
+The figures of 720dc18 are from ``make signoff-slack`` on that layout; the
+whole sign-off of the same layout is recorded under Sign-off from a clean
+checkout.

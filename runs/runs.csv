@@ -22,3 +22,9 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,b5080c3 with core 221.346 x 146.88,signoff outline from placed cells,,,-0.013,,,,,SIGNOFF FAIL: slack; hold shift FF -12.6 ps on 36 lane 3 inputs; see outline_placed.rst
 2026-12-25,22c734e with core 221.346 x 146.88 and shift ECO margin 12 ps,signoff slack electrical,,,-0.027,,,,,FAIL: hold shift SS -27.2 ps on 36 lane 3 inputs; rx_data3[5] without port buffer after the ECO
 2026-12-25,b5080c3 clean clone,signoff make signoff,0.043,0.000,0.001,0,0,10071,65888,SIGNOFF PASS and own checks pass; see signoff_clean.rst
+2026-12-25,720dc18,place,-0.014,,-0.011,,,9772,,core 221.346 x 146.88 from the placed cells; placed cells and srams 56.0% of the core
+2026-12-25,720dc18,global route,0.017,,0.008,0,,,,capture buffers fed from each lane tree's first net
+2026-12-25,720dc18,eco func then shift,0.023,0.000,0.006,,0,,,func round first without buffer removal: 69 hold buffers on 15 endpoints; shift round last: 37 hold buffers on 27 endpoints; slack on the eco's own extraction
+2026-12-25,720dc18,signoff slack electrical,0.036,,0.005,,,,,both pass; hold shift FF +4.9 ps on rx_data2[6] is the least; see outline_placed.rst
+2026-12-25,720dc18,signoff make signoff,0.036,0.000,0.005,0,0,10082,66278,SIGNOFF PASS; scan shift on the final netlist and own checks pass
+2026-12-25,806ea09 clean clone,signoff make signoff,0.036,0.000,0.005,0,0,10082,66278,SIGNOFF PASS; scan shift on the final netlist; own checks and views check pass; see signoff_clean.rst

@@ -17,22 +17,20 @@ four lanes on the west edge, the corrector between them.
 
 ## State
 
-`make signoff` from a clean checkout of commit b5080c3 ended in **SIGNOFF
+`make signoff` from a clean checkout of commit 806ea09 ended in **SIGNOFF
 PASS** (28 checks passed, in func and shift at SS, TT and FF), and the scan
-shift simulation and the project's own checks passed
+shift simulation through the final netlist, the project's own checks and the
+check of the hand-off views passed
 ([runs/signoff_clean.rst](runs/signoff_clean.rst)). The figures below come
-from that run. The RTL is frozen at TAPS = 3 with a core of 212.328 x
-142.56 um in a die of 216.648 x 146.88 um (31,821 um2).
+from that run. The RTL is frozen at TAPS = 3 with the outline from 56% of
+the placed cells and the SRAMs: a core of 221.346 x 146.88 um in a die of
+225.666 x 151.20 um (34,121 um2).
 
 Open and weak points:
 
-- The outline was derived from 56% utilization of the synthesized cells and
-  the SRAMs. Derived from the placed cells it would be 221.346 x 146.88 um;
-  that layout missed hold on lane 3's inputs in the shift mode by 13 to
-  27 ps in two tries ([runs/outline_placed.rst](runs/outline_placed.rst)).
-- Thin margins: hold in the shift mode at FF is +0.8 ps, and the worst clock
-  pin slew is 58.5 ps against 60.
-- The design is larger than planned: 60,186 cells synthesized and 65,888
+- Hold in the shift mode at FF is +4.9 ps, on a lane input; the ECO keeps a
+  margin of 5 ps there ([runs/outline_placed.rst](runs/outline_placed.rst)).
+- The design is larger than planned: 60,259 cells synthesized and 66,278
   placed against 50,000, mostly in the solver (22,000 cells at TAPS = 4
   against 4,000 planned; [runs/synth_taps.rst](runs/synth_taps.rst)).
 - Power, IR drop and paths through the SRAMs rest on the SRAM's typical-only
@@ -41,32 +39,34 @@ Open and weak points:
   are not reached ([runs/verify.rst](runs/verify.rst)).
 - The RTL latency assertion can fire before the first reset from a random
   start state; sign-off's runs start with reset and are not affected.
-- Hand-off views other than GDS, DEF and netlist (LEF, Liberty, SPEF export
-  targets) are not written by make yet.
+- The timing models cover the functional mode only, keep the 5% derates, and
+  the SS and FF SPEF are the same, since the kit has one set of extraction
+  rules ([runs/views.rst](runs/views.rst)).
 
 ## Targets against measured results
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +42.8 ps | signoff slack |
-| hold, every mode, SS to FF | 10 ps uncertainty | +0.8 ps (shift, FF) | signoff slack |
-| core_clk insertion / skew over all sinks | 350 / 80 ps | 271.7 / 37.7 ps (SS) | make clock-report |
-| SRAM clock pins against registers | about 25 ps early | 28 ps early (SS) | make clock-report |
-| rx_fclk insertion | 350 ps | 120.9 ps (rx_fclk3, SS) | make clock-report |
-| per-lane spread of data minus clock | 50 ps | 1.5 ps | make lane-skew |
-| clock slew at every tree pin, SS | 60 ps | 58.5 ps | make clock-slew |
+| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +35.7 ps | signoff slack |
+| hold, every mode, SS to FF | 10 ps uncertainty | +4.9 ps (shift, FF) | signoff slack |
+| core_clk insertion / skew over all sinks | 350 / 80 ps | 282.4 / 41.5 ps (SS) | make clock-report |
+| SRAM clock pins against registers | about 25 ps early | 30 ps early (SS) | make clock-report |
+| rx_fclk insertion | 350 ps | 141.2 ps (rx_fclk3, SS) | make clock-report |
+| per-lane spread of data minus clock | 50 ps | 0.9 ps | make lane-skew |
+| clock slew at every tree pin, SS | 60 ps | 54.3 ps | make clock-slew |
 | corrector latency | 11 cycles | 11 cycles | RTL assertion, make latency |
 | corrector rate | at least 983.04 Msps | 1,124.99 Msps | signoff goals |
 | update, block to live coefficients | under 14,000 cycles | 6,468 cycles | signoff goals |
-| SLVT share | 28% | 3.9% | make vt-share |
-| static IR drop at SS, 4 mW per SRAM | 3% | 0.78% (estimate) | signoff ir |
-| utilization | 56% at freeze | 56.0% synthesized, 61.6% routed | make check-floorplan, signoff placement |
-| cells | 50,000 planned, 100,000 ceiling | 65,888 placed | signoff size, placement |
+| SLVT share | 28% | 4.9% | make vt-share |
+| static IR drop at SS, 4 mW per SRAM | 3% | 0.77% (estimate) | signoff ir |
+| utilization | 56% of the placed cells at freeze | 56.0% placed, 57.4% routed | make check-floorplan, signoff placement |
+| cells | 50,000 planned, 100,000 ceiling | 66,278 placed | signoff size, placement |
 | routing layers, DRC, LVS | M1 to M7, clean | M2 to M7, 0 markers, pass | signoff routing, drc, lvs |
 | coverage, lines / branches | 90% | 100% / 98.2% | signoff coverage |
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | signoff mutants |
-| scan chains | 13, shift delay equals flop count | 13, pass | make scan-shift |
+| scan chains | 13, shift delay equals flop count | 13, pass on the final netlist | make scan-shift-final |
 | outputs after reset in four states | none unknown | pass, RTL and netlist | make reset-x |
+| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written, check passes | make views check-views |
 
 ## Building and testing
 
@@ -88,8 +88,9 @@ sign-off command's early run on the placed DEF. Other targets:
 | `make latency` | corrector latency from FIFO read to output register |
 | `make place` | synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make check-floorplan equivalence early layout-picture` | checks of the placed design |
-| `make signoff` | the layout to GDS with its ECO, the whole sign-off, the scan shift simulation and the project's own checks |
-| `make scan-shift own-checks` | scan chains and the project's own measurements |
+| `make signoff` | the layout to GDS with its ECO, the whole sign-off, the scan shift simulation, the project's own checks and the hand-off views |
+| `make scan-shift scan-shift-final own-checks` | scan chains of the placement and of the final netlist, and the project's own measurements |
+| `make views check-views test-views` | hand-off views from the routed layout, their check, and the check's bad copies |
 | `make model-test model-cases bench-cases` | the reference model's tests and the vectors it writes |
 
 ## Tools
