@@ -127,9 +127,9 @@ $(orfs_results)/6_final.gds: $(orfs_results)/5_route.def
 # functional round takes out no buffers, since in that mode the scan inputs
 # are untimed and their hold buffers looked idle; run second, it took out 245,
 # the input buffer of a lane port among them, and the shift mode missed hold
-# again. The shift round keeps a margin of 5 ps
-# only: 8 ps padded 566 endpoints with 2,198 buffers where 36 had missed, and
-# 3 ps left 8 of them 1.2 ps short at FF.
+# again. The shift round keeps a margin of 8 ps, for the few picoseconds that
+# a chip's flat timing can read worse than the block alone. Run last, that
+# took 46 buffers on 36 endpoints; 5 ps left lane inputs at +4.9 ps at FF.
 eco_dir     := $(FLOW_DIR)/eco
 eco_results := $(FLOW_DIR)/orfs/results/asap7/$(FLOW_TOP)/eco
 eco_run      = TIMING_SDC=$(1) REPAIR="$(2)" HOLD_MARGIN=$(5) DB_IN=$(3) DB_OUT=$(eco_dir)/$(4).odb DEF_OUT=$(eco_dir)/$(4).def \
@@ -145,7 +145,7 @@ $(eco_dir)/func.odb: $(orfs_results)/6_final.gds flow/eco.tcl $(FLOW_SDC)
 	@grep -A1 "worst slack" $(eco_dir)/func_timing.rpt
 
 $(eco_dir)/$(FLOW_TOP).odb: $(eco_dir)/func.odb constraints/wasaga_iqc_shift.sdc
-	$(call eco_run,constraints/wasaga_iqc_shift.sdc,-hold,$(eco_dir)/func.odb,$(FLOW_TOP),5)
+	$(call eco_run,constraints/wasaga_iqc_shift.sdc,-hold,$(eco_dir)/func.odb,$(FLOW_TOP),8)
 	@grep -A1 "worst slack" $(eco_dir)/$(FLOW_TOP)_timing.rpt
 
 $(eco_dir)/$(FLOW_TOP).gds: $(eco_dir)/$(FLOW_TOP).odb
