@@ -126,8 +126,36 @@ as the reasoning below expects.
        compared with row 0
      - none. The pivot search probes rows k to T - 1 and takes row k first,
        so the pivot row is 0 only at k = 0, where the swap writes row 0 with
-       its own entry. The mutant then changes nothing, but the proof does
-       not decide it within its time
+       its own entry. The mutant then changes nothing, and the sign-off
+       command's own proof does not decide it within its time. A property
+       check on the solver (make solver-pivot-proof) proves the invariant
+       behind it: see Pivot row proof below
+
+Pivot row proof
+---------------
+
+No test can catch an equivalent mutant, so the invariant that makes the
+pivot-row survivor equivalent is proved instead. Whenever the solver is in
+ST_CHECK and the row order update can fire, the pivot row is row k or
+below, so row 0 is named only at k = 0. The multiplier, adder and
+reciprocal unit are replaced by free outputs, the register file reads are
+free values and every input of the solver is free, which only adds
+behaviour, so the result holds for every input sequence after the first
+reset. ABC's pdr proved it with twelve helper claims in 3 s, and
+k-induction on z3 in 1 s, at TAPS 3 and also at TAPS 4 to 6 (make
+solver-pivot-proof, solver-pivot-proof-taps). In the same run a cover
+search on yices reached the swap in the first and last columns and with a
+row below the pivot. The proof fails with a counterexample when the first
+row probed no longer replaces the best row (make solver-pivot-proof-bad).
+The times and this line are from the run on the RTL of commit 5ed14a9::
+
+   failed assertion wiq_solver.\u_pivot_props.pivot_row_at_or_below_k at wiq_solver_pivot_props.sv:47.7-47.55 step 84
+
+The step from the invariant to the mutant changing nothing rests on the
+reading of the row order update above, where the mutated compare is used
+only under that condition; the mutant itself was not checked against the
+original by the proof. The proof runs outside CI and outside sign-off,
+whose mutant check still lists the survivor.
 
 Run time
 --------
