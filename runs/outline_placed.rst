@@ -71,19 +71,24 @@ Fix
 * The input port buffers are held (do not touch) during each round.
 * Each capture buffer is fed from the first net of its lane's tree.
 
-All three are in commit 720dc18, with the outline from the placed cells.
+All three are in commit 720dc18, with the outline from the placed cells. The
+least hold slack was then +4.9 ps, on lane 2's inputs in the shift mode at FF,
+just under the ECO's margin of 5 ps. Commit 5ed14a9 raised the shift round's
+margin to 8 ps, which added 46 hold buffers on 36 endpoints and took the
+lane inputs off the worst paths.
 
-==============================  ===============  ===============  ===============
-Figure                          First try        Second try       720dc18
-==============================  ===============  ===============  ===============
-ECO shift margin                5 ps             12 ps            5 ps
-ECO round order                 shift, func      shift, func      func, shift
-Hold, shift, FF                 -12.6 ps         (not run)        +4.9 ps
-Hold, shift, SS                 -8.2 ps          -27.2 ps         +22.4 ps
-Setup, func, SS                 (not read)       (not read)       +35.7 ps
-Port buffers                    pass             1 port bare      pass
-==============================  ===============  ===============  ===============
+==============================  ===========  ===========  ===========  ===========
+Figure                          First try    Second try   720dc18      5ed14a9
+==============================  ===========  ===========  ===========  ===========
+ECO shift margin                5 ps         12 ps        5 ps         8 ps
+ECO round order                 shift, func  shift, func  func, shift  func, shift
+Hold, shift, FF                 -12.6 ps     (not kept)   +4.9 ps      +7.1 ps
+Hold, shift, SS                 -8.2 ps      -27.2 ps     +22.4 ps     +24.0 ps
+Hold, func, FF                  (not read)   (not read)   +7.1 ps      +7.1 ps
+Setup, func, SS                 (not read)   (not read)   +35.7 ps     +35.7 ps
+Port buffers                    pass         1 port bare  pass         pass
+==============================  ===========  ===========  ===========  ===========
 
-The figures of 720dc18 are from ``make signoff-slack`` on that layout; the
-whole sign-off of the same layout is recorded under Sign-off from a clean
-checkout.
+The figures of 720dc18 and 5ed14a9 are from ``make signoff-slack`` on those
+layouts; the whole sign-off of 5ed14a9 from a clean checkout is recorded
+under Sign-off from a clean checkout.

@@ -28,3 +28,5 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,720dc18,signoff slack electrical,0.036,,0.005,,,,,both pass; hold shift FF +4.9 ps on rx_data2[6] is the least; see outline_placed.rst
 2026-12-25,720dc18,signoff make signoff,0.036,0.000,0.005,0,0,10082,66278,SIGNOFF PASS; scan shift on the final netlist and own checks pass
 2026-12-25,806ea09 clean clone,signoff make signoff,0.036,0.000,0.005,0,0,10082,66278,SIGNOFF PASS; scan shift on the final netlist; own checks and views check pass; see signoff_clean.rst
+2026-12-25,5ed14a9,signoff slack electrical,0.036,,0.007,,,,,eco shift margin 8 ps: 46 hold buffers on 36 endpoints; hold +7.1 ps in both modes at FF
+2026-12-25,5ed14a9 clean clone,signoff make signoff,0.036,0.000,0.007,0,0,10083,66287,SIGNOFF PASS; scan shift on the final netlist; own checks and views check pass; see signoff_clean.rst

@@ -17,7 +17,7 @@ four lanes on the west edge, the corrector between them.
 
 ## State
 
-`make signoff` from a clean checkout of commit 806ea09 ended in **SIGNOFF
+`make signoff` from a clean checkout of commit 5ed14a9 ended in **SIGNOFF
 PASS** (28 checks passed, in func and shift at SS, TT and FF), and the scan
 shift simulation through the final netlist, the project's own checks and the
 check of the hand-off views passed
@@ -28,15 +28,18 @@ the placed cells and the SRAMs: a core of 221.346 x 146.88 um in a die of
 
 Open and weak points:
 
-- Hold in the shift mode at FF is +4.9 ps, on a lane input; the ECO keeps a
-  margin of 5 ps there ([runs/outline_placed.rst](runs/outline_placed.rst)).
-- The design is larger than planned: 60,259 cells synthesized and 66,278
+- The least hold slack is +7.1 ps at FF in both modes, on a scan chain path;
+  the ECO keeps 8 ps on its own extraction
+  ([runs/outline_placed.rst](runs/outline_placed.rst)).
+- The design is larger than planned: 60,259 cells synthesized and 66,287
   placed against 50,000, mostly in the solver (22,000 cells at TAPS = 4
   against 4,000 planned; [runs/synth_taps.rst](runs/synth_taps.rst)).
 - Power, IR drop and paths through the SRAMs rest on the SRAM's typical-only
   view and are estimates.
 - One mutant survives (the solver's pivot row at k = 0), and ten branches
-  are not reached ([runs/verify.rst](runs/verify.rst)).
+  are not reached. The invariant that makes that mutant change nothing is
+  proved by the project's own property check, outside sign-off
+  ([runs/verify.rst](runs/verify.rst)).
 - The RTL latency assertion can fire before the first reset from a random
   start state; sign-off's runs start with reset and are not affected.
 - The timing models cover the functional mode only, keep the 5% derates, and
@@ -48,7 +51,7 @@ Open and weak points:
 | target | limit | measured | from |
 | --- | --- | --- | --- |
 | core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +35.7 ps | signoff slack |
-| hold, every mode, SS to FF | 10 ps uncertainty | +4.9 ps (shift, FF) | signoff slack |
+| hold, every mode, SS to FF | 10 ps uncertainty | +7.1 ps (func and shift, FF) | signoff slack |
 | core_clk insertion / skew over all sinks | 350 / 80 ps | 282.4 / 41.5 ps (SS) | make clock-report |
 | SRAM clock pins against registers | about 25 ps early | 30 ps early (SS) | make clock-report |
 | rx_fclk insertion | 350 ps | 141.2 ps (rx_fclk3, SS) | make clock-report |
@@ -59,8 +62,8 @@ Open and weak points:
 | update, block to live coefficients | under 14,000 cycles | 6,468 cycles | signoff goals |
 | SLVT share | 28% | 4.9% | make vt-share |
 | static IR drop at SS, 4 mW per SRAM | 3% | 0.77% (estimate) | signoff ir |
-| utilization | 56% of the placed cells at freeze | 56.0% placed, 57.4% routed | make check-floorplan, signoff placement |
-| cells | 50,000 planned, 100,000 ceiling | 66,278 placed | signoff size, placement |
+| utilization | 56% of the placed cells at freeze | 56.0% placed, 57.5% routed | make check-floorplan, signoff placement |
+| cells | 50,000 planned, 100,000 ceiling | 66,287 placed | signoff size, placement |
 | routing layers, DRC, LVS | M1 to M7, clean | M2 to M7, 0 markers, pass | signoff routing, drc, lvs |
 | coverage, lines / branches | 90% | 100% / 98.2% | signoff coverage |
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | signoff mutants |
@@ -91,6 +94,7 @@ sign-off command's early run on the placed DEF. Other targets:
 | `make signoff` | the layout to GDS with its ECO, the whole sign-off, the scan shift simulation, the project's own checks and the hand-off views |
 | `make scan-shift scan-shift-final own-checks` | scan chains of the placement and of the final netlist, and the project's own measurements |
 | `make views check-views test-views` | hand-off views from the routed layout, their check, and the check's bad copies |
+| `make solver-pivot-proof solver-pivot-proof-bad` | property check of the solver's pivot row, and its failure on a bad copy |
 | `make model-test model-cases bench-cases` | the reference model's tests and the vectors it writes |
 
 ## Tools
@@ -110,7 +114,7 @@ the project's own hooks in `flow/`, and the constraints are in
 | --- | --- |
 | rtl/ | the RTL, one module per file |
 | tb/ | the top-level testbench and simulation models of the kit's clock gate and SRAM |
-| tests/ | unit benches, the scan shift and reset benches, the model's tests; tests/cases holds generated vectors |
+| tests/ | unit benches, the scan shift, reset and views tests, the solver's property check, the model's tests; tests/cases holds generated vectors and bad edits |
 | model/ | the bit-exact reference model and the vector generators |
 | constraints/, flow/ | SDC for func and shift; floorplan, grid, scan, placement and later stages |
 | scripts/ | the floorplan and scan checks and the project's own sign-off measurements |
