@@ -8,16 +8,18 @@ handoff_def := $(handoff_dir)/$(FLOW_TOP).def
 
 view_lef     := $(views_dir)/$(FLOW_TOP).lef
 view_libs    := $(views_dir)/$(FLOW_TOP)_SS.lib $(views_dir)/$(FLOW_TOP)_FF.lib
+view_shift_libs := $(views_dir)/$(FLOW_TOP)_shift_SS.lib $(views_dir)/$(FLOW_TOP)_shift_FF.lib
 view_spefs   := $(views_dir)/$(FLOW_TOP)_SS.spef $(views_dir)/$(FLOW_TOP)_FF.spef
 view_sdcs    := $(views_dir)/$(FLOW_TOP)_func.sdc $(views_dir)/$(FLOW_TOP)_shift.sdc
 view_written := $(views_dir)/$(FLOW_TOP)_func_layout.sdc $(views_dir)/$(FLOW_TOP)_shift_layout.sdc
 view_netlist := $(views_dir)/$(FLOW_TOP).v
 view_gds     := $(views_dir)/$(FLOW_TOP).gds
 view_pins    := $(views_dir)/$(FLOW_TOP)_pins.csv
-view_files   := $(view_lef) $(view_libs) $(view_spefs) $(view_sdcs) $(view_written) $(view_netlist) $(view_gds) $(view_pins)
+view_files   := $(view_lef) $(view_libs) $(view_shift_libs) $(view_spefs) $(view_sdcs) $(view_written) $(view_netlist) $(view_gds) $(view_pins)
 
 # constraints of the timing models, generated and never committed
 view_model_sdc := $(views_work)/$(FLOW_TOP)_func_model.sdc
+.SECONDARY: $(view_model_sdc) $(views_work)/$(FLOW_TOP)_shift_model.sdc
 
 .PHONY: views view-files check-views test-views
 .NOTPARALLEL: view-files check-views test-views
@@ -28,7 +30,7 @@ views: handoff
 
 view-files: $(view_files)
 
-$(view_model_sdc): constraints/$(FLOW_TOP)_func.sdc
+$(views_work)/$(FLOW_TOP)_%_model.sdc: constraints/$(FLOW_TOP)_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell ' $< > $@.new
 	test $$(grep -c '^ *set_driving_cell ' $<) -ge 1
@@ -44,6 +46,15 @@ $(views_dir)/$(FLOW_TOP)_%.lib $(views_dir)/$(FLOW_TOP)_%.spef: $(handoff_odb) $
 	  VIEW_LIBRARY=$(FLOW_TOP)_$* VIEW_LIB=$(views_work)/$(FLOW_TOP)_$*.lib \
 	  $(PNR_RUN) flow/views_timing.tcl > $(views_work)/timing_$*.log 2>&1 || { tail -20 $(views_work)/timing_$*.log; exit 1; }
 	mv -f $(views_work)/$(FLOW_TOP)_$*.spef $(views_work)/$(FLOW_TOP)_$*.lib $(views_dir)
+
+# the shift mode's models, for the chip's scan timing; their parasitics are the same as above
+$(view_shift_libs): $(views_dir)/$(FLOW_TOP)_shift_%.lib: $(handoff_odb) $(views_work)/$(FLOW_TOP)_shift_model.sdc flow/views_timing.tcl
+	@mkdir -p $(views_dir) $(views_work)
+	PLATFORM_DIR=$(views_platform) VIEW_CORNER=$* VIEW_THREADS=$(views_threads) VIEW_DB=$(handoff_odb) \
+	  VIEW_SDC=$(views_work)/$(FLOW_TOP)_shift_model.sdc VIEW_SPEF=$(views_work)/$(FLOW_TOP)_shift_$*.spef \
+	  VIEW_LIBRARY=$(FLOW_TOP)_shift_$* VIEW_LIB=$(views_work)/$(@F) \
+	  $(PNR_RUN) flow/views_timing.tcl > $(views_work)/timing_shift_$*.log 2>&1 || { tail -20 $(views_work)/timing_shift_$*.log; exit 1; }
+	mv -f $(views_work)/$(@F) $@
 
 $(view_lef): $(handoff_odb) flow/views_lef.tcl
 	@mkdir -p $(views_dir) $(views_work)

@@ -10,6 +10,9 @@ CORNERS = {"SS": {"nom_voltage": 0.63, "nom_temperature": 100.0},
            "FF": {"nom_voltage": 0.77, "nom_temperature": 0.0}}
 SIDES = ("west", "north", "east", "south")
 
+# timing models of each mode, by the prefix of their labels and names
+MODELS = {"func": "", "shift": "shift "}
+
 # largest clock-to-output at FF as a share of the same arc at SS
 FAST_RATIO = 0.9
 
@@ -265,7 +268,8 @@ def main():
         "shift layout sdc": views / f"{top}_shift_layout.sdc",
     }
     for corner in CORNERS:
-        expected[f"{corner} liberty"] = views / f"{top}_{corner}.lib"
+        for mode, prefix in MODELS.items():
+            expected[f"{prefix}{corner} liberty"] = views / f"{top}_{prefix.replace(' ', '_')}{corner}.lib"
         expected[f"{corner} spef"] = views / f"{top}_{corner}.spef"
     for label, path in list(expected.items()) + [("def", args.layout)]:
         if not failures.check(path.is_file() and path.stat().st_size > 0, f"{label}: {path} is missing or empty"):
@@ -301,39 +305,41 @@ def main():
     print(f"lef: {width} x {height} um, {len(lef_pins)} pins")
 
     # timing models
-    models = {}
-    for corner, conditions in CORNERS.items():
-        path = expected[f"{corner} liberty"]
-        name, pins, arcs, found = liberty_view(path, top)
-        models[corner] = arcs
-        failures.check(name == f"{top}_{corner}", f"{corner} liberty: library is named {name}")
-        for port, direction in ports.items():
-            if failures.check(port in pins, f"{corner} liberty: no pin {port}"):
-                failures.check(pins[port] == direction,
-                               f"{corner} liberty: pin {port} is {pins[port]}, the netlist has {direction}")
-        for key, value in conditions.items():
-            failures.check(key in found and abs(found[key] - value) < 1e-6,
-                           f"{corner} liberty: {key} is {found.get(key)}, the corner's is {value}")
-        operating = {key: found[key] for key in ("operating_voltage", "operating_temperature") if key in found}
-        for key, value in operating.items():
-            nominal = conditions["nom_" + key.split("_")[1]]
-            failures.check(abs(value - nominal) < 1e-6, f"{corner} liberty: {key} is {value}, the corner's is {nominal}")
-        print(f"{corner} liberty: {name}, {len(pins)} pins, {len(arcs)} clocked output arcs, "
-              f"{found.get('nom_voltage')} V, {found.get('nom_temperature')} C")
+    for mode, prefix in MODELS.items():
+        models = {}
+        for corner, conditions in CORNERS.items():
+            label = f"{prefix}{corner} liberty"
+            name, pins, arcs, found = liberty_view(expected[label], top)
+            models[corner] = arcs
+            library = f"{top}_{prefix.replace(' ', '_')}{corner}"
+            failures.check(name == library, f"{label}: library is named {name}")
+            for port, direction in ports.items():
+                if failures.check(port in pins, f"{label}: no pin {port}"):
+                    failures.check(pins[port] == direction,
+                                   f"{label}: pin {port} is {pins[port]}, the netlist has {direction}")
+            for key, value in conditions.items():
+                failures.check(key in found and abs(found[key] - value) < 1e-6,
+                               f"{label}: {key} is {found.get(key)}, the corner's is {value}")
+            operating = {key: found[key] for key in ("operating_voltage", "operating_temperature") if key in found}
+            for key, value in operating.items():
+                nominal = conditions["nom_" + key.split("_")[1]]
+                failures.check(abs(value - nominal) < 1e-6, f"{label}: {key} is {value}, the corner's is {nominal}")
+            print(f"{label}: {name}, {len(pins)} pins, {len(arcs)} clocked output arcs, "
+                  f"{found.get('nom_voltage')} V, {found.get('nom_temperature')} C")
 
-    # a fast model written with the slow corner loaded keeps the slow
-    # clock-to-output within about 1%, where a true one is near half of it
-    common = sorted(set(models["SS"]) & set(models["FF"]))
-    failures.check(len(common) > 0, "liberty: no clocked output arc in both corners")
-    slower = [key for key in common if models["FF"][key] > FAST_RATIO * models["SS"][key]]
-    for key in slower[:5]:
-        failures.check(False, f"liberty: {key[0]} from {key[1]} ({key[3]}) is {models['FF'][key]} ps at FF "
-                              f"and {models['SS'][key]} ps at SS")
-    if len(slower) > 5:
-        failures.check(False, f"liberty: {len(slower) - 5} more arcs at FF above {FAST_RATIO} of their SS value")
-    if common:
-        ratios = [models["FF"][key] / models["SS"][key] for key in common]
-        print(f"liberty: {len(common)} arcs in both corners, FF over SS from {min(ratios):.2f} to {max(ratios):.2f}")
+        # a fast model written with the slow corner loaded keeps the slow
+        # clock-to-output within about 1%, where a true one is near half of it
+        common = sorted(set(models["SS"]) & set(models["FF"]))
+        failures.check(len(common) > 0, f"{prefix}liberty: no clocked output arc in both corners")
+        slower = [key for key in common if models["FF"][key] > FAST_RATIO * models["SS"][key]]
+        for key in slower[:5]:
+            failures.check(False, f"{prefix}liberty: {key[0]} from {key[1]} ({key[3]}) is {models['FF'][key]} ps at FF "
+                                  f"and {models['SS'][key]} ps at SS")
+        if len(slower) > 5:
+            failures.check(False, f"{prefix}liberty: {len(slower) - 5} more arcs at FF above {FAST_RATIO} of their SS value")
+        if common:
+            ratios = [models["FF"][key] / models["SS"][key] for key in common]
+            print(f"{prefix}liberty: {len(common)} arcs in both corners, FF over SS from {min(ratios):.2f} to {max(ratios):.2f}")
 
     # parasitics
     for corner in CORNERS:

@@ -61,6 +61,12 @@ sed -e "s/library (${top}_SS)/library (${top}_FF)/" -e 's/nom_temperature : 100.
   -e 's/nom_voltage : 0.63;/nom_voltage : 0.77;/' "$views/${top}_SS.lib" > "$work/slow_as_fast/${top}_FF.lib"
 expect_refusal slow_as_fast "ps at FF and"
 
+# the same for the shift mode's models
+copy_views shift_slow_as_fast "${top}_shift_FF.lib"
+sed -e "s/library (${top}_shift_SS)/library (${top}_shift_FF)/" -e 's/nom_temperature : 100.0;/nom_temperature : 0.0;/' \
+  -e 's/nom_voltage : 0.63;/nom_voltage : 0.77;/' "$views/${top}_shift_SS.lib" > "$work/shift_slow_as_fast/${top}_shift_FF.lib"
+expect_refusal shift_slow_as_fast "shift liberty: .* ps at FF and"
+
 copy_views fast_conditions "${top}_FF.lib"
 sed 's/nom_temperature : 0.0;/nom_temperature : 25.0;/' "$views/${top}_FF.lib" > "$work/fast_conditions/${top}_FF.lib"
 expect_refusal fast_conditions "FF liberty: nom_temperature is 25.0"
