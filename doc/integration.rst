@@ -135,6 +135,8 @@ and the DEF.
      - timing models of the functional mode, each written in a session with
        only its corner's libraries loaded, so that the fast model does not
        take the slow clock-to-output
+   * - ``wasaga_iqc_shift_SS.lib``, ``wasaga_iqc_shift_FF.lib``
+     - timing models of the shift mode, written in the same way
    * - ``wasaga_iqc.v``
      - the final netlist, scan chains included
    * - ``wasaga_iqc_SS.spef``, ``wasaga_iqc_FF.spef``
@@ -156,8 +158,8 @@ driving cells, because that cell's delay would otherwise be counted into
 every arc. The check fails on a missing port or pin, a wrong direction or
 size, a model whose corner conditions are not its own, a fast model whose
 clock-to-output is not below the slow one's on every arc, a port without
-parasitics, and a written SDC that still sources a file. The models do not
-cover the shift mode, and they keep the 5% derates of the constraints.
+parasitics, and a written SDC that still sources a file. The models keep
+the 5% derates of the constraints.
 
 Sign-off state
 --------------

@@ -11,7 +11,10 @@ bad copies to refuse:
    make check-views
    make test-views
 
-Each view took under 20 seconds on 4 threads; the timing model and SPEF of a
+The timing models of the shift mode were added afterwards and written and
+checked in the same way on the layout of commit 5ed14a9, where the views
+check of make signoff had passed without them. Each view took under 20
+seconds on 4 threads; the timing model and SPEF of a
 corner, written in one session, took 16 s at SS and 15 s at FF. The check
 passed on the views as written::
 
@@ -19,14 +22,19 @@ passed on the views as written::
    SS liberty: wasaga_iqc_SS, 245 pins, 174 clocked output arcs, 0.63 V, 100.0 C
    FF liberty: wasaga_iqc_FF, 245 pins, 174 clocked output arcs, 0.77 V, 0.0 C
    liberty: 174 arcs in both corners, FF over SS from 0.54 to 0.58
+   shift SS liberty: wasaga_iqc_shift_SS, 245 pins, 174 clocked output arcs, 0.63 V, 100.0 C
+   shift FF liberty: wasaga_iqc_shift_FF, 245 pins, 174 clocked output arcs, 0.77 V, 0.0 C
+   shift liberty: 174 arcs in both corners, FF over SS from 0.54 to 0.58
    pin order: 245 ports, 40 west, 110 north, 35 east, 60 south
    views: PASS
 
-The test gives the check ten copies of the views, each with one fault, and
-passes only if every one is refused with the expected line. All ten were::
+The test gives the check eleven copies of the views, each with one fault,
+and passes only if every one is refused with the expected line. All eleven
+were::
 
    ok both_corners: FAIL liberty: out_antenna[0] from core_clk (late) is 332.93042 ps at FF and 333.93 ps at SS
    ok slow_as_fast: FAIL liberty: out_antenna[0] from core_clk (early) is 320.17 ps at FF and 320.17 ps at SS
+   ok shift_slow_as_fast: FAIL shift liberty: out_antenna[0] from core_clk (early) is 320.17 ps at FF and 320.17 ps at SS
    ok fast_conditions: FAIL FF liberty: nom_temperature is 25.0, the corner's is 0.0
    ok lib_direction: FAIL SS liberty: pin tx_valid is output, the netlist has input
    ok lef_pin: FAIL lef: no pin out_valid
@@ -48,8 +56,7 @@ Open points
 
 * The SS and FF SPEF hold the same parasitics, since the kit has one set of
   extraction rules.
-* The timing models cover the functional mode only, and keep the 5% derates
-  of the constraints. A chip that applies its own derates to them counts
+* The timing models keep the 5% derates of the constraints. A chip that applies its own derates to them counts
   the variation twice.
 * The model writer warns that exceptions with ``-to`` are left out of the
   models, which may make them tight. Those exceptions are the lane

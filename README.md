@@ -42,9 +42,10 @@ Open and weak points:
   ([runs/verify.rst](runs/verify.rst)).
 - The RTL latency assertion can fire before the first reset from a random
   start state; sign-off's runs start with reset and are not affected.
-- The timing models cover the functional mode only, keep the 5% derates, and
-  the SS and FF SPEF are the same, since the kit has one set of extraction
-  rules ([runs/views.rst](runs/views.rst)).
+- The timing models keep the 5% derates of the constraints, and the SS and
+  FF SPEF are the same, since the kit has one set of extraction rules
+  ([runs/views.rst](runs/views.rst)). The shift mode's models were added
+  after the clean run and checked on its layout.
 
 ## Targets against measured results
 
@@ -69,7 +70,7 @@ Open and weak points:
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | signoff mutants |
 | scan chains | 13, shift delay equals flop count | 13, pass on the final netlist | make scan-shift-final |
 | outputs after reset in four states | none unknown | pass, RTL and netlist | make reset-x |
-| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written, check passes | make views check-views |
+| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written, check passes (models of both modes) | make views check-views |
 
 ## Building and testing
 
