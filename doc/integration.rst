@@ -144,12 +144,12 @@ and the DEF.
        both hold the same values
    * - ``wasaga_iqc_func.sdc``, ``wasaga_iqc_shift.sdc``
      - the constraints of both modes as written, with the reason for every
-       exception; they source the sign-off command's helper for the mean
+       exception; they source the sign-off command's procedures for the mean
        clock arrival
    * - ``wasaga_iqc_func_layout.sdc``, ``wasaga_iqc_shift_layout.sdc``
      - the same constraints as they apply to the routed layout, written out
        by the router, with each port budget counted from a named register at
-       the lane's or clock's mean arrival and no helper needed
+       the lane's or clock's mean arrival, so nothing else is sourced
    * - ``wasaga_iqc_pins.csv``
      - the pin order
 

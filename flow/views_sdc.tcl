@@ -13,7 +13,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # the port budgets count from the mean clock arrival of this layout, so the
 # constraints are sourced on the routed wires and written out with the
-# register that stands at that mean, for a reader without the helper
+# register that stands at that mean, for a reader without those procedures
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

@@ -141,7 +141,7 @@ below, so row 0 is named only at k = 0. The multiplier, adder and
 reciprocal unit are replaced by free outputs, the register file reads are
 free values and every input of the solver is free, which only adds
 behaviour, so the result holds for every input sequence after the first
-reset. ABC's pdr proved it with twelve helper claims in 3 s, and
+reset. ABC's pdr proved it with twelve auxiliary claims in 3 s, and
 k-induction on z3 in 1 s, at TAPS 3 and also at TAPS 4 to 6 (make
 solver-pivot-proof, solver-pivot-proof-taps). In the same run a cover
 search on yices reached the swap in the first and last columns and with a
