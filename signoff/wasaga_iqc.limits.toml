@@ -105,3 +105,8 @@ max = 13999                        # under 14,000 cycles
 [[goal]]
 figure = "bench_min_corrector_msps"
 min = 983.04
+
+# outline frozen at RTL freeze from 56% utilization: die 225.666 x 151.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 34121
