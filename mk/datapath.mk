@@ -9,7 +9,7 @@ DATAPATH_LANE := rtl/wiq_sync.sv rtl/wiq_reset_sync.sv rtl/wiq_lane_capture.sv r
 DATAPATH_TOP := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                 tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 
-.PHONY: unit-datapath unit-datapath-corrector unit-datapath-lane unit-datapath-scheduler unit-datapath-random-start latency lint-datapath
+.PHONY: unit-datapath unit-datapath-corrector unit-datapath-lane unit-datapath-scheduler unit-datapath-random-start latency latency-late lint-datapath
 
 unit-datapath: unit-datapath-corrector unit-datapath-lane unit-datapath-scheduler
 
@@ -58,12 +58,39 @@ unit-datapath-scheduler:
 	  $(call datapath_run,$(SIM_TOP_FLAG) scheduler_tb $(SIM_SEED_FLAG) $$seed rtl/wiq_scheduler.sv $(DATAPATH_UNIT)/scheduler_tb.sv,$(DATAPATH_BUILD)/scheduler_seed$$seed.log); \
 	done
 
-# cycles from a FIFO read to the output register, measured on the whole top
+# cycles from a FIFO read to the output register, measured on the whole top,
+# then the same run from random start states, in which the latency assertion
+# must stay quiet until a reset has ended
+LATENCY_STARTS := 1 2 3 4
+
 latency:
 	@set -e; \
 	mkdir -p $(DATAPATH_BUILD); \
 	$(call datapath_run,$(SIM_TOP_FLAG) latency_tb $(SIM_SEED_FLAG) 1 $(DATAPATH_TOP) $(DATAPATH_UNIT)/latency_tb.sv,$(DATAPATH_BUILD)/latency.log); \
-	grep -q '^corrector latency' $(DATAPATH_BUILD)/latency.log
+	grep -q '^corrector latency' $(DATAPATH_BUILD)/latency.log; \
+	for start in $(LATENCY_STARTS); do \
+	  echo "random start $$start:"; \
+	  $(call datapath_run,$(SIM_TOP_FLAG) latency_tb $(SIM_SEED_FLAG) $$start $(SIM_RANDOM_STATE_FLAG)$$start $(SIM_STATE_MODULE_FLAG) wasaga_iqc $(DATAPATH_TOP) $(DATAPATH_UNIT)/latency_tb.sv,$(DATAPATH_BUILD)/latency_start$$start.log); \
+	done
+	$(MAKE) --no-print-directory latency-late
+
+# a copy whose output register is one cycle late must fire the latency assertion
+LATENCY_LATE := $(DATAPATH_BUILD)/late_output
+
+latency-late:
+	@mkdir -p $(LATENCY_LATE)
+	sed -f tests/cases/latency/output_register_late.sed rtl/wiq_corrector.sv > $(LATENCY_LATE)/wiq_corrector.sv
+	! cmp -s rtl/wiq_corrector.sv $(LATENCY_LATE)/wiq_corrector.sv
+	test $$(grep -c 'late_' $(LATENCY_LATE)/wiq_corrector.sv) -eq 9
+	@line=$$(grep -n 'assert property (read_gives_output);' rtl/wasaga_iqc.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "FAIL: no latency assertion in rtl/wasaga_iqc.sv"; exit 1; }; \
+	if $(SIM_RUN) $(SIM_THREADS_FLAG) $(DATAPATH_THREADS) $(SIM_TOP_FLAG) latency_tb $(SIM_SEED_FLAG) 1 \
+	     $(patsubst rtl/wiq_corrector.sv,$(LATENCY_LATE)/wiq_corrector.sv,$(DATAPATH_TOP)) $(DATAPATH_UNIT)/latency_tb.sv \
+	     > $(LATENCY_LATE)/latency.log 2>&1; then \
+	  echo "FAIL: the run with a late output register passed"; exit 1; \
+	fi; \
+	grep -m 1 "wasaga_iqc.sv:$$line:.*assertion failed" $(LATENCY_LATE)/latency.log \
+	  || { echo "FAIL: the late output register did not fire the latency assertion"; tail -5 $(LATENCY_LATE)/latency.log; exit 1; }
 
 # the shared package's unused constants are not the datapath's, the reset
 # synchronizer's output is by design both a clear and a flop input, and the

@@ -279,19 +279,38 @@ module wasaga_iqc (
   // FIFO and out_valid one edge after the edge that loads it, so a read
   // shows ISSUE_TO_OUT + 1 samples later. each delay is split in two to
   // keep every history under the simulator's warning threshold
+  //
+  // only reads after the end of a reset are judged, since the state before
+  // the first reset is arbitrary. these two registers are read by the
+  // assertions alone, so synthesis removes them, and the start value of the
+  // first keeps the assertions off until a reset has been seen
+  logic       reset_seen_q = 1'b0;
+  logic [3:0] reset_age_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      reset_seen_q <= 1'b1;
+      reset_age_q <= '0;
+    end else if (reset_age_q != 4'(ISSUE_TO_OUT + 1)) begin
+      reset_age_q <= reset_age_q + 4'd1;
+    end
+  end
+
+  wire reads_after_reset = reset_seen_q && reset_age_q == 4'(ISSUE_TO_OUT + 1);
+
   property read_gives_output;
-    @(posedge core_clk) disable iff (core_srst_n !== 1'b1)
-    out_valid == $past($past(|lane_rd_en, ISSUE_TO_OUT / 2), ISSUE_TO_OUT + 1 - ISSUE_TO_OUT / 2);
+    @(posedge core_clk)
+    reads_after_reset |-> out_valid == $past($past(|lane_rd_en, ISSUE_TO_OUT / 2), ISSUE_TO_OUT + 1 - ISSUE_TO_OUT / 2);
   endproperty
 
   property output_keeps_antenna;
-    @(posedge core_clk) disable iff (core_srst_n !== 1'b1)
-    out_valid |-> out_antenna == $past($past({lane_rd_en[3] | lane_rd_en[2], lane_rd_en[3] | lane_rd_en[1]}, ISSUE_TO_OUT / 2), ISSUE_TO_OUT + 1 - ISSUE_TO_OUT / 2);
+    @(posedge core_clk)
+    reads_after_reset && out_valid |-> out_antenna == $past($past({lane_rd_en[3] | lane_rd_en[2], lane_rd_en[3] | lane_rd_en[1]}, ISSUE_TO_OUT / 2), ISSUE_TO_OUT + 1 - ISSUE_TO_OUT / 2);
   endproperty
 
   property zero_taps_give_sample;
-    @(posedge core_clk) disable iff (core_srst_n !== 1'b1)
-    out_valid && coef_all[out_antenna*TAPS*32 +: TAPS*32] == '0 && $past($past(coef_all[{lane_rd_en[3] | lane_rd_en[2], lane_rd_en[3] | lane_rd_en[1]}*TAPS*32 +: TAPS*32] == '0, ISSUE_TO_OUT / 2), ISSUE_TO_OUT + 1 - ISSUE_TO_OUT / 2)
+    @(posedge core_clk)
+    reads_after_reset && out_valid && coef_all[out_antenna*TAPS*32 +: TAPS*32] == '0 && $past($past(coef_all[{lane_rd_en[3] | lane_rd_en[2], lane_rd_en[3] | lane_rd_en[1]}*TAPS*32 +: TAPS*32] == '0, ISSUE_TO_OUT / 2), ISSUE_TO_OUT + 1 - ISSUE_TO_OUT / 2)
     |-> out_data == $past($past((lane_rd_data[31:0] & {32{lane_rd_en[0]}}) | (lane_rd_data[63:32] & {32{lane_rd_en[1]}}) | (lane_rd_data[95:64] & {32{lane_rd_en[2]}}) | (lane_rd_data[127:96] & {32{lane_rd_en[3]}}), ISSUE_TO_OUT / 2), ISSUE_TO_OUT + 1 - ISSUE_TO_OUT / 2);
   endproperty
 
