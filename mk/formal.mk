@@ -67,3 +67,38 @@ $(addprefix solver-pivot-bad-,$(FORMAL_BAD_EDITS)): solver-pivot-bad-%: tests/ca
 	  && { test "$*" != pivot_stale_best || grep -q 'failed assertion .*pivot_row_at_or_below_k' $(FORMAL_DIR)/bad-$*/sby.log; } \
 	  && echo "bad edit $*: proof fails as expected" \
 	  || { echo "bad edit $*: proof did not fail as expected"; exit 1; }
+
+# widest sum in the cone of the properties: the pdr witness and the cover task
+# run on yices, which can pass a false claim over a sum of 64 bits or more
+FORMAL_WIDTH_SCRIPT = sed -n '/^\[script\]/,/^\[files\]/p' $(FORMAL_SBY) | grep -v '^\[' ; \
+	printf '%s\n' 'flatten' 'opt_clean' \
+	  'select -set arith t:$$add t:$$sub t:$$alu t:$$macc t:$$mul t:$$neg t:$$lt t:$$le t:$$gt t:$$ge' \
+	  'select -set checks t:$$check t:$$assert %u' \
+	  'tee -o checks.txt select -count @checks' \
+	  'select @checks %ci* @arith %i' 'tee -o cone.txt dump' \
+	  'select @arith' 'tee -o model.txt dump'
+
+define formal_widths
+	$(call formal_stage,$(1),,)
+	$(if $(2),sed -f $(2) $(FORMAL_PROPS) > $(1)/src/wiq_solver_pivot_props.sv && ! cmp -s $(FORMAL_PROPS) $(1)/src/wiq_solver_pivot_props.sv)
+	($(FORMAL_WIDTH_SCRIPT)) > $(1)/src/widths.ys
+	cd $(1)/src && yosys -q widths.ys > ../yosys.log 2>&1 || { tail -5 ../yosys.log; exit 1; }
+	$(PYTHON_EXE) tests/formal/arith_widths.py --cone $(1)/src/cone.txt --model $(1)/src/model.txt --checks $(1)/src/checks.txt
+endef
+
+.PHONY: solver-pivot-widths solver-pivot-widths-bad
+
+solver-pivot-widths: $(FORMAL_RTL) $(FORMAL_PROPS) $(FORMAL_SBY)
+	$(call formal_widths,$(FORMAL_DIR)/widths)
+
+# a claim over a 64-bit sum must be refused
+solver-pivot-widths-bad: tests/cases/formal/wide_sum_property.sed $(FORMAL_RTL) $(FORMAL_PROPS) $(FORMAL_SBY)
+	@if $(MAKE) --no-print-directory solver-pivot-widths-with EDIT=$<; then \
+	  echo "FAIL: the claim over a 64-bit sum was not refused"; exit 1; \
+	else \
+	  echo "the claim over a 64-bit sum is refused, as expected"; \
+	fi
+
+.PHONY: solver-pivot-widths-with
+solver-pivot-widths-with:
+	$(call formal_widths,$(FORMAL_DIR)/widths-bad,$(EDIT))

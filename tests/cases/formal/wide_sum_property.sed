@@ -1,0 +1,1 @@
+s/^  \/\/ search counters$/  \/\/ a claim over a 64-bit sum\n  logic [63:0] wide_sum;\n  always @(posedge clk) begin\n    wide_sum <= wide_sum + {61'd0, r};\n  end\n  always_comb begin\n    if (reset_seen) begin\n      wide_sum_not_full: assert (wide_sum != '1);\n    end\n  end\n\n  \/\/ search counters/
