@@ -8,7 +8,7 @@ listed_rtl    := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load
 rtl_sources   := $(listed_rtl) $(filter-out $(listed_rtl),$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: synth floorplan place early check-floorplan equivalence layout-picture synth-taps flow-clean FORCE
-.PHONY: tree global-route route final eco handoff signoff-slack signoff-full route-picture
+.PHONY: tree global-route route final eco handoff signoff-slack signoff-full signoff-record signoff-release route-picture
 
 # a stage's key changes only with the content of its inputs, so that a stage
 # reruns when, and only when, something it reads has changed
@@ -171,8 +171,17 @@ handoff: $(eco_dir)/$(FLOW_TOP).gds
 signoff-slack: handoff
 	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --only slack,electrical --out build/signoff/slack -j $(FLOW_THREADS)
 
+# the record check compares the figures with runs/signoff.csv; after a change
+# that moves them, signoff-record writes the file anew, to be committed
 signoff-full: handoff
+	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --out build/signoff/full -j $(FLOW_THREADS)
+
+signoff-record: handoff
 	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --out build/signoff/full -j $(FLOW_THREADS) --record
+
+# the release bars: every check and nothing pending
+signoff-release: handoff
+	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --out build/signoff/release -j $(FLOW_THREADS) --release
 
 # a small picture of the routed layout
 route-picture: handoff
