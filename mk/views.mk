@@ -56,10 +56,23 @@ $(view_shift_libs): $(views_dir)/$(FLOW_TOP)_shift_%.lib: $(handoff_odb) $(views
 	  $(PNR_RUN) flow/views_timing.tcl > $(views_work)/timing_shift_$*.log 2>&1 || { tail -20 $(views_work)/timing_shift_$*.log; exit 1; }
 	mv -f $(views_work)/$(@F) $@
 
-$(view_lef): $(handoff_odb) flow/views_lef.tcl
-	@mkdir -p $(views_dir) $(views_work)
-	VIEW_THREADS=$(views_threads) VIEW_DB=$(handoff_odb) VIEW_LEF=$(views_work)/$(@F) \
+# the abstract as written, which blocks m7 over the supply pins too
+view_lef_written := $(views_work)/$(FLOW_TOP)_written.lef
+.SECONDARY: $(view_lef_written)
+
+$(view_lef_written): $(handoff_odb) flow/views_lef.tcl
+	@mkdir -p $(views_work)
+	VIEW_THREADS=$(views_threads) VIEW_DB=$(handoff_odb) VIEW_LEF=$@.new \
 	  $(PNR_RUN) flow/views_lef.tcl > $(views_work)/lef.log 2>&1 || { tail -20 $(views_work)/lef.log; exit 1; }
+	mv -f $@.new $@
+
+# the chip's m8 vias land on the m7 supply pins, so the m7 blockage is opened
+# round each of them by the layer's spacing; the step refuses an opening that
+# would show another net's metal of the routed block
+$(view_lef): $(view_lef_written) $(handoff_def) scripts/open_supply_pins.py scripts/layout_shapes.py
+	@mkdir -p $(views_dir)
+	$(PYTHON_EXE) scripts/open_supply_pins.py --lef $< --macro $(FLOW_TOP) \
+	  --tech $(views_platform)/lef/asap7_tech_1x_201209.lef --layer M7 --block-def $(handoff_def) --out $(views_work)/$(@F)
 	mv -f $(views_work)/$(@F) $@
 
 $(view_pins): $(handoff_odb) flow/views_pins.tcl

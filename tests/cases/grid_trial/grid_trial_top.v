@@ -1,0 +1,5 @@
+module grid_trial_top;
+
+  wasaga_iqc u_block ();
+
+endmodule
