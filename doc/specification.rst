@@ -34,8 +34,7 @@ that range. The final value is set when the first synthesis has been counted,
 to come nearest to 50,000 cells as placed without padding and without cutting
 function. The first synthesis gave 60,198 cells at T = 3 and 71,395 at T = 4,
 so T is 3 (Synthesis at each tap count, run record). The sizes below are the
-plan's at T = 4, with the measured figure where a unit was synthesized alone
-at T = 4.
+plan's at T = 4; the measured sizes are under Size against the plan.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +43,7 @@ at T = 4.
    * - Unit
      - Clock
      - Function
-     - Size at T = 4
+     - Planned size at T = 4
    * - Lane capture (x4)
      - rx_fclkN
      - DDR capture of eight data bits and the frame bit, frame alignment,
@@ -62,8 +61,7 @@ at T = 4.
      - core_clk
      - per-antenna histories, per-antenna coefficients, T complex taps on the
        conjugate stream, direct path, rounding and saturation
-     - 16 real 16 x 16 products, planned about 20,000 cells, 16,300
-       synthesized
+     - 16 real 16 x 16 products, about 20,000 cells
    * - Capture sequencer
      - core_clk
      - selects the antenna under estimation and fills the three buffers
@@ -76,13 +74,12 @@ at T = 4.
    * - Correlation array
      - core_clk
      - T complex MAC lanes, three passes over a block
-     - 16 real products, planned about 15,000 cells, 18,400 synthesized
+     - 16 real products, about 15,000 cells
    * - Solver
      - core_clk
      - normal equations, Gaussian elimination with partial pivoting, block
        floating point, one complex multiplier and one reciprocal unit
-     - planned about 4,000 cells, 22,000 synthesized (its flop arrays for the
-       matrix, the inverses and the solution take 12,600)
+     - about 4,000 cells
    * - Update and convergence
      - core_clk
      - coefficient update, residual metric, iteration control
@@ -99,6 +96,149 @@ at T = 4.
 The correlation array keeps T lanes at every T, so three passes always cover
 the 3T - 1 correlations. The buffers, the correlation array and the solver
 each have a clock gate of their own and are stopped between updates.
+
+Size against the plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The frozen design has 60,259 standard cells as synthesized and 66,287 as
+placed in the final layout, at T = 3, against about 50,000 planned. The
+table gives each unit's cells as ``make unit-cells`` attributes them in the
+release run. Registers, SRAMs and clock gates keep their hierarchical names;
+every other gate belongs to the unit whose registers, SRAM pins or output
+ports it reaches first, forward through unnamed logic. Hold and repair
+buffers therefore count with the unit they feed, and the clock tree, port
+buffers and tie cells stand in rows of their own. The T = 4 column is a
+synthesis of the same RTL at the planned tap count (``make unit-cells-taps``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 12 12 12 29
+
+   * - Unit
+     - Planned at T = 4
+     - Synthesized, T = 4
+     - Synthesized, T = 3
+     - Placed, T = 3
+     - Reason for the difference
+   * - Lane capture (x4)
+     - 80 flops a lane
+     - 428
+     - 425
+     - 545
+     - 57 flops a lane: both edges of nine inputs, frame alignment and
+       assembly
+   * - Lane FIFO (x4)
+     - 300 flops a lane
+     - 3,769
+     - 3,777
+     - 4,029
+     - 298 flops a lane as planned, with the read multiplexer and pointer
+       logic
+   * - Scheduler
+     - small
+     - 616
+     - 616
+     - 648
+     -
+   * - Corrector
+     - about 20,000
+     - 16,611
+     - 12,929
+     - 13,685
+     - 12 products at T = 3, where the plan's 16 products at T = 4 scale to
+       about 15,000
+   * - Capture sequencer
+     - small
+     - 657
+     - 660
+     - 819
+     -
+   * - Buffers (x3)
+     - 12 SRAMs
+     - 3,512
+     - 3,507
+     - 4,695
+     - the plan counted the SRAMs alone; the wrappers hold the word packing,
+       read registers and address counters, and the layout adds the planned
+       delay cell on every SRAM input
+   * - Correlation array
+     - about 15,000
+     - 19,204
+     - 14,920
+     - 15,484
+     - the plan counted the products; each lane also holds a 48-bit complex
+       accumulator, and the array registers the 2T - 1 correlations and the
+       reference power
+   * - Solver
+     - about 4,000
+     - 22,572
+     - 19,765
+     - 21,101
+     - its flop arrays for the matrix, the inverses and the solution take
+       about 12,600 cells, and the floating-point multiplier, adder and
+       reciprocal the most of the rest
+   * - Update and convergence
+     - small
+     - 1,837
+     - 1,711
+     - 2,092
+     -
+   * - Register file
+     - about 1,500
+     - 1,430
+     - 1,353
+     - 1,432
+     -
+   * - AXI4-Lite slave
+     - about 1,000
+     - 501
+     - 503
+     - 677
+     - one outstanding access each way needs less than planned
+   * - Resets and top-level registers
+     -
+     - 76
+     - 76
+     - 254
+     -
+   * - Clock tree
+     -
+     -
+     - 0
+     - 481
+     - added by the layout
+   * - Port buffers and tie cells
+     -
+     - 17
+     - 17
+     - 297
+     - added by the layout, and the constants on the unused outputs
+   * - Cells without a load
+     -
+     -
+     - 0
+     - 48
+     - left behind by repair and by the lane capture buffers (Cells by unit,
+       run record)
+   * - Total
+     - about 50,000
+     - 71,230
+     - 60,259
+     - 66,287
+     -
+
+The corrected planned size of the block is the placed column: about 66,300
+cells at T = 3, of which 6,240 are added by the layout (hold and repair
+buffers, the clock tree and port buffers), and the twelve SRAMs. At the
+planned T = 4 the design synthesizes to 71,230 cells, 21,200 over the plan.
+Against the units that the plan sized, the solver is 18,600 cells over,
+because the plan sized it for one complex multiplier and counted no
+registers, and the correlation array 4,200 over, because the plan counted its
+products alone. The corrector is 3,400 under its figure. The plan gave no
+cell count for the buffers' wrappers (3,500 cells) or for the units it called
+small (3,100 together). Nothing was padded or cut. T = 3 remains the tap
+count nearest to 50,000, since every larger T adds cells (Synthesis at each
+tap count).
 
 Data flow
 ---------

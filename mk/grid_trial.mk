@@ -1,4 +1,4 @@
-GRID_DIR      := build/h_grid
+GRID_DIR      := build/grid_trial
 grid_threads  := 4
 grid_platform := $(FLOW_HOME)/platforms/asap7
 grid_tech     := $(grid_platform)/lef/asap7_tech_1x_201209.lef

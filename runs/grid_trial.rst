@@ -12,7 +12,7 @@ over the whole die, the supply pins included.
    make grid-trial
    make grid-trial-bad
 
-The runs were made on 4 threads in ``build/h_grid``, first with the trial's
+The runs were made on 4 threads in ``build/grid_trial``, first with the trial's
 files uncommitted on 1feeed5, then once more after ``make views`` took up the
 opening step (below), with the same results. Each trial took under two seconds. Opening the
 abstract took about 8 s, most of it spent reading the block's routed DEF.
@@ -99,7 +99,7 @@ check passed::
 
    pins reached: 42 of 42, 567 vias, 13 to 14 on each pin shape
    on the blockage: none; closer than the spacing: none
-   failed vias: none, build/h_grid/opened/failed_vias.rpt was not written
+   failed vias: none, build/grid_trial/opened/failed_vias.rpt was not written
    grid trial: PASS
 
 The changed abstract also passed the hand-off views check in place of the
