@@ -51,20 +51,75 @@ The router's own model writer did not show that fault: with both corners
 loaded it wrote the same fast model as alone. The views are still written one
 corner a session.
 
+Timing models against the layout
+--------------------------------
+
+``make check-model-arcs`` times each of the four models against the routed
+netlist with its SPEF under the same boundary constraints, one session for
+each side: the mode's constraints as the models were written from them,
+with every port budget counted from its clock port, the BUFx4 drivers and
+10 fF loads, propagated clocks and the mode's derates. The model side
+instantiates the model in a generated wrapper with the same ports. Each side
+writes the worst setup and hold slack of every input by its capture edge and
+of every output by its launch edge, and the comparison fails on a difference
+over 5 ps (half the hold uncertainty, under 1% of the core_clk period) and on
+an arc that one side has and the other lacks. The run on the views of
+commit 5ed14a9's layout gave, model slack less layout slack::
+
+   func SS: 540 arcs compared, worst -3.86 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
+   func FF: 540 arcs compared, worst -3.53 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
+   shift SS: 540 arcs compared, worst -3.86 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
+   shift FF: 540 arcs compared, worst -3.53 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
+   model arcs: 4 models checked, failed: none
+
+At SS the input hold arcs lay from -2.1 to +3.4 ps, the input setup arcs
+from -3.9 to +1.8 ps, and the outputs within -2.5 to +1.8 ps. The largest
+differences are at scan_in[9], whose port net runs 10.75 fF of wire to lane
+0 without a buffer, which the model lumps into one pin capacitance.
+scan_en, the two constant response bits and, in shift, the reset ports have
+no arcs on either side and are listed with their reasons. The reset ports of
+func have arcs on both sides but are not compared: the block bounds them by a
+maximum delay that ignores clock latency, and the model turns that into a
+setup arc against the clock port, 225 ps (core_rst_n) and 263 ps (ctl_rst_n)
+more optimistic than the layout at SS, 129 and 150 ps at FF. The integration
+notes tell the chip to keep the block's own bound on them.
+
+The model writer leaves out the exceptions that use ``-to``. Each layout
+session was run again with those 16 lines of each mode removed, and no port
+arc moved: they are the lane crossings between inner registers, and scan_en,
+the one port that could reach one, is held by case analysis.
+
+The models' setup and hold arcs hold the block's 5% derate, while their
+clock-to-output arcs hold none. With the derates taken out of the model
+session only, the outputs came out 17.2 to 28.1 ps optimistic against the
+layout and the inputs stayed within -2.8 to +4.6 ps. A chip that applies its
+own derates to the model's cells therefore counts the variation once on
+every arc, as the integration notes say.
+
+``make test-model-arcs`` refuses a copy of the func SS model with tx_valid's
+setup arc moved by 20 ps, and four other bad inputs::
+
+   ok moved_arc: FAIL func SS: tx_valid setup (core_clk rise): model +19.12 ps against the layout (568.54 and 549.43 ps of slack)
+   ok missing_arc: FAIL func SS: rx_data0[0] hold (rx_fclk0 fall): in the layout with 240.44 ps of slack, not in the model
+   ok missing_pin: FAIL: build/model_arcs/test/missing_pin.lib: 1 ports of the netlist are no pins of the model, such as out_valid
+   ok truncated: FAIL: build/model_arcs/test/truncated.txt ends early, with no end line
+   ok unlisted: FAIL func SS: tx_valid: no arcs in either session, and not listed as untimed
+   model arcs test: PASS
+
+With the tolerance at 3 ps, the real views fail at scan_in[9]. Only the
+constraints' one driver and load were compared, so the error of the models'
+tables at other slews and loads is not measured, and pulse-width and
+minimum-period arcs are not compared. The models were also read back with
+the open timer for func SS, which gave the same slacks within 0.001 ps.
+
 Open points
 -----------
 
 * The SS and FF SPEF hold the same parasitics, since the kit has one set of
   extraction rules.
-* The timing models keep the 5% derates of the constraints. A chip that applies its own derates to them counts
-  the variation twice.
-* The model writer warns that exceptions with ``-to`` are left out of the
-  models, which may make them tight. Those exceptions are the lane
-  crossings between inner registers, so no port arc should change, but this
-  was not measured.
-* The abstract blocks M1 to M7 over the whole die, the M7 supply pins
-  included. How the chip's grid tools treat pins under that blockage was not
-  tried.
+* The abstract blocks M1 to M7 over the whole die but for the M7 openings
+  round the supply pins (Chip grid on the block's abstract). Whether a chip
+  router reaches the signal pins under that blockage was not tried.
 * The layout SDCs take the reference register of each port budget from the
   router's reading of the mean clock arrival, which can name another
   register than the sign-off command's reading of the same layout.
