@@ -1,6 +1,7 @@
 # the test command of the README: every step runs, and the summary counts them
 CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-control \
-            signoff-function place check-floorplan scan-shift equivalence early
+            solver-pivot-widths signoff-function place check-floorplan scan-shift equivalence early \
+            test-unit-cells
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function
@@ -28,11 +29,21 @@ ci:
 # the whole sign-off from a clean checkout: the layout to GDS with its ECO,
 # the sign-off command, the project's own scripts and the hand-off views,
 # each run whatever the one before it gave
+SIGNOFF_STEPS := signoff-full scan-shift-final own-checks check-views check-model-arcs grid-trial unit-cells worst-paths
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in signoff-full scan-shift-final own-checks check-views; do \
+	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "make signoff failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# a release: the whole sign-off, then the release bars on the same build
+.PHONY: release
+release:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-release || failed="$$failed signoff-release"; \
+	echo "make release failed:$${failed:- none}"; \
 	test -z "$$failed"
