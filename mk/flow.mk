@@ -139,12 +139,15 @@ eco_run      = TIMING_SDC=$(1) REPAIR="$(2)" HOLD_MARGIN=$(5) DB_IN=$(3) DB_OUT=
 
 eco: $(eco_dir)/$(FLOW_TOP).gds
 
-$(eco_dir)/func.odb: $(orfs_results)/6_final.gds flow/eco.tcl $(FLOW_SDC)
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key FORCE
+	$(call content_key,$(FLOW_DIR)/route.key flow/eco.tcl $(FLOW_SDC) constraints/wasaga_iqc_shift.sdc)
+
+$(eco_dir)/func.odb: $(FLOW_DIR)/eco.key $(orfs_results)/6_final.gds
 	@mkdir -p $(eco_dir)
 	$(call eco_run,$(FLOW_SDC),-skip_buffer_removal,$(orfs_results)/6_final.odb,func,8)
 	@grep -A1 "worst slack" $(eco_dir)/func_timing.rpt
 
-$(eco_dir)/$(FLOW_TOP).odb: $(eco_dir)/func.odb constraints/wasaga_iqc_shift.sdc
+$(eco_dir)/$(FLOW_TOP).odb: $(eco_dir)/func.odb
 	$(call eco_run,constraints/wasaga_iqc_shift.sdc,-hold,$(eco_dir)/func.odb,$(FLOW_TOP),8)
 	@grep -A1 "worst slack" $(eco_dir)/$(FLOW_TOP)_timing.rpt
 
