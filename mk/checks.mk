@@ -27,19 +27,35 @@ own-checks:
 	echo "own checks: $$passed passed, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# run-time copies of the kit's sequential cells without the condition on the
+# clock gate's falling arc. With it, the open timer passes no rising edge
+# through a gate whose scan enable is held at 1, so in shift every gated
+# register would go untimed; the sign-off command drops the condition too.
+checks_lib_dir  := build/libs
+checks_kit_libs := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+checks_seq_libs := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS TT FF,$(checks_lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+checks_gate_when := when : "(ENA) + (!ENA \* SE)";
+
+$(checks_lib_dir)/%.lib: $(checks_kit_libs)/%.lib
+	@mkdir -p $(@D)
+	test $$(grep -c '$(checks_gate_when)' $<) -ge 1
+	sed '/$(checks_gate_when)/d' $< > $@.new
+	test $$(grep -c '$(checks_gate_when)' $@.new) -eq 0
+	mv -f $@.new $@
+
 # one session of the open timer for each corner, or corner and mode
 checks_parasitics = $(if $(filter spef,$(CHECKS_PARASITICS)),$(CHECKS_SPEF_DIR)/$(1).spef,$(CHECKS_PARASITICS))
 
 define checks_session
 	LAYOUT_DEF=$(CHECKS_DEF) MODE_SDC=constraints/wasaga_iqc_$(3).sdc CORNER=$(2) \
-	  PARASITICS=$(call checks_parasitics,$(2)) \
+	  PARASITICS=$(call checks_parasitics,$(2)) SEQUENTIAL_LIBRARY_DIR=$(checks_lib_dir) \
 	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/$(1).tcl > $(4) 2>&1; \
 	status=$$?; \
 	awk '/^layout /{shown = 1} shown || /^(FAIL|Error)/' $(4) | grep -v '^\[\(INFO\|WARNING\)'; \
 	test $$status -eq 0 && tail -n 1 $(4) | grep -q '^\(PASS\|NOT JUDGED\)'
 endef
 
-lane-skew clock-report:
+lane-skew clock-report: $(checks_seq_libs)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for corner in $(CHECKS_CORNERS); do \
@@ -47,7 +63,7 @@ lane-skew clock-report:
 	done; \
 	test $$failed -eq 0
 
-clock-slew:
+clock-slew: $(checks_seq_libs)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for corner in $(CHECKS_CORNERS); do \

@@ -10,11 +10,11 @@ with the sign-off command's SS and FF extraction of that same layout.
 .. code-block:: sh
 
    make worst-paths
-   make worst-paths-shift
    make worst-paths-bad
 
 The first target runs ``scripts/worst_paths.tcl`` in the open timer on 4
-threads, once for setup at SS and once for hold at FF, in func. It writes
+threads, once for setup at SS in func and once for hold at FF in each
+mode. It writes
 one full report per group (``full_clock_expanded`` with slew, capacitance and
 fanout), the same paths as JSON, and a table of every path, all under
 ``build/paths``. A selection that matches no object or finds no constrained
@@ -151,10 +151,10 @@ Results
      - 0%
    * - hold, shift, FF
      - +7.1
-     - s_axi_wdata[13] (sign-off report, see below)
-     - u_axi.w_data[13]
-     - 4
-     - 4%
+     - u_estimator.u_solver.u_add.u_norm.out_value[50]
+     - u_estimator.u_solver.u_add.u_norm.out_value[55], SI
+     - 0
+     - 0%
 
 No path of any group crosses more than 90 um of wire, and none is limited by
 wire, the SRAM field included.
@@ -271,7 +271,7 @@ Rank   Slack ps  Startpoint                           Endpoint
 5      +7.7      s_axi_wdata[18]                      u_axi.w_data[18]
 =====  ========  ===================================  ===================================
 
-These are the five of func. The first is a scan link from QN straight to SI
+These are the five of func, and of shift. The first is a scan link from QN straight to SI
 across two leaves of the solver's gated tree::
 
                 18.3    1.0  139.5 ^ u_estimator.u_solver.u_add.u_norm.out_value[50]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
@@ -293,28 +293,29 @@ buffers::
 Clock skew against a zero-delay path limits both kinds. A larger hold margin
 in the ECO would be tried first, since these paths have wide setup slack.
 
-``make worst-paths-shift``, the same in shift, fails its own clock check::
+The five worst in shift are the same paths with the same slacks, since
+scan_en does not remove the functional data checks of the scan flop. The
+first run of the shift session failed its own clock check::
 
    FAIL: 5863 register clock pins see one edge of their clock or none, such as u_estimator.u_correlator.conj_q$_DFF_P_/CLK
 
-With scan_en held at 1, the clock gate of the kit's library passes only the
-falling edge in the open timer. The correlation array (1,823 pins), the
-three buffers with their SRAMs (356 each) and the solver (2,972) then have no
-rising clock in that session, and none of their paths is timed. The sign-off
-command reads its own copy of the sequential libraries and times them. Its
-hold report for shift at FF has the same five paths as func, because scan_en
-does not remove the functional data checks of the scan flop, so the shift
-row of the results comes from that report. The script's own shift figure
-(+7.1 ps on s_axi_wdata[13]) covers the ungated registers only. The
-project's clock slew check in shift reads the same gated trees with only
-their falling edge; their rising slews are read in func, on the same tree.
+With scan_en held at 1, the kit's clock gate model passes only the falling
+edge in the open timer, because its falling arc carries a condition on the
+enables. The correlation array (1,823 pins), the three buffers with their
+SRAMs (356 each) and the solver (2,972) then had no rising clock. The
+sign-off command drops that condition and times them. The project's timing
+scripts now read run-time copies of the kit's sequential cells without it,
+and the shift session passes with the five paths above::
+
+   PASS: every selection of hold_shift_FF finds paths, on registers clocked on both edges
+
+The clock slew check in shift read the same gated trees with only their
+falling edge until then; with the copies it reads both, and its worst pin is
+unchanged (54.3 ps at SS).
 
 Failed and unchecked
 --------------------
 
-* ``make worst-paths-shift`` fails, as above, until the layout reader uses a
-  library that passes both edges of the clock through the clock gate in
-  shift. It is not part of ``make signoff``.
 * ``make worst-paths-bad`` takes the output budget out of a copy of the
   functional constraints. The run then fails on that selection alone::
 

@@ -21,14 +21,15 @@ set corner [setting CORNER]
 set parasitics [setting PARASITICS]
 set platform [setting FLOW_HOME]/platforms/asap7
 
-# libraries of the corner
+# libraries of the corner, the sequential cells from their run-time copies
 set lib_dir $platform/lib/NLDM
+set sequential_dir [setting SEQUENTIAL_LIBRARY_DIR]
 set libraries {}
 foreach vt {LVT SLVT RVT} {
   foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$issue.lib.gz
   }
-  lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  lappend libraries $sequential_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
 foreach library $libraries {
