@@ -4,51 +4,92 @@ Wasaga-IQC integration notes
 Wasaga-IQC is delivered as one hardened partition, ``wasaga_iqc``, with a
 single instance in the modem serving all four receive antennas. Its ports,
 registers and port budgets are given in the Interface document, and its reset
-behaviour in the Resets document. These notes cover what the chip around it
-must provide.
+behaviour in the Resets document. These notes give what the chip around it
+must provide, and how the hand-off views are to be read. Figures name the
+run that gave them; the release run is recorded under Release 1.0.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 30 14 12 28
 
-   * - Port
-     - Source and relation
+   * - Clock and port
+     - Source at the chip
+     - Functional period
+     - Shift period
+     - Relation
    * - core_clk
      - modem PLL through the chip's clock tree
+     - 0.8889 ns (1.125 GHz)
+     - 10 ns
+     - reference of the block
    * - ctl_clk
-     - core_clk divided by two at the chip level, every rising edge on a
-       rising edge of core_clk
+     - core_clk divided by two at the chip, after the same source
+     - 1.7778 ns
+     - 10 ns, in step with core_clk
+     - every rising edge on a rising edge of core_clk; timed both ways
    * - rx_fclk0 to rx_fclk3
-     - forwarded by the DFE from its sample-rate PLL with the lane's data,
-       asynchronous to core_clk and to each other
+     - forwarded by the DFE from its sample-rate PLL with the lane's data
+     - 2.0345 ns, data on both edges
+     - 10 ns
+     - asynchronous to core_clk and to each other
 
-The periods are given in Specification, Clocks and resets.
+The partition's constraints declare ctl_clk as a clock generated from
+core_clk by two at its own port (by one in shift). The two clocks must
+therefore reach the partition's pins with the same insertion from their
+common source, and the AXI fabric must be timed against ctl_clk at the
+partition's boundary. Inside, ctl_clk is balanced to the mean arrival of
+core_clk at the registers.
 
-core_clk and ctl_clk are timed together in both directions, and the
-partition's constraints declare ctl_clk as a clock generated from core_clk
-by two at its own port. The two clocks must therefore reach the partition's
-pins with the same insertion from their common source, and the AXI fabric
-must be timed against ctl_clk at the partition's boundary. Inside, ctl_clk is
-balanced to the mean arrival of core_clk at the registers.
+Clock insertion inside the partition, from its pin to the registers at SS,
+is 282.4 ps on core_clk (41.5 ps of skew over all sinks) and at most
+141.2 ps on a lane clock (rx_fclk3); these come from ``make clock-report``
+in the release run. The chip's tree must allow for them when it balances
+core_clk and ctl_clk against other partitions.
 
 A forwarded lane clock may stop or start at any time. A lane whose clock
 stops delivers nothing and is skipped, and the other lanes are not affected.
-Setting and releasing its hold, with the clock running again, restarts it
-from a clean state (Resets, Lane hold).
 
-In shift mode every clock runs at its shift period, scan_en is 1 and both
-reset ports are held inactive.
+Resets
+------
 
-Reset sequencing
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Reset
+     - Domain
+     - Assertion and release
+     - Minimum length
+   * - core_rst_n
+     - core_clk, and the write side of every lane through its synchronizer
+     - asserted asynchronously, released through a reset synchronizer in
+       each domain
+     - 16 core_clk cycles (14.2 ns), with core_clk and ctl_clk running
+   * - ctl_rst_n
+     - ctl_clk (the AXI engine alone)
+     - asserted asynchronously, released through a reset synchronizer
+     - 4 ctl_clk cycles (7.1 ns), with ctl_clk running
+   * - lane hold N (LANE_CTRL)
+     - one lane, both FIFO sides
+     - set and cleared by software
+     - 4 core_clk cycles (3.6 ns); two register writes are always further
+       apart
+   * - both ports in shift
+     - every domain
+     - held inactive by the tester while shifting
+     - not applicable
+
+The lengths are derived in Resets, Minimum lengths. The lane clocks need not
+run during a reset. The reset ports are bounded inside the partition by a
+maximum delay of one core_clk period from the pin, with no hold check, and
+carry no port budget.
 
 At power-up both reset ports are asserted with core_clk and ctl_clk running,
-each for at least its minimum length (Resets, Minimum lengths). They may be
-released in either order. The lane clocks need not run during a reset. After
-the release, software brings the block up in this order:
+each for at least its minimum length. They may be released in either order.
+After the release, software brings the block up in this order:
 
 #. Read ID and check the code and the tap count.
 #. Enable the lanes in LANE_CTRL, with their reset bits at 0, once the DFE
@@ -63,111 +104,341 @@ the release, software brings the block up in this order:
 The corrector runs from the first sample with zero coefficients, which pass
 the samples through unchanged, and needs no setting.
 
+Port budgets
+------------
+
+Every input is driven by BUFx4_ASAP7_75t_L and every output is loaded with
+10 fF. Budgets on core_clk and ctl_clk count from the mean clock arrival at
+the block's registers. The hand-off SDC names, for each clock, the register
+clock pin at that mean on the routed layout as the budget's reference pin.
+Lane budgets count from the lane's forwarded clock at its pin.
+
+.. list-table:: Functional mode (func)
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Ports
+     - Clock and edge
+     - Input delay, min / max
+     - Output delay, min / max
+   * - rx_dataN[7:0], rx_frameN
+     - rx_fclkN, rising and falling
+     - 0.330 / 0.687 ns
+     -
+   * - tx_data[31:0], tx_valid
+     - core_clk, rising
+     - 0 / 0.400 ns
+     -
+   * - out_data[31:0], out_antenna[1:0], out_valid
+     - core_clk, rising
+     -
+     - 0 / 0.445 ns
+   * - s_axi_* inputs and outputs
+     - ctl_clk, rising
+     - 0 / 0.980 ns
+     - 0 / 0.980 ns
+   * - scan_in[7:0], scan_out[7:0]
+     - core_clk, rising
+     - 0 / 0.3556 ns
+     - 0 / 0.3556 ns
+   * - scan_in[8], scan_out[8]
+     - ctl_clk, rising
+     - 0 / 0.7111 ns
+     - 0 / 0.7111 ns
+   * - scan_in[12:9], scan_out[12:9]
+     - rx_fclk0 to rx_fclk3; inputs falling, outputs rising
+     - 0 / 0.8138 ns
+     - 0 / 0.8138 ns
+   * - scan_en
+     - held at 0 by case analysis
+     -
+     -
+   * - core_rst_n, ctl_rst_n
+     - none; maximum delay 0.8889 ns from the pin
+     -
+     -
+
+.. list-table:: Shift mode (shift)
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Ports
+     - Clock and edge
+     - Input delay, min / max
+     - Output delay, min / max
+   * - rx_dataN[7:0], rx_frameN
+     - rx_fclkN, rising
+     - 0 / 4 ns
+     -
+   * - tx_data, tx_valid, out_*
+     - core_clk, rising
+     - 0 / 4 ns
+     - 0 / 4 ns
+   * - s_axi_*
+     - ctl_clk, rising
+     - 0 / 4 ns
+     - 0 / 4 ns
+   * - scan_in[8:0], scan_out[12:0]
+     - chain clock (Scan chains), rising
+     - 0 / 4 ns
+     - 0 / 4 ns
+   * - scan_in[12:9]
+     - rx_fclk0 to rx_fclk3, falling
+     - 0 / 4 ns
+     -
+   * - scan_en, core_rst_n, ctl_rst_n
+     - held at 1 by case analysis
+     -
+     -
+
+The lane crossings keep their bound of one core_clk period in both modes.
+
 Pins
 ----
 
 The pin order is set by the flow's pin script (``flow/pins.tcl``), which
-finds the die size from the floorplan. West and east pins are on M4, north
-and south pins on M5. The hand-off file ``wasaga_iqc_pins.csv`` lists every
-port of the routed layout with its side, its place along that side, its layer
-and its position.
+finds the die size from the floorplan. The hand-off file
+``wasaga_iqc_pins.csv`` lists every port of the routed layout with its side,
+its place along that side, its layer and its position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 10 10 70
 
    * - Side
+     - Layer
+     - Pins
      - Order
    * - West
+     - M4
+     - 40
      - lanes 0 to 3 from north to south, one group of ten pins a lane at the
        middle of its quarter of the edge: rx_dataN[7:4], rx_fclkN,
        rx_dataN[3:0], rx_frameN
    * - South
+     - M5
+     - 60
      - tx_data[31:0] and tx_valid below the corrector, then scan_en,
        scan_in[12:0] and scan_out[12:0]
    * - East
+     - M4
+     - 35
      - out_data[31:0], out_antenna[1:0] and out_valid at the middle of the
        edge, between the SRAM rows
    * - North
+     - M5
+     - 110
      - the AXI write channels, then ctl_rst_n, ctl_clk, core_clk and
        core_rst_n, then the AXI read channels, above the register file
 
-Scan
-----
+Scan chains
+-----------
 
-The 13 chains are listed in Specification, Test. The chip's test controller
-drives scan_en to every partition and must buffer it as a tree. The scan
-ports are timed at 40% of their chain's period in both modes (Interface,
-Timing at the ports).
+Chain N runs from scan_in[N] to scan_out[N] with scan_en at 1. The kit's
+scan flop has an inverting output, so a chain may invert its data between
+flops; the chain lists in the scan build give each flop's place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 22 32
+
+   * - Chain
+     - Clock
+     - Flops
+     - Falling-edge flops, first
+     - scan_in launched / scan_out taken
+   * - 0
+     - core_clk
+     - 1,183
+     - 0
+     - rising / rising
+   * - 1 to 7
+     - core_clk
+     - 1,184 each
+     - 0
+     - rising / rising
+   * - 8
+     - ctl_clk
+     - 155
+     - 0
+     - rising / rising
+   * - 9 to 12
+     - rx_fclk0 to rx_fclk3
+     - 333 each
+     - 9
+     - falling / rising
+
+The lengths are those of the final routed netlist (``make scan-shift-final``
+in the release run, every chain's shift delay equal to its flop count). The
+chip's test controller drives scan_en to every partition and must buffer it
+as a tree.
 
 Power
 -----
 
-The partition's supply pins are its VDD and VSS straps on M7. It routes
-nothing on M8 and M9, which belong to the chip's grid. The chip's M8 straps
-cross the M7 straps and are joined to them by vias at the crossings.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-The static drop limit of Specification, Sign-off targets applies inside the
-partition, measured from its M7 pins at the slow corner (Specification,
-Power grid). The drop of the chip's grid from its bumps down to those pins
-adds to it, so the chip's own drop budget must leave room for the
-partition's share.
+   * - Supply pins
+     - Shapes
+   * - VDD
+     - 21 straps on M7, 0.544 um wide, from y = 2.151 to 149.049 um
+   * - VSS
+     - 21 straps on M7, 0.544 um wide, beside the VDD straps
+
+The VDD and VSS straps alternate at a pitch of 10.8 um each. The partition
+routes nothing on M8 and M9, which belong to the chip's grid. The chip's M8
+straps cross the M7 straps and join them with vias at the crossings, in a
+macro grid on the instance; the abstract is open on M7 over every supply
+pin (Chip grid on the block's abstract, run record).
+
+The block has a share of 3% of the supply for its static drop, measured from
+its M7 pins at SS with 4 mW on every SRAM. The release run reads 0.77%
+(4.9 mV), an estimate. The drop of the chip's grid from its bumps down to
+these pins adds to it and must come out of the chip's own budget.
+
+.. list-table:: Power on the sustained workload, func, SS (estimate)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Power
+     - Note
+   * - SRAMs
+     - 83.9 mW
+     - from the SRAM's typical-only view and 4 mW counted on each
+   * - Clock tree
+     - 3.3 mW
+     - buffers and clock gates
+   * - Logic
+     - 15.5 mW
+     - 8.9 mW in registers, 6.5 mW in combinational cells
+   * - Total
+     - 102.7 mW
+     - leakage 2.5 mW of it
+
+The activity comes from the testbench's sustained workload without cell
+delays, so glitch power is left out.
+
+Timing models and derates
+-------------------------
+
+The Liberty models are written from the routed layout with the block's
+constraints, which carry a 5% on-chip variation derate on cells and nets
+(10% on the SRAM). Their setup and hold arcs at the inputs already hold
+that derate, while their clock-to-output arcs hold none. A derate on cell
+delays never changes a check arc, so the chip times the models with its own
+derates applied to them as to any cell: the clock-to-output arcs then get the
+chip's variation once, and the input checks keep the block's once. The chip
+must not add a second derate to the model's check arcs by other means (such
+as a margin on its setup and hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - File
+     - Mode
+     - Corner
+     - Use
+   * - ``wasaga_iqc_SS.lib``
+     - func
+     - SS
+     - setup of the functional mode
+   * - ``wasaga_iqc_FF.lib``
+     - func
+     - FF
+     - hold of the functional mode
+   * - ``wasaga_iqc_shift_SS.lib``
+     - shift
+     - SS
+     - setup of scan shift
+   * - ``wasaga_iqc_shift_FF.lib``
+     - shift
+     - FF
+     - hold of scan shift
+
+Each model was compared, port by port, with the routed netlist and its
+parasitics under the same boundary constraints (``make check-model-arcs``).
+Every input setup and hold arc and every output arc agreed within 3.9 ps
+against a tolerance of 5 ps; the exceptions that the model writer leaves out
+move no port arc. The reset ports are the exception: the block bounds them by
+a maximum delay that ignores clock latency, and the model turns that into a
+setup arc against the clock port, which gives 225 ps (core_rst_n) and 263 ps
+(ctl_rst_n) more slack at SS than the layout. A chip that times the reset
+pins against the models is therefore optimistic by about the clock
+insertion, and must keep the block's own bound on them instead.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the routed layout into
 ``build/flow/views``, and ``make check-views`` holds them to the final netlist
-and the DEF.
+and the DEF. Every view below comes from the release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 12 12 42
 
    * - File
+     - Mode
+     - Corner
      - Content
    * - ``wasaga_iqc.gds``
+     - both
+     - all
      - the routed layout with the SRAMs merged
    * - ``wasaga_iqc.lef``
+     - both
+     - all
      - the abstract, with every signal pin and the M7 supply straps; M1 to
-       M7 are blocked over the die
+       M7 are blocked over the die, but for M7 openings round the supply
+       pins
    * - ``wasaga_iqc_SS.lib``, ``wasaga_iqc_FF.lib``
-     - timing models of the functional mode, each written in a session with
-       only its corner's libraries loaded, so that the fast model does not
-       take the slow clock-to-output
+     - func
+     - SS, FF
+     - timing models, each written in a session with only its corner's
+       libraries loaded
    * - ``wasaga_iqc_shift_SS.lib``, ``wasaga_iqc_shift_FF.lib``
-     - timing models of the shift mode, written in the same way
+     - shift
+     - SS, FF
+     - timing models, written in the same way
    * - ``wasaga_iqc.v``
+     - both
+     - all
      - the final netlist, scan chains included
    * - ``wasaga_iqc_SS.spef``, ``wasaga_iqc_FF.spef``
+     - both
+     - SS, FF
      - the extracted parasitics; the kit has one set of extraction rules, so
        both hold the same values
    * - ``wasaga_iqc_func.sdc``, ``wasaga_iqc_shift.sdc``
-     - the constraints of both modes as written, with the reason for every
-       exception; they source the sign-off command's procedures for the mean
-       clock arrival
+     - func, shift
+     - all
+     - the constraints of each mode, standing alone, with the reason above
+       every exception, case analysis and port budget group
    * - ``wasaga_iqc_func_layout.sdc``, ``wasaga_iqc_shift_layout.sdc``
-     - the same constraints as they apply to the routed layout, written out
-       by the router, with each port budget counted from a named register at
-       the lane's or clock's mean arrival, so nothing else is sourced
+     - func, shift
+     - all
+     - the same constraints written out flat by the router, without
+       comments
    * - ``wasaga_iqc_pins.csv``
+     - both
+     - all
      - the pin order
 
-The timing models are written from the functional constraints without the
-driving cells, because that cell's delay would otherwise be counted into
-every arc. The check fails on a missing port or pin, a wrong direction or
-size, a model whose corner conditions are not its own, a fast model whose
-clock-to-output is not below the slow one's on every arc, a port without
-parasitics, and a written SDC that still sources a file. The models keep
-the 5% derates of the constraints.
+The check fails on a missing port or pin, a wrong direction or size, a model
+whose corner conditions are not its own, a fast model whose clock-to-output
+is not below the slow one's on every arc, a port without parasitics, and an
+SDC that sources a file or has an exception without its reason.
 
 Sign-off state
 --------------
 
 The routed layout at the frozen outline (Specification, RTL freeze) passes
-the whole sign-off in both modes at SS, TT and FF. The scan shift simulation
-through the final netlist, the project's own measurements of the lanes, the
-clock trees, the Vt share and the outputs after reset, and the check of the
-hand-off views pass with it (Sign-off from a clean checkout, run record).
-Power, IR drop and the paths through the SRAMs rest on the SRAM's
-typical-only view and are estimates.
+the whole sign-off in both modes at SS, TT and FF, and the release bars. The
+scan shift simulation through the final netlist, the project's own
+measurements and the checks of the hand-off views pass with it (Release 1.0,
+run record). Power, IR drop and the paths through the SRAMs rest on the
+SRAM's typical-only view and are estimates.

@@ -89,11 +89,12 @@ $(views_dir)/$(FLOW_TOP)_%_layout.sdc: $(handoff_odb) constraints/$(FLOW_TOP)_%.
 	  $(PNR_RUN) flow/views_sdc.tcl > $(views_work)/sdc_$*.log 2>&1 || { tail -20 $(views_work)/sdc_$*.log; exit 1; }
 	mv -f $(views_work)/$(@F) $@
 
-# copies of the constraints, the netlist and the stream
-$(view_sdcs): $(views_dir)/%: constraints/%
+# each mode's constraints, written without the project's procedures
+$(view_sdcs): $(views_dir)/%: $(handoff_sdc_views)/%
 	@mkdir -p $(@D)
 	cp $< $@.new && mv -f $@.new $@
 
+# copies of the netlist and the stream
 $(view_netlist) $(view_gds): $(views_dir)/%: $(handoff_dir)/%
 	@mkdir -p $(@D)
 	cp $< $@.new && mv -f $@.new $@

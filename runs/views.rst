@@ -51,6 +51,53 @@ The router's own model writer did not show that fault: with both corners
 loaded it wrote the same fast model as alone. The views are still written one
 corner a session.
 
+Stand-alone constraints
+-----------------------
+
+The constraints of both modes source the sign-off command's procedures for
+the mean clock arrival, so the hand-off copies could not stand alone.
+``make views`` now writes each mode's SDC with ``scripts/handoff_sdc.py``:
+the source text with its comments, the source line replaced by a named
+reference pin for each clock, the flow's free scan enable set to its
+sign-off value, and a reason above every port budget group. The reference
+pins are those that the mean arrival takes on the routed layout, read in an
+open-timer session as sign-off reads it (the DEF, sign-off's SPEF of each
+corner and the run-time copies of the sequential cells). The mean arrival
+can take another register at SS than at FF, and a plain SDC holds one pin a
+clock, so the generator takes the register that serves both corners best.
+
+``make check-handoff-sdc`` times the routed layout with the source and with
+the hand-off constraints, func and shift at SS and FF, and compares the worst
+setup and hold slack of every path group, every port and every constrained
+endpoint, the endpoint counts and the timer's setup findings. The tolerance
+is 1 ps, since the one pin a clock lies up to 0.6 ps from each corner's own
+mean. The run on the layout of commit 5ed14a9 passed::
+
+   largest endpoint difference within tolerance, setup: 0.3990 ps (g_lane[2].u_lane.u_capture.rise_q[8]$_DFF_P_/D)
+   largest port difference within tolerance, hold: 0.3273 ps (scan_out[11])
+   check_setup: 0 findings, the same
+   hand-off sdc timing: PASS, 4 runs the same within 1.0 ps
+
+A trial with one SDC a corner, each with that corner's own pins
+(``make check-handoff-sdc-corners``, run once on sign-off's own copies of
+the sequential cells), gave the same timing to 0.0001 ps. The comparison refuses a copy without the reset bound and with
+the transmit budget 2 ps longer, and the views check refuses an SDC that
+sources a file, reads the environment or asks for the mean arrival, and an
+exception, case analysis or budget group without a comment above it::
+
+   FAIL func_SS port core_rst_n setup: 887.1127 against none, a path on one side only
+   FAIL func_SS port tx_valid setup: 277.3284 against 275.3285, 1.9999 ps apart
+   ok sources_file: FAIL func sdc: it sources a file (line 3)
+   ok exception_reason: FAIL func sdc: set_false_path on line 104 has no reason in a comment above it
+   ok case_reason: FAIL shift sdc: set_case_analysis on line 31 has no reason in a comment above it
+   ok budget_reason: FAIL shift sdc: set_input_delay on line 76 has no reason in a comment above it
+   ok source_copy: FAIL func sdc: it reads the environment (line 33)
+
+The reason check is structural: it accepts any comment directly above a
+command or its group, and cannot judge whether the comment gives a real
+reason. The router's own reading of the mean arrival takes registers 0.7 to
+2.7 ps away from sign-off's, so the pins are read with the open timer.
+
 Timing models against the layout
 --------------------------------
 
@@ -120,6 +167,7 @@ Open points
 * The abstract blocks M1 to M7 over the whole die but for the M7 openings
   round the supply pins (Chip grid on the block's abstract). Whether a chip
   router reaches the signal pins under that blockage was not tried.
-* The layout SDCs take the reference register of each port budget from the
-  router's reading of the mean clock arrival, which can name another
-  register than the sign-off command's reading of the same layout.
+* The layout SDCs written by the router take the reference register of each
+  port budget from the router's reading of the mean clock arrival, which can
+  name another register than sign-off's. The stand-alone SDCs above are the
+  ones to use; the layout SDCs are kept as the router's flat reading.

@@ -242,6 +242,57 @@ def spef_ports(path):
     return listed, connected
 
 
+# commands that need a reason in the comment block right above them. A run
+# of the same exception shares one block, and port budgets share one over
+# the lines that set up their group.
+EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis")
+BUDGETS = ("set_input_delay", "set_output_delay")
+FORBIDDEN = ((re.compile(r"^\s*source\b"), "it sources a file"),
+             (re.compile(r"::env\b|\benv\("), "it reads the environment"),
+             (re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b"), "it asks for the mean clock arrival"))
+
+
+def sdc_commands(code):
+    return re.findall(r"(?:^|[;{\[])\s*(set_\w+)\b", code)
+
+
+def in_group(command, line):
+    if not line or line.startswith("#"):
+        return False
+    found = sdc_commands(line)
+    if command in BUDGETS:
+        return not set(found) & set(EXCEPTIONS)
+    return found[:1] == [command]
+
+
+def sdc_problems(text):
+    # logical lines, each continued line joined to its first
+    lines = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if lines and lines[-1][1].endswith("\\"):
+            lines[-1] = (lines[-1][0], lines[-1][1][:-1] + " " + line.strip())
+        else:
+            lines.append((number, line.strip()))
+
+    problems = []
+    for index, (number, line) in enumerate(lines):
+        if line.startswith("#"):
+            continue
+        for pattern, message in FORBIDDEN:
+            if pattern.search(line):
+                problems.append(f"{message} (line {number})")
+        for command in sdc_commands(line):
+            if command not in EXCEPTIONS + BUDGETS:
+                continue
+            above = index - 1
+            while above >= 0 and in_group(command, lines[above][1]):
+                above -= 1
+            reason = lines[above][1] if above >= 0 else ""
+            if not reason.startswith("#") or not reason.lstrip("#").strip():
+                problems.append(f"{command} on line {number} has no reason in a comment above it")
+    return problems
+
+
 def pin_order(path):
     with open(path, newline="") as handle:
         return list(csv.DictReader(handle))
@@ -352,6 +403,8 @@ def main():
     for mode in ("func", "shift"):
         text = expected[f"{mode} sdc"].read_text()
         failures.check("create_clock" in text, f"{mode} sdc: no clock is created")
+        for problem in sdc_problems(text):
+            failures.check(False, f"{mode} sdc: {problem}")
         text = expected[f"{mode} layout sdc"].read_text()
         failures.check("create_clock" in text, f"{mode} layout sdc: no clock is created")
         failures.check(re.search(r"^\s*source\b", text, re.M) is None, f"{mode} layout sdc: it still sources a file")

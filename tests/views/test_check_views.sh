@@ -93,12 +93,17 @@ copy_views sdc_missing "${top}_shift.sdc"
 expect_refusal sdc_missing "shift sdc"
 
 copy_views layout_source "${top}_func_layout.sdc"
-cp "$views/${top}_func.sdc" "$work/layout_source/${top}_func_layout.sdc"
+cp "constraints/${top}_func.sdc" "$work/layout_source/${top}_func_layout.sdc"
 expect_refusal layout_source "func layout sdc: it still sources a file"
 
 copy_views pin_order "${top}_pins.csv"
 grep -v ',scan_en,' "$views/${top}_pins.csv" > "$work/pin_order/${top}_pins.csv"
 expect_refusal pin_order "pin order: 1 ports differ"
+
+# the mode constraints, on the views and on bad copies of them
+if ! tests/views/test_handoff_sdc.sh "$views" "$layout" "$work/handoff_sdc"; then
+  failed=1
+fi
 
 if [ "$failed" -ne 0 ]; then
   echo "views test: FAIL"
