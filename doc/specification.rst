@@ -942,5 +942,6 @@ Interface, Timing at the ports.
      - M1 to M7, supply pins on M7
      - signoff routing
    * - Cells
-     - 50,000 planned, ceiling 100,000
-     - signoff size, cell count at each synthesis and placement
+     - 50,000 planned, about 66,300 placed at T = 3 as corrected (Size
+       against the plan), ceiling 100,000
+     - signoff size, make unit-cells
