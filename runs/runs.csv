@@ -30,3 +30,5 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,806ea09 clean clone,signoff make signoff,0.036,0.000,0.005,0,0,10082,66278,SIGNOFF PASS; scan shift on the final netlist; own checks and views check pass; see signoff_clean.rst
 2026-12-25,5ed14a9,signoff slack electrical,0.036,,0.007,,,,,eco shift margin 8 ps: 46 hold buffers on 36 endpoints; hold +7.1 ps in both modes at FF
 2026-12-25,5ed14a9 clean clone,signoff make signoff,0.036,0.000,0.007,0,0,10083,66287,SIGNOFF PASS; scan shift on the final netlist; own checks and views check pass; see signoff_clean.rst
+2026-12-25,1feeed5 working area,signoff --release,0.036,0.000,0.007,0,0,10083,66287,SIGNOFF PASS with the die-area goal (3 of 3 goals) and the record compared (17 of 17); layout of 5ed14a9; see closure.rst
+2026-12-25,e327bc3 clean clone,make release,0.036,0.000,0.007,0,0,10083,66287,SIGNOFF PASS and the release bars pass (29 checks; goals 3 of 3; record 17 of 17); own scripts and views checks pass; see release_1_0.rst

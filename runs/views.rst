@@ -71,10 +71,11 @@ the hand-off constraints, func and shift at SS and FF, and compares the worst
 setup and hold slack of every path group, every port and every constrained
 endpoint, the endpoint counts and the timer's setup findings. The tolerance
 is 1 ps, since the one pin a clock lies up to 0.6 ps from each corner's own
-mean. The run on the layout of commit 5ed14a9 passed::
+mean. The run on the layout of commit 5ed14a9, and again in the release
+run, passed; the largest difference was 0.598 ps, at func SS on lane 2::
 
-   largest endpoint difference within tolerance, setup: 0.3990 ps (g_lane[2].u_lane.u_capture.rise_q[8]$_DFF_P_/D)
-   largest port difference within tolerance, hold: 0.3273 ps (scan_out[11])
+   largest endpoint difference within tolerance, setup: 0.5982 ps (g_lane[2].u_lane.u_capture.rise_q[8]$_DFF_P_/D)
+   largest port difference within tolerance, setup: 0.5977 ps (scan_out[11])
    check_setup: 0 findings, the same
    hand-off sdc timing: PASS, 4 runs the same within 1.0 ps
 
