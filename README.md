@@ -31,6 +31,12 @@ placed cells and the SRAMs: a core of 221.346 x 146.88 um in a die of
 [runs/worst_paths.rst](runs/worst_paths.rst), and the hand-off in
 [doc/integration.rst](doc/integration.rst).
 
+Closed for this release: the die-area goal and the record check, the latency
+assertion judged only after a reset, the widest sum under the pivot proof,
+the cells by unit against the plan, the stand-alone SDC of each mode, the
+timing models measured against the layout, the derates of the models, and
+the abstract opened over its M7 supply pins and tried in a chip grid.
+
 Open and weak points:
 
 - The least hold slack is +7.1 ps at FF in both modes, on a scan link of the
