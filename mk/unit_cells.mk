@@ -36,3 +36,52 @@ unit-cells-taps: $(UNIT_CELLS_TAPS_NETLIST)
 test-unit-cells:
 	PYTHON_EXE=$(PYTHON_EXE) UNIT_CELLS_KIT="$(UNIT_CELLS_KIT)" \
 	  tests/size/test_unit_cells.sh $(UNIT_CELLS_DIR)/test $(unit_cells_synthesized)
+
+# the solver by part at the frozen and the largest tap count, with the unit
+# table that its total must equal
+solver_parts_taps6 = $(FLOW_DIR)/taps/6/$(FLOW_TOP).v
+SOLVER_PARTS_LABEL ?= flops
+
+.PHONY: solver-parts solver-parts-compare
+
+solver-parts: $(unit_cells_synthesized) $(solver_parts_taps6)
+	@mkdir -p $(UNIT_CELLS_DIR)/parts
+	$(unit_cells_run) --netlist $(SOLVER_PARTS_LABEL)3=$(unit_cells_synthesized) \
+	  --netlist $(SOLVER_PARTS_LABEL)6=$(solver_parts_taps6) \
+	  --csv $(UNIT_CELLS_DIR)/solver_units.csv --text $(UNIT_CELLS_DIR)/solver_units.txt
+	$(unit_cells_run) --netlist $(SOLVER_PARTS_LABEL)3=$(unit_cells_synthesized) \
+	  --netlist $(SOLVER_PARTS_LABEL)6=$(solver_parts_taps6) --parts solver --cells-dir $(UNIT_CELLS_DIR)/parts \
+	  --csv $(UNIT_CELLS_DIR)/solver_parts.csv --text $(UNIT_CELLS_DIR)/solver_parts.txt
+
+# the rtl/ and design.json of another design, copied into SOLVER_COMPARE_DIR,
+# are synthesized the same way at T = 3 and 6 and split beside this one
+SOLVER_COMPARE_DIR   ?= build/compare
+SOLVER_COMPARE_LABEL ?= sram
+compare_flow   := $(FLOW_DIR)/compare
+compare_json   := $(SOLVER_COMPARE_DIR)/design.json
+compare_listed  = $(addprefix $(SOLVER_COMPARE_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(compare_json)"))["files"]))'))
+compare_rtl     = $(compare_listed) $(filter-out $(compare_listed),$(sort $(wildcard $(SOLVER_COMPARE_DIR)/rtl/*.sv)))
+compare_package = $(SOLVER_COMPARE_DIR)/rtl/wiq_pkg.sv
+
+$(compare_flow)/%/$(FLOW_TOP).v: $(compare_json) $(wildcard $(SOLVER_COMPARE_DIR)/rtl/*.sv) $(FLOW_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int TAPS = )[0-9]+;/\1$*;/' $(compare_package) > $(@D)/wiq_pkg.sv
+	grep -q "localparam int TAPS = $*;" $(@D)/wiq_pkg.sv
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_FILES="$(@D)/wiq_pkg.sv $(filter-out $(compare_package),$(compare_rtl))" \
+	  SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(compare_json):
+	@echo "FAIL: $@ is missing; copy the other design's rtl/ and design.json into $(SOLVER_COMPARE_DIR)"; exit 1
+
+solver-parts-compare: $(unit_cells_synthesized) $(solver_parts_taps6) $(compare_flow)/3/$(FLOW_TOP).v $(compare_flow)/6/$(FLOW_TOP).v
+	@mkdir -p $(UNIT_CELLS_DIR)/parts
+	$(unit_cells_run) --netlist $(SOLVER_PARTS_LABEL)3=$(unit_cells_synthesized) \
+	  --netlist $(SOLVER_COMPARE_LABEL)3=$(compare_flow)/3/$(FLOW_TOP).v \
+	  --netlist $(SOLVER_PARTS_LABEL)6=$(solver_parts_taps6) --netlist $(SOLVER_COMPARE_LABEL)6=$(compare_flow)/6/$(FLOW_TOP).v \
+	  --csv $(UNIT_CELLS_DIR)/solver_units_compare.csv --text $(UNIT_CELLS_DIR)/solver_units_compare.txt
+	$(unit_cells_run) --netlist $(SOLVER_PARTS_LABEL)3=$(unit_cells_synthesized) \
+	  --netlist $(SOLVER_COMPARE_LABEL)3=$(compare_flow)/3/$(FLOW_TOP).v \
+	  --netlist $(SOLVER_PARTS_LABEL)6=$(solver_parts_taps6) --netlist $(SOLVER_COMPARE_LABEL)6=$(compare_flow)/6/$(FLOW_TOP).v \
+	  --parts solver --cells-dir $(UNIT_CELLS_DIR)/parts \
+	  --csv $(UNIT_CELLS_DIR)/solver_parts_compare.csv --text $(UNIT_CELLS_DIR)/solver_parts_compare.txt

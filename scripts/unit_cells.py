@@ -11,6 +11,15 @@ at that level winning and the order of the units breaking a tie. Tie cells
 cells that reach no register, macro or port have rows of their own. A name
 that the unit map does not know fails the run, and so does a register, macro
 or clock gate without a hierarchical name.
+
+With --parts, the cells of one unit are split again by its part map, by the
+same walk over that unit's own registers. The fan-out of registers that are
+read through multiplexers, up to the next registers, is counted with their
+part, except the cells after the point where all of them have come together,
+which go to the part that reads them. Cells that reach registers only through
+those multiplexers are their select logic. A part map can also claim the whole
+fan-out of other registers (the scoreboard's stall logic). A register of the
+unit that the part map does not know fails the run.
 """
 
 import argparse
@@ -377,6 +386,22 @@ def unit_of_port(bit):
     return None
 
 
+class Graph:
+    def __init__(self, anchor, drives, sinks):
+        self.anchor = anchor
+        self.drives = drives
+        self.sinks = sinks
+        self.free = None
+        self.drivers = {}
+        for index, nets in enumerate(drives):
+            for net in nets:
+                self.drivers.setdefault(net, []).append(index)
+
+    def fanout(self, index):
+        for net in self.drives[index]:
+            yield from self.sinks.get(net, ())
+
+
 def attribute(netlist):
     count = len(netlist.cells)
     row = [None] * count
@@ -442,14 +467,9 @@ def attribute(netlist):
         for bit in bits:
             sinks.setdefault(netlist.net(bit), []).append((PORT, False, unit))
 
-    def fanout(index):
-        for net in drives[index]:
-            yield from sinks.get(net, ())
-
-    drivers = {}
-    for index in range(count):
-        for net in drives[index]:
-            drivers.setdefault(net, []).append(index)
+    graph = Graph(anchor, drives, sinks)
+    fanout = graph.fanout
+    drivers = graph.drivers
 
     # synthesis buffers a constant on its way to a port, where layout places a tie cell
     for index, pins in enumerate(netlist.connections):
@@ -461,8 +481,8 @@ def attribute(netlist):
             row[index] = TIE_CELLS
 
     # clock tree: reaches a clock pin, and nothing but clock pins
-    free = [anchor[index] is None and row[index] not in (TIE_CELLS, TAP_CELLS, FILL_CELLS)
-            for index in range(count)]
+    free = graph.free = [anchor[index] is None and row[index] not in (TIE_CELLS, TAP_CELLS, FILL_CELLS)
+                         for index in range(count)]
     data_side = [False] * count
     clock_side = [False] * count
     data_queue = deque()
@@ -520,7 +540,286 @@ def attribute(netlist):
                 winner = min(tally, key=lambda unit: (-tally[unit], order[unit]))
             level = following
         row[index] = winner or NO_LOAD
-    return row, added
+    return row, added, graph
+
+
+# parts of one unit; the first pattern that matches the start of a name gives its part
+PART_MAPS = {
+    "solver": {
+        "parts": [
+            "storage",
+            "multiplier",
+            "adder",
+            "normalizer",
+            "reciprocal",
+            "pivot search",
+            "sequencer",
+            "scoreboard",
+        ],
+        "storage": "storage",
+        "map": [
+            (r"u_estimator\.u_solver\.entry\[", "storage"),
+            (r"u_estimator\.u_solver\.(entry_(read|x_word|y_word|z_word)|z_carry)\b", "storage"),
+            (r"u_estimator\.u_solver\.u_(mul|add)\.u_norm\.", "normalizer"),
+            (r"u_estimator\.u_solver\.u_mul\.", "multiplier"),
+            (r"u_estimator\.u_solver\.u_add\.", "adder"),
+            (r"u_estimator\.u_solver\.u_reciprocal\.", "reciprocal"),
+            (r"u_estimator\.u_solver\.(probe|best|first)_", "pivot search"),
+            (r"u_estimator\.u_solver\.(pending|quotient_pending|accumulate_issued)\b", "scoreboard"),
+            (r"u_estimator\.u_solver\.(state|step|count|k|r|i|j|l|building_b|row_order|op|op_valid)\b", "sequencer"),
+            (r"u_estimator\.u_solver\.(issue_phase|flight|flight_valid)\b", "sequencer"),
+            (r"u_estimator\.u_solver\.(done|outcome|metric|metric_ready|metric_shift|ratio_re|ratio_valid)\b",
+             "sequencer"),
+            (r"u_estimator\.u_solver\.(read|step)_(valid|tap|re|im|shift|old)\b", "sequencer"),
+            (r"u_estimator\.u_solver\.coef_out\b", "sequencer"),
+            (r"u_estimator\.u_solver_gate\.", "sequencer"),
+        ],
+        # registers read through multiplexers, the match naming one word
+        "multiplexed": r"u_estimator\.u_solver\.entry\[\d+\]",
+        # registers whose whole fan-out to the next registers is the part's own
+        "cones": [
+            (r"u_estimator\.u_solver\.(pending|quotient_pending|accumulate_issued)\b", "scoreboard", "stall logic"),
+        ],
+    },
+}
+
+REGISTERS = "registers"
+WRITE_LOGIC = "write logic"
+SELECT_LOGIC = "read select logic"
+AFTER_READ = "after the read multiplexer"
+
+
+def part_by_name(name, part_map):
+    for pattern, part in part_map["map"]:
+        if re.match(pattern, name):
+            return part
+    return None
+
+
+def fanout_cone(graph, starts):
+    cone = [False] * len(graph.drives)
+    queue = deque(starts)
+    while queue:
+        for sink, _, _ in graph.fanout(queue.popleft()):
+            if sink != PORT and graph.free[sink] and not cone[sink]:
+                cone[sink] = True
+                queue.append(sink)
+    return cone
+
+
+def input_drivers(netlist, graph, index):
+    master = netlist.cells[index][1]
+    for pin, bits in netlist.connections[index]:
+        if master.directions[pin] != "OUTPUT":
+            for bit in bits:
+                if bit is not None:
+                    yield from graph.drivers.get(netlist.net(bit), ())
+
+
+def attribute_parts(netlist, row, graph, unit, part_map):
+    count = len(netlist.cells)
+    members = [row[index] == unit for index in range(count)]
+    storage = part_map["storage"]
+    order = {name: position for position, name in enumerate(part_map["parts"])}
+    part = [None] * count
+    detail = [None] * count
+
+    # named cells by the part map
+    words = {}
+    for index, (name, master) in enumerate(netlist.cells):
+        if not members[index] or graph.anchor[index] is None:
+            continue
+        part[index] = part_by_name(name, part_map)
+        if part[index] is None:
+            raise Failure(f"cell '{name}' ({master.name}): no part of the {unit} map matches this name")
+        detail[index] = REGISTERS if master.clock_pins else None
+        match = re.match(part_map["multiplexed"], name)
+        if match:
+            words[index] = match.group(0)
+    if not any(part):
+        raise Failure(f"{netlist.path} has no named cell of the {unit}")
+
+    # every other cell goes to the part whose registers it reaches first
+    def walk(index):
+        seen = {index}
+        level = [index]
+        while level:
+            tally = {}
+            following = []
+            for cell in level:
+                for sink, _, _ in graph.fanout(cell):
+                    if sink == PORT:
+                        continue
+                    if graph.anchor[sink] is not None:
+                        if part[sink] is not None:
+                            tally[part[sink]] = tally.get(part[sink], 0) + 1
+                    elif graph.free[sink] and sink not in seen:
+                        seen.add(sink)
+                        following.append(sink)
+            if tally:
+                return min(tally, key=lambda name: (-tally[name], order[name]))
+            level = following
+        return None
+
+    destination = [walk(index) if members[index] and part[index] is None else None for index in range(count)]
+
+    # read cells: the fan-out of the multiplexed registers to the next registers,
+    # less the hold and write multiplexers that lead back to them
+    cone = fanout_cone(graph, words)
+    read = [cone[index] and destination[index] not in (None, storage) for index in range(count)]
+
+    # the words behind each read cell as a bit mask; a read cell with an input
+    # that already carries all of them is operand logic after the multiplexer
+    # (a conjugate, a magnitude), and goes to the part that reads it
+    position = {word: bit for bit, word in enumerate(sorted(set(words.values())))}
+    behind = {}
+    for start in range(count):
+        if not read[start] or start in behind:
+            continue
+        stack = [(start, False)]
+        while stack:
+            index, expanded = stack.pop()
+            if index in behind:
+                continue
+            if not expanded:
+                stack.append((index, True))
+                stack += [(driver, False) for driver in input_drivers(netlist, graph, index)
+                          if read[driver] and driver not in behind]
+                continue
+            mask = 0
+            for driver in input_drivers(netlist, graph, index):
+                if driver in words:
+                    mask |= 1 << position[words[driver]]
+                elif read[driver]:
+                    mask |= behind.get(driver, 0)
+            behind[index] = mask
+    after = [read[index] and behind[index] != 0
+             and any(read[driver] and behind[driver] == behind[index] for driver in input_drivers(netlist, graph, index))
+             for index in range(count)]
+    read = [read[index] and not after[index] for index in range(count)]
+
+    # select logic: cells that reach no register, macro or port but through a read cell
+    escapes = [False] * count
+    queue = deque()
+    for index in range(count):
+        if graph.free[index] and not read[index]:
+            if any(sink == PORT or not graph.free[sink] for sink, _, _ in graph.fanout(index)):
+                escapes[index] = True
+                queue.append(index)
+    while queue:
+        for driver in input_drivers(netlist, graph, queue.popleft()):
+            if graph.free[driver] and not read[driver] and not escapes[driver]:
+                escapes[driver] = True
+                queue.append(driver)
+
+    claimed = [(fanout_cone(graph, [index for index in range(count) if part[index] == owner
+                                    and re.match(pattern, netlist.cells[index][0])]), owner, label)
+               for pattern, owner, label in part_map["cones"]]
+
+    for index in range(count):
+        if not members[index] or part[index] is not None:
+            continue
+        if read[index]:
+            part[index] = storage
+            detail[index] = f"read, to {destination[index]}"
+            continue
+        if words and not escapes[index]:
+            part[index] = storage
+            detail[index] = SELECT_LOGIC
+            continue
+        if destination[index] is None:
+            name, master = netlist.cells[index]
+            raise Failure(f"cell '{name}' ({master.name}) of the {unit} reaches no register of its parts")
+        part[index] = destination[index]
+        detail[index] = AFTER_READ if after[index] else WRITE_LOGIC if destination[index] == storage else None
+        for owned, owner, label in claimed:
+            if owned[index] and destination[index] != owner:
+                part[index] = owner
+                detail[index] = label
+                break
+    return part, detail
+
+
+def part_rows(part_map):
+    storage = part_map["storage"]
+    rows = []
+    for name in part_map["parts"]:
+        rows.append((name, None))
+        if name == storage:
+            rows += [(name, REGISTERS), (name, WRITE_LOGIC)]
+            rows += [(name, f"read, to {other}") for other in part_map["parts"] if other != storage]
+            rows.append((name, SELECT_LOGIC))
+    return rows
+
+
+def tally_parts(netlist, part, detail, part_map):
+    table = {key: [0, 0, 0.0] for key in part_rows(part_map)}
+    for index, (name, master) in enumerate(netlist.cells):
+        if part[index] is None:
+            continue
+        keys = [(part[index], None)]
+        if part[index] == part_map["storage"]:
+            keys.append((part[index], detail[index]))
+        for key in keys:
+            entry = table[key]
+            entry[0] += 1
+            entry[1] += bool(master.clock_pins)
+            entry[2] += master.area
+    return table
+
+
+def write_part_list(path, netlist, part, detail):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["cell", "master", "part", "detail"])
+        for index, (name, master) in enumerate(netlist.cells):
+            if part[index] is not None:
+                writer.writerow([name, master.name, part[index], detail[index] or ""])
+
+
+def write_part_tables(unit, part_map, columns, csv_path, text_path):
+    header = ["part"]
+    for label, _, _ in columns:
+        header += [f"{label} cells", f"{label} clocked", f"{label} area um2"]
+
+    lines = []
+    for key in part_rows(part_map):
+        name, sub = key
+        if sub is not None and all(table[key][0] == 0 for _, table, _ in columns):
+            continue
+        lines.append([f"  {sub}" if sub else name] + [value for _, table, _ in columns for value in table[key]])
+    totals = [f"{unit}, sum of parts"]
+    reference = [f"{unit} in the unit table"]
+    for _, table, unit_entry in columns:
+        totals += [sum(table[(name, None)][position] for name in part_map["parts"]) for position in range(3)]
+        reference += [unit_entry[0], "", unit_entry[1]]
+    body = lines + [None, totals, reference]
+
+    with open(csv_path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(header)
+        for line in body:
+            if line:
+                writer.writerow([line[0].strip()] + [f"{value:.2f}" if isinstance(value, float) else value
+                                                     for value in line[1:]])
+
+    def shown(value):
+        if isinstance(value, float):
+            return f"{value:,.1f}"
+        if isinstance(value, int):
+            return f"{value:,}"
+        return value
+
+    cells = [[shown(value) for value in line] if line else None for line in [header] + body]
+    widths = [max(len(line[column]) for line in cells if line) for column in range(len(header))]
+    with open(text_path, "w") as handle:
+        for line in cells:
+            if line is None:
+                handle.write("  ".join("-" * width for width in widths) + "\n")
+                continue
+            parts = [line[0].ljust(widths[0])]
+            parts += [value.rjust(widths[column + 1]) for column, value in enumerate(line[1:])]
+            handle.write("  ".join(parts).rstrip() + "\n")
 
 
 def read_def_components(path):
@@ -665,6 +964,8 @@ def main():
     parser.add_argument("--names-from", metavar="LABEL",
                         help="the synthesized netlist: a cell of another that it lacks must have a layout name")
     parser.add_argument("--cells-dir", help="folder for a list of every cell with its row, one file per label")
+    parser.add_argument("--parts", metavar="UNIT",
+                        help="split this unit into its parts and write that table in place of the unit table")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--text", required=True)
     args = parser.parse_args()
@@ -676,17 +977,30 @@ def main():
         netlists = labelled(args.netlist, "--netlist")
         if args.names_from and args.names_from not in dict(netlists):
             raise Failure(f"--names-from {args.names_from} names no netlist")
+        if args.parts and args.parts not in PART_MAPS:
+            raise Failure(f"no part map for unit '{args.parts}'")
         columns = []
+        part_columns = []
         names = {}
         for label, path in netlists:
             netlist = read_netlist(path, masters)
             for name, master in netlist.cells:
                 if master.cell_class.startswith("BLOCK") and not master.clock_pins:
                     raise Failure(f"macro {master.name} has no clock pin in the LEF or Liberty given")
-            row, added = attribute(netlist)
+            row, added, graph = attribute(netlist)
             table = tally_rows(netlist, row, added)
             if args.cells_dir:
                 write_cell_list(f"{args.cells_dir}/{label}_cells.csv", netlist, row, added)
+            if args.parts:
+                part_map = PART_MAPS[args.parts]
+                part, detail = attribute_parts(netlist, row, graph, args.parts, part_map)
+                parts = tally_parts(netlist, part, detail, part_map)
+                summed = sum(parts[(name, None)][0] for name in part_map["parts"])
+                if summed != table[args.parts][0]:
+                    raise Failure(f"{label}: the parts hold {summed} cells and the {args.parts} row {table[args.parts][0]}")
+                part_columns.append((label, parts, table[args.parts]))
+                if args.cells_dir:
+                    write_part_list(f"{args.cells_dir}/{label}_parts.csv", netlist, part, detail)
             layout = layout_only(layouts.pop(label), netlist, masters) if label in layouts else None
             columns.append((label, table, layout))
             names[label] = {name: added[index] for index, (name, _) in enumerate(netlist.cells)}
@@ -705,7 +1019,10 @@ def main():
                     raise Failure(f"{len(unmarked)} cells of {label} are not in {args.names_from} and have no "
                                   f"layout name (first: {', '.join(unmarked[:5])}), so the added column is short")
                 print(f"{label}: {len(new):,} cells not in {args.names_from}, every one with a layout name")
-        write_tables(columns, args.csv, args.text)
+        if args.parts:
+            write_part_tables(args.parts, PART_MAPS[args.parts], part_columns, args.csv, args.text)
+        else:
+            write_tables(columns, args.csv, args.text)
     except Failure as failure:
         sys.stdout.flush()
         print(f"FAIL: {failure}", file=sys.stderr)

@@ -91,6 +91,25 @@ expect_refusal missing_file "cannot read" --netlist "small=$work/absent.v"
 UNIT_CELLS_KIT=$(echo "$UNIT_CELLS_KIT" | sed -E 's/--liberty +[^ ]+//g') \
   expect_refusal no_liberty "has no clock pin in the LEF or Liberty given" --netlist "small=$cases/small.v"
 
+# the solver's parts of a small netlist, every cell where the rule puts it
+mkdir -p "$work/parts"
+if ! run parts --netlist "parts=$cases/solver_parts.v" --parts solver --cells-dir "$work/parts"; then
+  miss parts "refused: $(tail -n 1 "$work/parts.log")"
+elif ! diff <(cut -d, -f1,3- "$work/parts/parts_parts.csv" | tr -d '\r') "$cases/solver_parts_expected.csv" \
+    > "$work/parts.diff"; then
+  miss parts "parts differ from $cases/solver_parts_expected.csv, see $work/parts.diff"
+elif ! grep -q '^"solver, sum of parts",23,11,' "$work/parts.csv" || ! grep -q '^solver in the unit table,23,' "$work/parts.csv"; then
+  miss parts "the sum of the parts or the unit's row is wrong in $work/parts.csv"
+else
+  pass parts "23 cells of the solver in their expected parts, the sum equal to the unit's row"
+fi
+
+sed 's/u_solver\.op\[0\]/u_solver.spare[0]/' "$cases/solver_parts.v" > "$work/unknown_part.v"
+expect_refusal unknown_part "no part of the solver map matches this name" \
+  --netlist "parts=$work/unknown_part.v" --parts solver
+
+expect_refusal unknown_part_map "no part map for unit 'corrector'" --netlist "parts=$cases/solver_parts.v" --parts corrector
+
 # the design's own netlist with its register names stripped
 if [ ! -s "$synthesized" ]; then
   miss synthesized_stripped "$synthesized is missing, make synth writes it"
@@ -98,6 +117,9 @@ else
   registers_renamed "$synthesized" > "$work/synthesized_stripped.v"
   expect_refusal synthesized_stripped "has a clock pin but no hierarchical name" \
     --netlist "synthesized=$work/synthesized_stripped.v"
+  sed 's/u_solver\.entry\[/u_solver.entries[/' "$synthesized" > "$work/synthesized_renamed.v"
+  expect_refusal synthesized_unknown_part "no part of the solver map matches this name" \
+    --netlist "synthesized=$work/synthesized_renamed.v" --parts solver
 fi
 
 echo "unit cells: $passed passed, $failed failed"
