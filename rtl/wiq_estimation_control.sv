@@ -50,6 +50,9 @@ module wiq_estimation_control
   input  logic [31:0]              solver_metric,
   input  logic [TAPS*32-1:0]       solver_coef_out,
 
+  // solver entries in the residual buffer
+  output logic                     entry_mode,
+
   // coefficients
   input  logic [4*TAPS*32-1:0]     coef_all,
   output logic                     commit_we,
@@ -338,6 +341,7 @@ module wiq_estimation_control
   end
 
   assign solver_start        = (state_q == SOLVE_START);
+  assign entry_mode          = (state_q == SOLVE_START) | (state_q == SOLVE_WAIT);
   assign solver_delta_shift  = delta_shift_q;
   assign solver_mu_shift     = mu_shift_q;
   assign solver_pivot_shift  = pivot_shift_q;
@@ -461,7 +465,7 @@ module wiq_estimation_control
 
   // gated clocks run while their unit is in use, and in reset so that
   // synchronous resets reach them
-  assign buffer_clock_enable     = ~srst_n | (state_q == CAPTURE) | (state_q == CORRELATE);
+  assign buffer_clock_enable     = ~srst_n | (state_q == CAPTURE) | (state_q == CORRELATE) | entry_mode;
   assign correlator_clock_enable = ~srst_n | (state_q == CORRELATE);
   assign solver_clock_enable     = ~srst_n | (state_q == SOLVE_START) | (state_q == SOLVE_WAIT);
 

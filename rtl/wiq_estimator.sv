@@ -120,44 +120,93 @@ module wiq_estimator
   logic        raw_read;
   logic        residual_read;
 
+  // solver entries in the residual buffer from the end of the third pass to the commit
+  logic        entry_mode;
+  logic        entry_read;
+  logic [7:0]  entry_x_word;
+  logic [7:0]  entry_y_word;
+  logic [7:0]  entry_z_word;
+  logic        entry_write;
+  logic [7:0]  entry_write_word;
+  logic [63:0] entry_write_data;
+  logic [63:0] entry_x_data;
+  logic [63:0] entry_y_data;
+  logic [63:0] entry_z_data;
+
   assign reference_read = read_request;
   assign raw_read       = read_request & (pass != 2'd3);
   assign residual_read  = read_request & (pass == 2'd3);
 
+  // the reference and raw buffers hold no solver entries
+  /* verilator lint_off PINCONNECTEMPTY */
   wiq_buffer u_reference_buffer (
-    .clk          (clk),
-    .ram_clk      (buffer_clk),
-    .srst_n       (srst_n),
-    .write_valid  (reference_valid),
-    .write_index  (reference_index),
-    .write_data   (reference_data),
-    .read_request (reference_read),
-    .read_word    (read_word),
-    .read_data    (reference_word)
+    .clk              (clk),
+    .ram_clk          (buffer_clk),
+    .srst_n           (srst_n),
+    .write_valid      (reference_valid),
+    .write_index      (reference_index),
+    .write_data       (reference_data),
+    .read_request     (reference_read),
+    .read_word        (read_word),
+    .read_data        (reference_word),
+    .entry_mode       (1'b0),
+    .entry_read       (1'b0),
+    .entry_x_word     ('0),
+    .entry_y_word     ('0),
+    .entry_z_word     ('0),
+    .entry_write      (1'b0),
+    .entry_write_word ('0),
+    .entry_write_data ('0),
+    .entry_x_data     (),
+    .entry_y_data     (),
+    .entry_z_data     ()
   );
 
   wiq_buffer u_raw_buffer (
-    .clk          (clk),
-    .ram_clk      (buffer_clk),
-    .srst_n       (srst_n),
-    .write_valid  (raw_valid),
-    .write_index  (raw_index),
-    .write_data   (raw_data),
-    .read_request (raw_read),
-    .read_word    (read_word),
-    .read_data    (raw_word)
+    .clk              (clk),
+    .ram_clk          (buffer_clk),
+    .srst_n           (srst_n),
+    .write_valid      (raw_valid),
+    .write_index      (raw_index),
+    .write_data       (raw_data),
+    .read_request     (raw_read),
+    .read_word        (read_word),
+    .read_data        (raw_word),
+    .entry_mode       (1'b0),
+    .entry_read       (1'b0),
+    .entry_x_word     ('0),
+    .entry_y_word     ('0),
+    .entry_z_word     ('0),
+    .entry_write      (1'b0),
+    .entry_write_word ('0),
+    .entry_write_data ('0),
+    .entry_x_data     (),
+    .entry_y_data     (),
+    .entry_z_data     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   wiq_buffer u_residual_buffer (
-    .clk          (clk),
-    .ram_clk      (buffer_clk),
-    .srst_n       (srst_n),
-    .write_valid  (residual_valid),
-    .write_index  (residual_index),
-    .write_data   (residual_data),
-    .read_request (residual_read),
-    .read_word    (read_word),
-    .read_data    (residual_word)
+    .clk              (clk),
+    .ram_clk          (buffer_clk),
+    .srst_n           (srst_n),
+    .write_valid      (residual_valid),
+    .write_index      (residual_index),
+    .write_data       (residual_data),
+    .read_request     (residual_read),
+    .read_word        (read_word),
+    .read_data        (residual_word),
+    .entry_mode       (entry_mode),
+    .entry_read       (entry_read),
+    .entry_x_word     (entry_x_word),
+    .entry_y_word     (entry_y_word),
+    .entry_z_word     (entry_z_word),
+    .entry_write      (entry_write),
+    .entry_write_word (entry_write_word),
+    .entry_write_data (entry_write_data),
+    .entry_x_data     (entry_x_data),
+    .entry_y_data     (entry_y_data),
+    .entry_z_data     (entry_z_data)
   );
 
   // correlation array
@@ -200,21 +249,31 @@ module wiq_estimator
   logic [TAPS*32-1:0] solver_coef_out;
 
   wiq_solver u_solver (
-    .clk          (solver_clk),
-    .srst_n       (srst_n),
-    .start        (solver_start),
-    .corr_c       (corr_c),
-    .corr_p       (corr_p),
-    .corr_ctt     (corr_ctt),
-    .delta_shift  (solver_delta_shift),
-    .mu_shift     (solver_mu_shift),
-    .pivot_shift  (solver_pivot_shift),
-    .metric_level (solver_metric_level),
-    .coef_in      (solver_coef_in),
-    .done         (solver_done),
-    .outcome      (solver_outcome),
-    .metric       (solver_metric),
-    .coef_out     (solver_coef_out)
+    .clk              (solver_clk),
+    .srst_n           (srst_n),
+    .start            (solver_start),
+    .corr_c           (corr_c),
+    .corr_p           (corr_p),
+    .corr_ctt         (corr_ctt),
+    .delta_shift      (solver_delta_shift),
+    .mu_shift         (solver_mu_shift),
+    .pivot_shift      (solver_pivot_shift),
+    .metric_level     (solver_metric_level),
+    .coef_in          (solver_coef_in),
+    .done             (solver_done),
+    .outcome          (solver_outcome),
+    .metric           (solver_metric),
+    .coef_out         (solver_coef_out),
+    .entry_read       (entry_read),
+    .entry_x_word     (entry_x_word),
+    .entry_y_word     (entry_y_word),
+    .entry_z_word     (entry_z_word),
+    .entry_write      (entry_write),
+    .entry_write_word (entry_write_word),
+    .entry_write_data (entry_write_data),
+    .entry_x_data     (entry_x_data),
+    .entry_y_data     (entry_y_data),
+    .entry_z_data     (entry_z_data)
   );
 
   // iteration control, commit and status
@@ -259,6 +318,7 @@ module wiq_estimator
     .solver_outcome          (solver_outcome),
     .solver_metric           (solver_metric),
     .solver_coef_out         (solver_coef_out),
+    .entry_mode              (entry_mode),
     .coef_all                (coef_all),
     .commit_we               (commit_we),
     .commit_antenna          (commit_antenna),

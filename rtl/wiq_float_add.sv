@@ -22,13 +22,6 @@ module wiq_float_add
   localparam int WIDTH = MANT_WIDTH + 1;
   localparam int SHIFT_WIDTH = 5;
 
-  logic                        a0_valid;
-  logic [TAG_WIDTH-1:0]        a0_tag;
-  logic                        a0_subtract;
-  logic                        a0_z_zero;
-  float_t                      a0_z;
-  float_t                      a0_p;
-
   logic signed [WIDTH-1:0]     p_re;
   logic signed [WIDTH-1:0]     p_im;
   logic signed [WIDTH-1:0]     z_re;
@@ -59,26 +52,18 @@ module wiq_float_add
   logic signed [EXP_WIDTH-1:0] a2_e;
   logic                        norm_active;
 
-  // operand registers
-  always_ff @(posedge clk) begin
-    a0_tag <= in_tag;
-    a0_subtract <= subtract;
-    a0_z_zero <= z_zero;
-    a0_z <= z;
-    a0_p <= p;
-  end
+  // the product is negated exactly, in one more bit, before alignment. z and
+  // p come from registers of the caller, so there is no operand stage here
+  assign p_re = subtract ? -WIDTH'(p.re) : WIDTH'(p.re);
+  assign p_im = subtract ? -WIDTH'(p.im) : WIDTH'(p.im);
+  assign z_re = WIDTH'(z.re);
+  assign z_im = WIDTH'(z.im);
 
-  // the product is negated exactly, in one more bit, before alignment
-  assign p_re = a0_subtract ? -WIDTH'(a0_p.re) : WIDTH'(a0_p.re);
-  assign p_im = a0_subtract ? -WIDTH'(a0_p.im) : WIDTH'(a0_p.im);
-  assign z_re = WIDTH'(a0_z.re);
-  assign z_im = WIDTH'(a0_z.im);
-
-  assign z_is_zero = a0_z_zero || ((a0_z.re == '0) && (a0_z.im == '0));
-  assign p_is_zero = (a0_p.re == '0) && (a0_p.im == '0);
+  assign z_is_zero = z_zero || ((z.re == '0) && (z.im == '0));
+  assign p_is_zero = (p.re == '0) && (p.im == '0);
 
   // align to the larger exponent
-  assign difference = (EXP_WIDTH+1)'(a0_z.e) - (EXP_WIDTH+1)'(a0_p.e);
+  assign difference = (EXP_WIDTH+1)'(z.e) - (EXP_WIDTH+1)'(p.e);
 
   always_comb begin
     if (difference >= 0) begin
@@ -92,13 +77,13 @@ module wiq_float_add
   always_comb begin
     big_re = z_re;
     big_im = z_im;
-    big_e = a0_z.e;
+    big_e = z.e;
     small_re = p_re >>> distance;
     small_im = p_im >>> distance;
     if (z_is_zero) begin
       big_re = p_re;
       big_im = p_im;
-      big_e = a0_p.e;
+      big_e = p.e;
       small_re = '0;
       small_im = '0;
     end else if (p_is_zero) begin
@@ -107,7 +92,7 @@ module wiq_float_add
     end else if (difference < 0) begin
       big_re = p_re;
       big_im = p_im;
-      big_e = a0_p.e;
+      big_e = p.e;
       small_re = z_re >>> distance;
       small_im = z_im >>> distance;
     end
@@ -115,18 +100,16 @@ module wiq_float_add
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      a0_valid <= 1'b0;
       a1_valid <= 1'b0;
       a2_valid <= 1'b0;
     end else begin
-      a0_valid <= in_valid;
-      a1_valid <= a0_valid;
+      a1_valid <= in_valid;
       a2_valid <= a1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    a1_tag <= a0_tag;
+    a1_tag <= in_tag;
     a1_big_re <= big_re;
     a1_big_im <= big_im;
     a1_small_re <= small_re;
@@ -160,6 +143,6 @@ module wiq_float_add
     .out_value (out_value)
   );
 
-  assign active = a0_valid || a1_valid || a2_valid || norm_active || out_valid;
+  assign active = a1_valid || a2_valid || norm_active || out_valid;
 
 endmodule

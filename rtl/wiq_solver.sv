@@ -19,10 +19,24 @@ module wiq_solver
   output logic                                done,
   output logic [1:0]                          outcome,
   output logic [31:0]                         metric,
-  output logic [TAPS*32-1:0]                  coef_out
+  output logic [TAPS*32-1:0]                  coef_out,
+
+  // entries in words of the residual buffer, read data in the third cycle
+  output logic                                entry_read,
+  output logic [7:0]                          entry_x_word,
+  output logic [7:0]                          entry_y_word,
+  output logic [7:0]                          entry_z_word,
+  output logic                                entry_write,
+  output logic [7:0]                          entry_write_word,
+  output logic [63:0]                         entry_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]                         entry_x_data,
+  input  logic [63:0]                         entry_y_data,
+  input  logic [63:0]                         entry_z_data
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // register file layout; the reciprocals of the pivots replace c after the normal equations are built,
+  // entry n is word n; the reciprocals of the pivots replace c after the normal equations are built,
   // and the metric's two temporaries sit in A before it is built
   localparam int B_BASE = TAPS * TAPS;
   localparam int CF_BASE = B_BASE + TAPS;
@@ -65,6 +79,14 @@ module wiq_solver
 
   typedef struct packed {
     op_tag_t                tag;
+    logic                   x_conj;
+    logic                   y_conj;
+    logic                   y_quotient;
+    logic                   y_scale;
+  } flight_t;
+
+  typedef struct packed {
+    op_tag_t                tag;
     logic [INDEX_WIDTH-1:0] x_index;
     logic                   x_conj;
     logic [INDEX_WIDTH-1:0] y_index;
@@ -98,9 +120,10 @@ module wiq_solver
   logic                    building_b;
   logic [TAPS*3-1:0]       row_order;
 
-  float_t                  entry [ENTRIES];
   logic [ENTRIES-1:0]      pending;
+  logic [ENTRIES-1:0]      pending_clear;
   logic                    quotient_pending;
+  logic                    divider_finish;
   logic                    metric_ready;
 
   function automatic logic [INDEX_WIDTH-1:0] a_index(input logic [2:0] row, input logic [2:0] column);
@@ -276,31 +299,67 @@ module wiq_solver
     endcase
   end
 
+  // issue phase: an operation leaves the op register only in every second
+  // cycle and reads in the next, and every result is written in an issue
+  // phase cycle, so a read and a write never meet
+  logic                    issue_phase;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      issue_phase <= 1'b0;
+    end else begin
+      issue_phase <= !issue_phase;
+    end
+  end
+
   // operation register; an operation waits here until its operands and destination are written
   logic                    op_valid;
   op_t                     op;
   logic                    x_used;
   logic                    y_used;
   logic                    dest_used;
+  logic                    accumulate;
+  logic [ENTRIES-1:0]      pending_now;
+  logic                    quotient_now;
+  logic [1:0]              accumulate_issued;
+  logic                    write_clash;
   logic                    stall;
   logic                    issue_fire;
   logic                    take;
 
   assign x_used = (op.tag.kind != KIND_LOAD);
   assign y_used = (op.tag.kind != KIND_LOAD) && (op.tag.kind != KIND_PROBE) && (op.tag.kind != KIND_READ);
-  assign dest_used = (op.tag.kind == KIND_MUL) || (op.tag.kind == KIND_LOAD)
-                  || (op.tag.kind == KIND_MUL_ADD) || (op.tag.kind == KIND_MUL_SUB);
-  assign stall = (x_used && pending_of(pending, op.x_index))
-              || (y_used && (op.y_quotient ? quotient_pending : pending_of(pending, op.y_index)))
-              || (dest_used && pending_of(pending, op.tag.dest));
-  assign issue_fire = op_valid && !stall;
+  assign accumulate = (op.tag.kind == KIND_MUL_ADD) || (op.tag.kind == KIND_MUL_SUB);
+  assign dest_used = (op.tag.kind == KIND_MUL) || (op.tag.kind == KIND_LOAD) || accumulate;
+
+  // a word whose write is requested in this cycle may be read from the next,
+  // because the buffer takes requests in order and the write reaches the
+  // array one edge before the read
+  assign pending_now = pending & ~pending_clear;
+  assign quotient_now = quotient_pending && !divider_finish;
+
+  // a product is written 10 cycles after issue and a sum 14, so a product
+  // issued two slots after a sum would take its write cycle
+  assign write_clash = ((op.tag.kind == KIND_MUL) || (op.tag.kind == KIND_LOAD)) && accumulate_issued[1];
+
+  assign stall = (x_used && pending_of(pending_now, op.x_index))
+              || (y_used && (op.y_quotient ? quotient_now : pending_of(pending_now, op.y_index)))
+              || (dest_used && pending_of(pending_now, op.tag.dest))
+              || write_clash;
+  assign issue_fire = op_valid && issue_phase && !stall;
   assign take = next_valid && (!op_valid || issue_fire);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       op_valid <= 1'b0;
-    end else if (!op_valid || issue_fire) begin
-      op_valid <= next_valid;
+      accumulate_issued <= '0;
+    end else begin
+      if (!op_valid || issue_fire) begin
+        op_valid <= next_valid;
+      end
+      if (issue_phase) begin
+        accumulate_issued <= {accumulate_issued[0], issue_fire && accumulate};
+      end
     end
   end
 
@@ -310,9 +369,39 @@ module wiq_solver
     end
   end
 
+  // read request, then three cycles to the data
+  logic [3:0]              flight_valid;
+  flight_t                 flight [4];
+  logic                    operand_valid;
+  flight_t                 operand;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      flight_valid <= '0;
+      entry_read <= 1'b0;
+    end else begin
+      flight_valid <= {flight_valid[2:0], issue_fire};
+      entry_read <= issue_fire && x_used;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_x_word <= 8'(op.x_index);
+    entry_y_word <= 8'(op.y_index);
+    entry_z_word <= 8'(op.tag.dest);
+    flight[0] <= '{tag: op.tag, x_conj: op.x_conj, y_conj: op.y_conj, y_quotient: op.y_quotient, y_scale: op.y_scale};
+    for (int n = 1; n < 4; n++) begin
+      flight[n] <= flight[n-1];
+    end
+  end
+
+  assign operand_valid = flight_valid[3];
+  assign operand = flight[3];
+
   // operands
   float_t                        x_entry;
   float_t                        y_entry;
+  float_t                        z_entry;
   logic signed [MANT_WIDTH-1:0]  x_re;
   logic signed [MANT_WIDTH-1:0]  x_im;
   logic signed [EXP_WIDTH:0]     x_e;
@@ -323,25 +412,16 @@ module wiq_solver
   logic signed [EXP_WIDTH+1:0]   quotient_e;
   logic signed [EXP_WIDTH+1:0]   scale_e;
 
-  always_comb begin
-    x_entry = '0;
-    y_entry = '0;
-    for (int n = 0; n < ENTRIES; n++) begin
-      if (op.x_index == INDEX_WIDTH'(n)) begin
-        x_entry = entry[n];
-      end
-      if (op.y_index == INDEX_WIDTH'(n)) begin
-        y_entry = entry[n];
-      end
-    end
-  end
+  assign x_entry = float_t'(entry_x_data[$bits(float_t)-1:0]);
+  assign y_entry = float_t'(entry_y_data[$bits(float_t)-1:0]);
+  assign z_entry = float_t'(entry_z_data[$bits(float_t)-1:0]);
 
   // x takes the normalized conjugate, which drops a bit of re when im is -2^23
   always_comb begin
     x_re = x_entry.re;
     x_im = x_entry.im;
     x_e = (EXP_WIDTH+1)'(x_entry.e);
-    if (op.x_conj) begin
+    if (operand.x_conj) begin
       if (x_entry.im == {1'b1, {(MANT_WIDTH-1){1'b0}}}) begin
         x_re = x_entry.re >>> 1;
         x_im = {2'b01, {(MANT_WIDTH-2){1'b0}}};
@@ -353,17 +433,17 @@ module wiq_solver
   end
 
   // y takes the exact conjugate, the quotient as (0, q), or c_tt scaled by 2^-delta_shift
-  assign scale_e = op.y_scale ? (EXP_WIDTH+2)'({delta_shift, 1'b0}) : '0;
+  assign scale_e = operand.y_scale ? (EXP_WIDTH+2)'({delta_shift, 1'b0}) : '0;
 
   always_comb begin
     y_re = (MANT_WIDTH+1)'(y_entry.re);
     y_im = (MANT_WIDTH+1)'(y_entry.im);
     y_e = (EXP_WIDTH+2)'(y_entry.e) - scale_e;
-    if (op.y_quotient) begin
+    if (operand.y_quotient) begin
       y_re = '0;
       y_im = {1'b0, quotient};
       y_e = quotient_e;
-    end else if (op.y_conj) begin
+    end else if (operand.y_conj) begin
       y_im = -(MANT_WIDTH+1)'(y_entry.im);
     end
   end
@@ -382,7 +462,7 @@ module wiq_solver
   op_tag_t                         p_tag;
   float_t                          p_value;
 
-  assign mul_valid = issue_fire && (op.tag.kind != KIND_PROBE) && (op.tag.kind != KIND_READ);
+  assign mul_valid = operand_valid && (operand.tag.kind != KIND_PROBE) && (operand.tag.kind != KIND_READ);
   assign load = (m1_tag.kind == KIND_LOAD);
   assign load_slot = m1_tag.dest - INDEX_WIDTH'(CF_BASE);
 
@@ -409,7 +489,7 @@ module wiq_solver
     .clk       (clk),
     .srst_n    (srst_n),
     .in_valid  (mul_valid),
-    .in_tag    (op.tag),
+    .in_tag    (operand.tag),
     .x_re      (x_re),
     .x_im      (x_im),
     .x_e       (x_e),
@@ -426,24 +506,33 @@ module wiq_solver
     .out_value (p_value)
   );
 
-  // adder; the accumulator cannot change between issue and this read
+  // the accumulator, read at issue, is carried to the adder in two-cycle
+  // steps; its word stays pending from issue to write, so it cannot change on
+  // the way. the first term of a sum reads a word never written, so z is
+  // cleared here before any arithmetic sees it
+  float_t                          z_carry [3];
+
+  always_ff @(posedge clk) begin
+    if (issue_phase) begin
+      if (operand_valid && ((operand.tag.kind == KIND_MUL_ADD) || (operand.tag.kind == KIND_MUL_SUB))
+          && !operand.tag.z_zero) begin
+        z_carry[0] <= z_entry;
+      end else begin
+        z_carry[0] <= '0;
+      end
+      z_carry[1] <= z_carry[0];
+      z_carry[2] <= z_carry[1];
+    end
+  end
+
+  // adder
   logic                            add_valid;
-  float_t                          z_entry;
   logic                            add_active;
   logic                            s_valid;
   logic [INDEX_WIDTH-1:0]          s_dest;
   float_t                          s_value;
 
   assign add_valid = p_valid && ((p_tag.kind == KIND_MUL_ADD) || (p_tag.kind == KIND_MUL_SUB));
-
-  always_comb begin
-    z_entry = '0;
-    for (int n = 0; n < ENTRIES; n++) begin
-      if ((p_tag.dest == INDEX_WIDTH'(n)) && (n < CF_BASE)) begin
-        z_entry = entry[n];
-      end
-    end
-  end
 
   wiq_float_add #(
     .TAG_WIDTH (INDEX_WIDTH)
@@ -454,7 +543,7 @@ module wiq_solver
     .in_tag    (p_tag.dest),
     .subtract  (p_tag.kind == KIND_MUL_SUB),
     .z_zero    (p_tag.z_zero),
-    .z         (z_entry),
+    .z         (z_carry[2]),
     .p         (p_value),
     .active    (add_active),
     .out_valid (s_valid),
@@ -465,7 +554,6 @@ module wiq_solver
   // reciprocal
   logic                            divider_start;
   logic                            divider_busy;
-  logic                            divider_finish;
 
   assign divider_start = p_valid && (p_tag.kind == KIND_DIV);
 
@@ -481,11 +569,10 @@ module wiq_solver
     .quotient_e (quotient_e)
   );
 
-  // register file writes
+  // entry writes, products and sums in turn
   logic                            product_write;
   float_t                          product_value;
   logic [ENTRIES-1:0]              pending_set;
-  logic [ENTRIES-1:0]              pending_clear;
 
   assign product_write = p_valid && ((p_tag.kind == KIND_MUL) || (p_tag.kind == KIND_LOAD));
 
@@ -498,16 +585,9 @@ module wiq_solver
     end
   end
 
-  // only A and b take the adder
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < ENTRIES; n++) begin
-      if (product_write && (p_tag.dest == INDEX_WIDTH'(n))) begin
-        entry[n] <= product_value;
-      end else if (s_valid && (s_dest == INDEX_WIDTH'(n)) && (n < CF_BASE)) begin
-        entry[n] <= s_value;
-      end
-    end
-  end
+  assign entry_write = product_write || s_valid;
+  assign entry_write_word = 8'(s_valid ? s_dest : p_tag.dest);
+  assign entry_write_data = 64'(s_valid ? s_value : product_value);
 
   always_comb begin
     for (int n = 0; n < ENTRIES; n++) begin
@@ -610,12 +690,12 @@ module wiq_solver
     if (!srst_n) begin
       probe_valid <= 1'b0;
     end else begin
-      probe_valid <= issue_fire && (op.tag.kind == KIND_PROBE);
+      probe_valid <= operand_valid && (operand.tag.kind == KIND_PROBE);
     end
   end
 
   always_ff @(posedge clk) begin
-    probe_row <= op.tag.dest[2:0];
+    probe_row <= operand.tag.dest[2:0];
     probe_zero <= (x_entry.re == '0) && (x_entry.im == '0);
     probe_e <= x_entry.e;
     probe_magnitude <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
@@ -695,7 +775,7 @@ module wiq_solver
       read_valid <= 1'b0;
       step_valid <= 1'b0;
     end else begin
-      read_valid <= issue_fire && (op.tag.kind == KIND_READ);
+      read_valid <= operand_valid && (operand.tag.kind == KIND_READ);
       step_valid <= read_valid;
     end
   end
@@ -710,7 +790,7 @@ module wiq_solver
   end
 
   always_ff @(posedge clk) begin
-    read_tap <= op.tag.dest[2:0];
+    read_tap <= operand.tag.dest[2:0];
     read_re <= x_entry.re;
     read_im <= x_entry.im;
     read_shift <= (EXP_WIDTH+2)'(x_entry.e) + (EXP_WIDTH+2)'(15) - (EXP_WIDTH+2)'({1'b0, mu_shift});
@@ -732,8 +812,8 @@ module wiq_solver
   // sequencer
   logic                        quiet;
 
-  assign quiet = !op_valid && !mul_active && !add_active && !divider_busy && !probe_valid
-              && !read_valid && !step_valid && !ratio_valid;
+  assign quiet = !op_valid && (flight_valid == '0) && !mul_active && !add_active && !divider_busy
+              && !probe_valid && !read_valid && !step_valid && !ratio_valid;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -786,7 +866,7 @@ module wiq_solver
         end
 
         ST_CHECK: begin
-          if (!op_valid && !probe_valid) begin
+          if (!op_valid && (flight_valid == '0) && !probe_valid) begin
             if (best_zero || ((k != 3'd0) && pivot_small)) begin
               outcome <= OUTCOME_PIVOT;
               state <= ST_DRAIN;
@@ -894,7 +974,7 @@ module wiq_solver
       end
 
       ST_CHECK: begin
-        if (!op_valid && !probe_valid) begin
+        if (!op_valid && (flight_valid == '0) && !probe_valid) begin
           for (int n = 0; n < TAPS; n++) begin
             if (k == 3'(n)) begin
               row_order[n*3 +: 3] <= row_of(row_order, best_row);

@@ -18,8 +18,30 @@ module wiq_solver
   output logic                                done,
   output logic [1:0]                          outcome,
   output logic [31:0]                         metric,
-  output logic [TAPS*32-1:0]                  coef_out
+  output logic [TAPS*32-1:0]                  coef_out,
+
+  // the stand-in keeps no entries
+  output logic                                entry_read,
+  output logic [7:0]                          entry_x_word,
+  output logic [7:0]                          entry_y_word,
+  output logic [7:0]                          entry_z_word,
+  output logic                                entry_write,
+  output logic [7:0]                          entry_write_word,
+  output logic [63:0]                         entry_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]                         entry_x_data,
+  input  logic [63:0]                         entry_y_data,
+  input  logic [63:0]                         entry_z_data
+  /* verilator lint_on UNUSEDSIGNAL */
 );
+
+  assign entry_read = 1'b0;
+  assign entry_x_word = '0;
+  assign entry_y_word = '0;
+  assign entry_z_word = '0;
+  assign entry_write = 1'b0;
+  assign entry_write_word = '0;
+  assign entry_write_data = '0;
 
   // answers after a fixed delay; each tap moves by (k+1) in both parts
   int   remaining;
