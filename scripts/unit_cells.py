@@ -85,7 +85,7 @@ OUTPUT_PORTS = [
 # names that synthesis and layout give to cells of their own
 GENERATED = re.compile(r"_\d+_|_\d+__\d+")
 LAYOUT_NAME = re.compile(
-    r"(hold|rebuffer|split|load_slew|wire|max_length|fanout|input|output|clkload)\d+"
+    r"(hold|rebuffer|split|remap|load_slew|wire|max_length|fanout|input|output|clkload)\d+"
     r"|clkbuf_\S+|scan_(in|out)_buffer_\d+|lane\d+_capture_buffer|ctl_clk_delay\d*"
 )
 LAYOUT_SUFFIX = re.compile(r"_scan_(inv|mux)$|__\d+$")
