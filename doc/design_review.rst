@@ -4,8 +4,9 @@ Wasaga-IQC design review
 The plan of Wasaga-IQC was reviewed against its requirements before design
 work started. Each finding below has a failing case worked through the plan,
 and the fix now in the Specification, or the reason for none. A second review
-of the plan followed, and its cases are in the second table. The last column
-names the test or run that covers the case. Bench runs are named by their
+of the plan followed, and its cases are in the second table. The plan's area
+recovery for release 1.1 was reviewed in the same way, and its cases are in
+the third table. The last column names the test or run that covers the case. Bench runs are named by their
 plusargs.
 
 First review
@@ -194,3 +195,89 @@ Second review
          netlist, delay against flop count; seen to fail on a chain with a
          rising-edge flop ahead of a falling-edge one)
        * scan record in runs/
+
+Release 1.1: area recovery
+--------------------------
+
+The solver's entries move from flops into three of the residual buffer's
+SRAMs, its scoreboard waits for the read latency, and its multiplier makes one
+product every two cycles (Specification, Solver storage and schedule). The
+review read the plan of that change against the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - A1
+     - high
+     - Every MUL_ADD and MUL_SUB reads three entries (x and y at issue, the
+       accumulator z at the adder) and writes one. With two single-port SRAMs
+       written alike, an accumulate needs five SRAM cycles and gets four in a
+       two-cycle slot. At T = 6, 216 of the 258 build operations accumulate,
+       and so does every elimination and back-substitution update.
+     - Three SRAMs written alike. z is read with x and y in the cycle after
+       issue and carried to the adder, since issue already stalls while the
+       destination is pending. One read and one write cycle for each
+       accumulate, matched by a multiplier that makes one complex product
+       every two cycles.
+     - * solver unit bench at T = 3 to 6 against the model (make
+         unit-solver), which counts solve cycles and the read, write and
+         idle cycles of the SRAMs
+       * make unit-solver-bad (16 bad copies of the solver and buffer, each
+         seen to fail)
+   * - A2
+     - high
+     - A pending bit that clears when the entry is written lets the next
+       operation read it at once, but through the buffer wrapper a write
+       reaches the array two edges later and read data returns three cycles
+       after the request. ELIM_FACTORS then takes the stale c[k - (T - 1)] or
+       the SRAM's unknown as INV[k], and the taps are wrong after every
+       commit. The pivot probe, the update read and back substitution have
+       the same hazard.
+     - A pending bit clears with the write request, which reaches the array
+       one edge ahead of any read requested later; operand use, the probe and
+       the update read take their data three cycles after the request. The
+       solve takes 1,429 cycles at T = 6, and the unit bench's budget of
+       7,697 cycles is derived from the update time.
+     - * locked testbench at T = 3 (make bench, signoff bench)
+       * locked testbench at T = 6 from a copy of the package (make
+         bench-taps6)
+       * solver unit bench: every kind of dependent pair (inverse then
+         factors, probe after a write, update read after the last
+         back-substitution step) seen at the earliest cycle at every T, and
+         every operand checked against a shadow copy of the entries
+       * pivot property check (make solver-pivot-proof)
+   * - A3
+     - low
+     - The plan called every register read bit-exact, but the update-time
+       register and the cycle of each commit move.
+     - Narrowed: outputs, antenna tags and committed coefficients are
+       bit-exact, and the commit's timing and the update-time register move
+       within the testbench's bounds.
+     - * locked testbench (make bench, make bench-taps6)
+   * - A4
+     - low
+     - The first term of each accumulation reads its destination before it
+       was ever written.
+     - Harmless, because z is cleared before any arithmetic when the term is
+       the first; the unknown reaches no register that outputs or status see.
+     - * four-state reset check (make reset-x)
+       * locked testbench in the four-state simulator, where the SRAM model
+         returns unknowns (make bench-four-state; a copy that lets the
+         unknown into the first term fails, make bench-four-state-bad)
+       * solver unit bench, in the same simulator and SRAM model
+   * - A5
+     - low
+     - The y operand is 25 bits (sliced 9, 8 and 8), not 24.
+     - Plan corrected to 24 x 25 products.
+     - none needed
+   * - A6
+     - low
+     - The SRAMs take about 28% of a 30,000 um2 core, not half.
+     - Plan corrected.
+     - floorplan of release 1.1 (Release 1.1, run record)

@@ -60,3 +60,40 @@ $(addprefix bench-taps,$(BENCH_TAPS_COUNTS)): bench-taps%: $(BENCH_DIR)/taps%/ob
 
 signoff-bench:
 	signoff run signoff/wasaga_iqc.toml --only lock,design,bench --out build/signoff/bench
+
+# the same runs in the four-state simulator, where the SRAM model's unknown
+# read data must reach no output or status register
+BENCH_FOUR_STATE_DIR := $(BENCH_DIR)/four_state
+.PHONY: bench-four-state
+
+bench-four-state: design.json $(BENCH_RTL) tb/$(BENCH_TOP).sv $(BENCH_MODELS)
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_FOUR_STATE_DIR)/$$run.log; \
+	  timeout 1200 $(SIM_RUN) $(SIM_THREADS) $(SIM_TIMESCALE_FLAG) 1ns/1ps $(BENCH_RTL) $(BENCH_MODELS) tb/$(BENCH_TOP).sv \
+	    $(SIM_TOP_FLAG) $(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+	    failed="$$failed $$run"; echo "FAIL $$run ($$log)"; \
+	  else \
+	    echo "pass $$run $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "four-state bench failed:$$failed"; exit 1; fi
+
+# a copy whose first terms take the unread word as z must fail the workload run
+BENCH_FOUR_STATE_BAD := tests/cases/bench_four_state/z_not_cleared.sed
+.PHONY: bench-four-state-bad
+
+bench-four-state-bad: $(BENCH_FOUR_STATE_BAD) design.json $(BENCH_RTL) tb/$(BENCH_TOP).sv $(BENCH_MODELS)
+	@rm -rf $(BENCH_FOUR_STATE_DIR)_bad && mkdir -p $(BENCH_FOUR_STATE_DIR)_bad/rtl
+	@for file in $(BENCH_RTL); do sed -f $(BENCH_FOUR_STATE_BAD) $$file > $(BENCH_FOUR_STATE_DIR)_bad/$$file; done
+	@cat $(addprefix $(BENCH_FOUR_STATE_DIR)_bad/,$(BENCH_RTL)) > $(BENCH_FOUR_STATE_DIR)_bad/edited.sv
+	@test $$(cat $(BENCH_RTL) | diff - $(BENCH_FOUR_STATE_DIR)_bad/edited.sv | grep -c '^>') -eq 2 \
+	  || { echo "FAIL: the edit did not apply to exactly two lines"; exit 1; }
+	@log=$(BENCH_FOUR_STATE_DIR)_bad/workload.log; \
+	timeout 1200 $(SIM_RUN) $(SIM_THREADS) $(SIM_TIMESCALE_FLAG) 1ns/1ps $(addprefix $(BENCH_FOUR_STATE_DIR)_bad/,$(BENCH_RTL)) \
+	  $(BENCH_MODELS) tb/$(BENCH_TOP).sv $(SIM_TOP_FLAG) $(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q "^BENCH FAIL .*COEF" $$log; then echo "bad copy refused as expected: $$(grep -c '^BENCH FAIL' $$log) failures"; \
+	else echo "FAIL: the bad copy passed or failed for another reason ($$log)"; exit 1; fi

@@ -1,7 +1,7 @@
 # the test command of the README: every step runs, and the summary counts them
-CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-control \
-            solver-pivot-widths signoff-function place check-floorplan scan-shift equivalence early \
-            test-unit-cells
+CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-solver-bad unit-control \
+            solver-pivot-widths solver-pivot-proof bench-taps6 bench-four-state bench-four-state-bad \
+            signoff-function place check-floorplan scan-shift equivalence early test-unit-cells
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function

@@ -2,15 +2,18 @@ FORMAL_DIR := build/formal
 FORMAL_JOBS := 3
 FORMAL_RTL := rtl/wiq_pkg.sv rtl/wiq_float_pkg.sv rtl/wiq_float_norm.sv rtl/wiq_float_mul.sv \
               rtl/wiq_float_add.sv rtl/wiq_reciprocal.sv rtl/wiq_solver.sv
-FORMAL_PROPS := tests/formal/wiq_solver_pivot_props.sv
+FORMAL_PROPS := tests/formal/wiq_solver_pivot_harness.sv tests/formal/wiq_solver_pivot_props.sv
 FORMAL_SBY := tests/formal/solver_pivot.sby
-FORMAL_BAD_EDITS := pivot_stale_best pivot_search_from_zero
+FORMAL_BAD_EDITS := pivot_stale_best pivot_search_from_zero pivot_check_before_reads
 FORMAL_OTHER_TAPS := 4 5 6
 
 .PHONY: solver-pivot-proof solver-pivot-proof-bad solver-pivot-proof-taps \
         $(addprefix solver-pivot-bad-,$(FORMAL_BAD_EDITS)) $(addprefix solver-pivot-taps,$(FORMAL_OTHER_TAPS))
 
-# copy sources and job into a run folder, then apply the edit or tap count given, if any
+# copy sources and job into a run folder, then apply the edit or tap count given, if any.
+# The solver's own assertions hold only with the real float units, which the
+# proof leaves free, so the staged copy leaves them out (the front end also
+# takes no implication in a concurrent assertion)
 define formal_stage
 	rm -rf $(1) && mkdir -p $(1)/src
 	cp $(FORMAL_RTL) $(FORMAL_PROPS) $(1)/src/
@@ -18,6 +21,8 @@ define formal_stage
 	$(if $(2),sed -f $(2) rtl/wiq_solver.sv > $(1)/src/wiq_solver.sv && ! cmp -s rtl/wiq_solver.sv $(1)/src/wiq_solver.sv)
 	$(if $(3),sed 's/localparam int TAPS = [0-9]*;/localparam int TAPS = $(3);/' rtl/wiq_pkg.sv > $(1)/src/wiq_pkg.sv \
 	  && grep -q 'localparam int TAPS = $(3);' $(1)/src/wiq_pkg.sv)
+	sed -i '/^ *[a-z_]*: *assert property (@(posedge clk).*);$$/d' $(1)/src/wiq_solver.sv
+	! grep -n 'assert property' $(1)/src/wiq_solver.sv
 endef
 
 # status of each task, which must be the one expected
@@ -38,12 +43,21 @@ define formal_run
 	echo "sby exit $$?" >> sby.log
 endef
 
-# proof by pdr and by k-induction, and the swap reached in the first, a later and the last column
+# proof by pdr and by k-induction, and the swap reached in the first, a later and the
+# last column: each reach task must break its own claim with a trace
+FORMAL_REACH := first last later
+
 solver-pivot-proof: $(FORMAL_RTL) $(FORMAL_PROPS) $(FORMAL_SBY)
 	$(call formal_stage,$(FORMAL_DIR)/pivot)
-	$(call formal_run,$(FORMAL_DIR)/pivot,pdr induction cover)
+	$(call formal_run,$(FORMAL_DIR)/pivot,pdr induction $(addprefix reach_,$(FORMAL_REACH)))
 	@grep -h 'summary:\|DONE' $(FORMAL_DIR)/pivot/sby.log | grep -v 'Elapsed process'
-	$(call formal_expect,$(FORMAL_DIR)/pivot,pdr induction cover,PASS)
+	$(call formal_expect,$(FORMAL_DIR)/pivot,pdr induction,PASS)
+	$(call formal_expect,$(FORMAL_DIR)/pivot,$(addprefix reach_,$(FORMAL_REACH)),FAIL)
+	@for claim in $(FORMAL_REACH); do \
+	  ls $(FORMAL_DIR)/pivot/solver_pivot_reach_$$claim/engine_0/trace*.vcd > /dev/null \
+	    && grep -q "solver_pivot_reach_$$claim.*failed assertion .*swap_$$claim" $(FORMAL_DIR)/pivot/sby.log \
+	    || { echo "reach_$$claim: no trace to its own claim"; exit 1; }; \
+	done
 	@echo "solver pivot proof PASS"
 
 # the accepted tap counts other than the frozen one, proof only
@@ -55,7 +69,8 @@ $(addprefix solver-pivot-taps,$(FORMAL_OTHER_TAPS)): solver-pivot-taps%: $(FORMA
 	@grep -h 'summary:.*returned\|DONE' $(FORMAL_DIR)/taps$*/sby.log
 	$(call formal_expect,$(FORMAL_DIR)/taps$*,pdr induction,PASS)
 
-# each bad edit must end in FAIL with a trace; the stale best row must break the main claim itself
+# each bad edit must end in FAIL with a trace; the stale best row must break the main claim itself,
+# and a row swap ahead of the probe reads must leave a probe reading outside the search
 solver-pivot-proof-bad: $(addprefix solver-pivot-bad-,$(FORMAL_BAD_EDITS))
 
 $(addprefix solver-pivot-bad-,$(FORMAL_BAD_EDITS)): solver-pivot-bad-%: tests/cases/formal/%.sed $(FORMAL_RTL) $(FORMAL_PROPS) $(FORMAL_SBY)
@@ -65,12 +80,14 @@ $(addprefix solver-pivot-bad-,$(FORMAL_BAD_EDITS)): solver-pivot-bad-%: tests/ca
 	$(call formal_expect,$(FORMAL_DIR)/bad-$*,bad,FAIL)
 	@ls $(FORMAL_DIR)/bad-$*/solver_pivot_bad/engine_0/trace_*.vcd > /dev/null \
 	  && { test "$*" != pivot_stale_best || grep -q 'failed assertion .*pivot_row_at_or_below_k' $(FORMAL_DIR)/bad-$*/sby.log; } \
+	  && { test "$*" != pivot_check_before_reads || grep -q 'failed assertion .*no_probe_reading' $(FORMAL_DIR)/bad-$*/sby.log; } \
 	  && echo "bad edit $*: proof fails as expected" \
 	  || { echo "bad edit $*: proof did not fail as expected"; exit 1; }
 
-# widest sum in the cone of the properties: the pdr witness and the cover task
-# run on yices, which can pass a false claim over a sum of 64 bits or more
-FORMAL_WIDTH_SCRIPT = sed -n '/^\[script\]/,/^\[files\]/p' $(FORMAL_SBY) | grep -v '^\[' ; \
+# widest sum in the cone of the properties: the pdr witness runs on yices, which
+# can pass a false claim over a sum of 64 bits or more
+FORMAL_WIDTH_SCRIPT = sed -n '/^\[script\]/,/^\[files\]/p' $(FORMAL_SBY) | grep -v '^\[' \
+	  | sed -e 's/^~reach: //' -e '/^[a-z_]*: /d' ; \
 	printf '%s\n' 'flatten' 'opt_clean' \
 	  'select -set arith t:$$add t:$$sub t:$$alu t:$$macc t:$$mul t:$$neg t:$$lt t:$$le t:$$gt t:$$ge' \
 	  'select -set checks t:$$check t:$$assert %u' \
@@ -80,7 +97,7 @@ FORMAL_WIDTH_SCRIPT = sed -n '/^\[script\]/,/^\[files\]/p' $(FORMAL_SBY) | grep 
 
 define formal_widths
 	$(call formal_stage,$(1),,)
-	$(if $(2),sed -f $(2) $(FORMAL_PROPS) > $(1)/src/wiq_solver_pivot_props.sv && ! cmp -s $(FORMAL_PROPS) $(1)/src/wiq_solver_pivot_props.sv)
+	$(if $(2),sed -f $(2) tests/formal/wiq_solver_pivot_props.sv > $(1)/src/wiq_solver_pivot_props.sv && ! cmp -s tests/formal/wiq_solver_pivot_props.sv $(1)/src/wiq_solver_pivot_props.sv)
 	($(FORMAL_WIDTH_SCRIPT)) > $(1)/src/widths.ys
 	cd $(1)/src && yosys -q widths.ys > ../yosys.log 2>&1 || { tail -5 ../yosys.log; exit 1; }
 	$(PYTHON_EXE) tests/formal/arith_widths.py --cone $(1)/src/cone.txt --model $(1)/src/model.txt --checks $(1)/src/checks.txt

@@ -1,0 +1,3 @@
+# rtl/wiq_solver.sv
+# expect: no done after
+s/^            done <= 1'b1;$/            done <= 1'b0;/
