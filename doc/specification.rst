@@ -454,7 +454,86 @@ The solver forms the T x T system, eliminates with partial pivoting and
 substitutes back, all in block floating point with 24-bit mantissas. Its
 numerics, including the normalization, the reciprocal and the order of every
 sum, are given in Reference model, Solver arithmetic and Solve, and the RTL
-matches them bit for bit. A solve takes under 1,500 cycles at T = 6.
+matches them bit for bit.
+
+Solver storage and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver keeps its entries (A, b, c, p, c_tt, and later the reciprocals of
+the pivots and the solution) in SRAMs 0 to 2 of the residual buffer. The
+residual buffer is idle from the end of the third correlation pass to the
+commit, because the loop runs capture, correlation, solve and decision in
+turn and no buffer is visible to software. The buffer's clock gate is
+enabled from the start of the solve to its end, and its chip enables are
+raised in every access cycle of the solve. Entry n is word n of all three
+SRAMs, written alike, with the value in bits 58 to 0 as re, im and e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Entries
+     - Words
+     - Notes
+   * - A[r][c]
+     - rT + c
+     - the metric's two temporaries use words 0 and 1 before A is built
+   * - b[r], then g[r]
+     - T^2 + r
+     -
+   * - c[m], m = -(T - 1) to T - 1
+     - T^2 + 2T - 1 + m
+     - the reciprocal of pivot k replaces c[k - (T - 1)] once A is built
+   * - p[l]
+     - T^2 + 3T - 1 + l
+     -
+   * - c_tt
+     - T^2 + 4T - 1
+     -
+
+An operation issues in every second cycle at most. In the cycle after its
+issue one request reads x from SRAM 0, y from SRAM 1 and the accumulator z
+(the destination's present value) from SRAM 2, each at its own word, and
+the data returns three cycles after the request. z is carried beside the
+operation to the adder and cleared, before any arithmetic, when the
+operation is the first term of a sum, so the unknown value of a word never
+written reaches no register. The multiplier forms the real part and then
+the imaginary part of one complex 24 x 25 product on the same six slices,
+with exact integer products and sums. A product is written ten cycles
+after its issue and a sum fourteen. Writes fall in issue cycles and read
+requests in the others, so no SRAM sees a read and a write in one cycle. A
+product that would take the write cycle of an earlier sum waits one slot.
+
+A destination is pending from its issue until its write is requested, and
+an operation waits while any word that it reads or writes is pending. The
+write request reaches the array one edge before a read requested in the
+next cycle, so a dependent operation may issue in the cycle of the write
+request. This covers the reciprocal of a pivot used at once as the factor's
+y, a pivot probe of a word just written and the update's read of the last
+solution entry. The reciprocal is pending from the issue of its division
+until the divider finishes, and the pivot check waits until no operation
+is in flight. The order of operations and of every sum is that of the
+reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Solve, start to done, largest commit case
+     - T = 3
+     - T = 4
+     - T = 5
+     - T = 6
+   * - Cycles
+     - 431
+     - 673
+     - 1,001
+     - 1,429
+
+The cycles are the largest of the 57 commit cases of the solver's unit bench
+at each tap count (``make unit-solver``). Each dependent step waits for the
+read latency, so the solve is bound by its chain of dependent steps more
+than by the operand rate.
 
 Discards
 ~~~~~~~~
@@ -556,9 +635,27 @@ Update time
 The update time is counted from the cycle in which the last of the three
 buffers receives its last word to the cycle of the commit, and its limit is
 given in Sign-off targets. Three passes take about 6,300 cycles and the solve
-under 1,500, which leaves about 6,000 cycles of margin. The bench prints the
+at most 1,429 at T = 6 (Solver storage and schedule). The bench prints the
 largest update time that it measures at the ports as FIGURE update_cycles,
 and the register file keeps the last one (Interface, Register map).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - FIGURE update_cycles
+     - T = 3
+     - T = 6
+   * - Release 1.0
+     - 6,468
+     - 7,060
+   * - Release 1.1
+     - 6,619
+     - 7,618
+
+Both are from the testbench's runs, at T = 6 from a copy of the package
+with the tap count changed (``make bench-taps6``). The limit of 14,000
+cycles leaves 6,382 cycles of margin at T = 6.
 
 Clocks and resets
 -----------------
