@@ -39,7 +39,7 @@ $(SOLVER_UNITS): unit-solver-taps%: $(SOLVER_BUILD)/taps%/wiq_pkg.sv $(SOLVER_RT
 SOLVER_EDITS := pending_clear_early pending_clear_late probe_any_phase slow_issue no_done \
                 destination_not_held z_word_of_other_operation probe_request_dropped \
                 write_while_checking done_before_sums write_data_high_bits read_while_idle \
-                z_row_on_write sram3_enabled buffer_write_dropped
+                z_row_on_write z_row_permuted z_taken_for_every_operation sram3_enabled buffer_write_dropped
 SOLVER_FLOAT_EDITS := multiplier_sign
 SOLVER_BAD_TAPS := 3
 SOLVER_BAD := $(SOLVER_BUILD)/bad

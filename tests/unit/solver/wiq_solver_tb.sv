@@ -400,6 +400,12 @@ module wiq_solver_tb;
           fail("entry_read and entry_write in one cycle");
         end
         check_uses();
+
+        // the accumulator register takes SRAM 2's data only for a later term
+        // of a sum, so the unknown of a word never written stays out of it
+        if ($isunknown(dut.z_carry[0])) begin
+          fail("the accumulator register holds an unknown");
+        end
         if (entry_write === 1'b1) begin
           take_write();
           port_writes++;
