@@ -18,6 +18,11 @@ FLOW_MAKE    ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_E
 # the router's tree builder makes pin latencies, set before the tree, into skew
 PNR_TREE_ARGS ?= -latency_as_skew
 
+# the router's timer uses an extraction only when told to, and its hold repair
+# pads only the ends that miss the margin when told to (the ECO rounds)
+PNR_EXTRACT_ARGS  ?= -for_timing
+PNR_HOLD_AIM_ARGS ?= -hold_missed_only
+
 # equivalence: writes its job file and runs the checker
 EQUIV_RUN    ?= tools/equiv.sh
 
