@@ -746,10 +746,17 @@ cell area at RTL freeze, and the outline is frozen then.
    * - Core at RTL freeze, from placement
      - 221.346 x 146.88 um
      - 18,204 um2 of placed cells and SRAMs over 56%
+   * - Core of release 1.1, from placement
+     - 211.842 x 142.56 um
+     - 16,910 um2 of placed cells and SRAMs over 56%
 
 The first estimate was replaced by the figure from the synthesis at T = 3,
 and that by the figure from the placed cells at RTL freeze (Floorplan
-derivation, run record). The height is a multiple of 2.16 um, the least
+derivation, run record). Release 1.1 derived the outline again from the
+placed cells of its own frozen RTL (Release 1.1, run record): 53,841 cells of
+8,483 um2 and the SRAMs' 8,427 um2 give 30,197 um2 at 56%, a height of
+66 x 2.16 = 142.56 um near 1.5:1 and a width of 3,923 sites (aspect 1.49).
+The SRAMs take 27.9% of that core. The height is a multiple of 2.16 um, the least
 common multiple of the row height and the M4 track pitch, so the SRAM pins of
 both rows fall on tracks.
 
@@ -757,12 +764,15 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at T = 3. The outline is frozen with it: a core of
-221.346 x 146.88 um (32,511 um2) inside a die of 225.666 x 151.20 um
-(34,121 um2), from 56% utilization of the placed cells of the frozen netlist
-and the twelve SRAMs (Floorplan derivation, run record; the die area is the
-one that the sign-off command read in the run recorded under Sign-off from a
-clean checkout). Any later change of the RTL needs a reason from a report, a
-review or a failing test, and is made as an ECO.
+211.842 x 142.56 um (30,200 um2) inside a die of 216.162 x 146.88 um
+(31,750 um2), from 56% utilization of the placed cells of the frozen netlist
+and the twelve SRAMs. Release 1.0 was frozen with a core of
+221.346 x 146.88 um in a die of 225.666 x 151.20 um (34,121 um2). Its size
+table (Size against the plan) was the reason to reopen the RTL for release
+1.1: the solver's entries moved into the residual buffer's SRAMs
+(Solver storage and schedule), and the RTL was frozen again once its placed
+cells were counted. Any later change of the RTL needs a reason from a
+report, a review or a failing test, and is made as an ECO.
 
 Regions
 ~~~~~~~
@@ -793,8 +803,11 @@ Regions
      - on the south edge, below the corrector, piped to the transmit buffer
 
 The widths add up as 16 + 58 um for the lanes and corrector and
-3 x (16.72 + 12 + 16.72) = 136.3 um for the SRAM field, 210.3 um in all. The
-heights add up as 42 + 57 + 42 = 141 um. At 20,000 cells of about 0.164 um2
+3 x (16.72 + 12 + 16.72) = 136.3 um for the SRAM field, 210.3 um in all,
+against the core's 211.8 um. The heights add up as 42 + 57 + 42 = 141 um,
+against 142.56 um. The residual buffer takes the east pair of each row, so
+the east end of the band lies between the three SRAMs that hold the
+solver's entries, and the solver is placed there. At 20,000 cells of about 0.164 um2
 the corrector fills 3,300 um2 of its 8,180 um2 region (40%), and the
 correlation array and solver fill 3,100 um2 of the 7,750 um2 band (40%).
 
@@ -835,21 +848,21 @@ may cross the SRAMs on M5 to M7, because their obstructions end at M4.
      - four lane groups of rx_dataN, rx_frameN and rx_fclkN, the clock pin in
        the middle of its group
      - 40
-     - 141 um
+     - 146.88 um
    * - South
      - tx_data, tx_valid, scan_en, scan_in, scan_out
      - 60
-     - 210 um
+     - 216.16 um
    * - East
      - out_data, out_antenna, out_valid
      - 35
-     - 141 um
+     - 146.88 um
    * - North
      - AXI4-Lite, core_clk, ctl_clk, core_rst_n, ctl_rst_n
      - 110
-     - 210 um
+     - 216.16 um
 
-The north side carries the most pins, and its edge would allow about 1.9 um
+The north side carries the most pins, and its edge would allow about 2.0 um
 for each. Its pins are kept above the register file, at about 1 um apart. The
 order on every side is given in Integration notes, Pins.
 

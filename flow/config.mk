@@ -21,8 +21,8 @@ export CORNER          = WC
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*
 
 # floorplan: core and die in um, derived in the floorplan run record
-export CORE_WIDTH      = 221.346
-export CORE_HEIGHT     = 146.88
+export CORE_WIDTH      = 211.842
+export CORE_HEIGHT     = 142.56
 export CORE_MARGIN_X   = 2.16
 export CORE_MARGIN_Y   = 2.16
 export DIE_AREA        = $(shell awk 'BEGIN { printf "0 0 %.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y) }')
@@ -48,6 +48,12 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY       = 0.65
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# the placer weights nets by timing but changes no cell. Its own repair ran at
+# an overflow near 0.3, where the wires are still guesses, and left 2,735
+# buffers and 47 cells that drive nothing; repair follows the legal placement.
+export GPL_KEEP_OVERFLOW = 0
+
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 
 # scan chains are stitched by location once the cells have places. The pins are
@@ -71,8 +77,11 @@ export SETUP_SLACK_MARGIN  = 5
 export HOLD_SLACK_MARGIN   = 8
 export TNS_END_PERCENT     = 100
 
-# routing, repaired again on global-route wires
-export SKIP_INCREMENTAL_REPAIR = 0
+# routing. The hook repairs the global-route wires for the limits and setup
+# alone: on these wires the long nets of the gated trees read later than they
+# extract, and hold repair here padded some 400 register inputs that the
+# routed layout does not need. Hold is repaired after the tree and in the ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -19,9 +19,11 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics of the routed wires
+# parasitics of the routed wires. The router's timer takes an extraction only
+# when asked to (EXTRACT_ARGS); without it the rounds were timed on placement
+# estimates.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $platform/rcx_patterns.rules
 
 # every cell as it stands, to find what the repair moved, resized or added
 set block [ord::get_db_block]
@@ -43,9 +45,12 @@ foreach bterm [$block getBTerms] {
 }
 foreach inst $port_buffers { $inst setDoNotTouch 1 }
 
+# on extracted wires the hold margin is aimed at and no further: by default
+# the repair pads ends that already meet it, and on the first layout with
+# extracted rounds it put 560 buffers on 37 ends that missed
 remove_fillers
 global_route -start_incremental
-repair_timing {*}$::env(REPAIR) -setup_margin 5 -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_timing {*}$::env(REPAIR) -setup_margin 5 -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_AIM_ARGS) -verbose
 detailed_placement
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
 
@@ -81,7 +86,7 @@ write_def $::env(DEF_OUT)
 write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $::env(VERILOG_OUT)
 
 # timing of the mended layout on its own extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $platform/rcx_patterns.rules
 set report $::env(REPORT_OUT)
 report_worst_slack -max > $report
 report_worst_slack -min >> $report

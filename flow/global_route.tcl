@@ -1,3 +1,12 @@
+# repair on the global routes, for the limits and for setup alone
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 set report $::env(REPORTS_DIR)/5_global_route_timing.rpt
 
 # worst setup and hold by clock, on global-route wires

@@ -76,6 +76,56 @@ foreach lane {0 1 2 3} {
   utl::info FLW 955 "lane $lane capture flops moved from [dict size $leaves] leaf buffers to lane${lane}_capture_buffer on [$feed getName]"
 }
 
+# the builder sizes the upper levels of the tree for the leaves' slew alone:
+# one BUFx12 of the solver's gated tree drove 17 leaf buffers across the band
+# and set the worst clock slew (54.3 ps at SS against 60), and the gated roots
+# drive up to a dozen buffers. A buffer whose loads read over 45 ps at the slow
+# corner on the placement estimate is made one size larger, up to BUFx24. A
+# bound on fanout was tried first: the copies of the wide buffers landed on
+# the gated roots, already the largest clock buffer, and the worst slew rose
+# to 73 ps, or to 58.8 ps with the roots held to twelve loads.
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+set resized 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  estimate_parasitics -placement
+  set larger {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [llength [tree_loads $net]] == 0} continue
+    set driver [[$net getFirstOutput] getInst]
+    set step [lsearch $sizes [[$driver getMaster] getName]]
+    if {$step < 0 || $step == [llength $sizes] - 1} continue
+    set slew 0.0
+    foreach iterm [tree_loads $net] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew > 45.0} {
+      lappend larger [list $driver [lindex $sizes [expr {$step + 1}]]]
+    }
+  }
+  if {[llength $larger] == 0} break
+  foreach entry $larger {
+    lassign $entry driver master
+    $driver swapMaster [$db findMaster $master]
+    incr resized
+  }
+}
+utl::info FLW 957 "upper tree: $resized sizes raised"
+
 # ctl_clk's tree is a fraction of core_clk's, so buffers go in at its port until
 # its registers arrive with core_clk's mean, to keep the paths between the two
 # clocks within the skew of one tree
@@ -127,6 +177,304 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the scan chains are stitched again along the tree. A chain takes every flop
+# of one leaf buffer before it moves on, and below each tree net it takes the
+# nearest branch next, so that few links cross leaves and most of those join
+# leaves of one parent. Stitched by place alone, a third of the links crossed
+# leaves, and those took most of the hold buffers of the layout. The chain
+# list of the tree replaces that of the placement for the final netlist.
+proc is_scan_flop {inst} {
+  regexp {^(SDF|DFFASR)} [[$inst getMaster] getName]
+}
+
+proc scan_input {block inst} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  set mux [$block findInst "[$inst getName]_scan_mux"]
+  if {$mux eq "NULL"} {
+    utl::error FLW 971 "[$inst getName] has no scan input"
+  }
+  return [$mux findITerm A2]
+}
+
+proc output_net {block inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# the scan flops below a tree net, as a tree of their own: a leaf holds the
+# flops of one net, a branch the trees below the net's buffers and gates. Each
+# carries its box. The edge of each flop is noted on the way.
+proc scan_tree {net inverted} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $inst
+      dict set ::scan_falling $inst [expr {[string match SDFL* $cell] ^ $inverted}]
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB|ICG)} $cell]} continue
+    set flip [expr {$inverted ^ [string match INV* $cell]}]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set branch [scan_tree [$output getNet] $flip]
+        if {[llength [lindex $branch 2]]} {
+          lappend branches $branch
+        }
+      }
+    }
+  }
+  if {[llength $flops]} {
+    set box {inf inf -inf -inf}
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+    lappend branches [list leaf $flops $box]
+  }
+  set box {inf inf -inf -inf}
+  foreach branch $branches {
+    lassign [lindex $branch 2] bx0 by0 bx1 by1
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+  }
+  if {[llength $branches] == 0} {
+    return [list branch {} {}]
+  }
+  return [list branch $branches $box]
+}
+
+# chain order: every leaf in a nearest-neighbour walk, and below each net the
+# nearest branch next, so that a chain leaves a subtree only once it is done
+proc walk_tree {node x y} {
+  lassign $node kind content box
+  set order {}
+  if {$kind eq "leaf"} {
+    set flops $content
+    while {[llength $flops]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach flop $flops {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $flops $best]
+      set flops [lreplace $flops $best $best]
+      lappend order $flop
+      lassign [$flop getLocation] x y
+    }
+    return [list $order $x $y]
+  }
+  set branches $content
+  while {[llength $branches]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach branch $branches {
+      lassign [lindex $branch 2] x0 y0 x1 y1
+      set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [walk_tree [lindex $branches $best] $x $y] part x y
+    lappend order {*}$part
+    set branches [lreplace $branches $best $best]
+  }
+  return [list $order $x $y]
+}
+
+proc synchronizer_stage {name} {
+  expr {[string match *.meta_q* $name] || [string match *.sync_q* $name] || [string match *.stage_q* $name]}
+}
+
+# falling-edge flops lead, and a chain never ends on a synchronizer stage
+proc chain_order {flops} {
+  set falling {}
+  set rising {}
+  foreach flop $flops {
+    if {[dict get $::scan_falling $flop]} {
+      lappend falling $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  set order [concat $falling $rising]
+  if {[synchronizer_stage [[lindex $order end] getName]]} {
+    set first [expr {[llength $rising] ? [llength $falling] : 0}]
+    for {set index [expr {[llength $order] - 2}]} {$index >= $first} {incr index -1} {
+      if {![synchronizer_stage [[lindex $order $index] getName]]} {
+        return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+      }
+    }
+    utl::error FLW 972 "a scan chain has only synchronizer stages to end on"
+  }
+  return $order
+}
+
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3}
+set ::scan_falling {}
+set tree_flops {}
+foreach clock [lsort -unique $chain_clocks] {
+  set port [$block findBTerm $clock]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set tree [scan_tree [$port getNet] 0]
+  dict set tree_flops $clock [lindex [walk_tree $tree [$pin_box xMin] [$pin_box yMin]] 0]
+}
+
+# core_clk's order is cut into chains of equal length. A chain is turned round
+# where that brings its last flop nearer its scan_out pin, since the output
+# budget leaves less time for a long wire than the input budget does.
+set chains {}
+set core_flops [dict get $tree_flops core_clk]
+set core_chains [llength [lsearch -all $chain_clocks core_clk]]
+set total [llength $core_flops]
+foreach clock $chain_clocks chain [lsearch -all $chain_clocks *] {
+  if {$clock eq "core_clk"} {
+    set flops [lrange $core_flops [expr {$chain * $total / $core_chains}] [expr {($chain + 1) * $total / $core_chains - 1}]]
+  } else {
+    set flops [dict get $tree_flops $clock]
+  }
+  set pin [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set distance {}
+  foreach flop [list [lindex $flops 0] [lindex $flops end]] {
+    lassign [$flop getLocation] x y
+    lappend distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+  }
+  if {[lindex $distance 0] < [lindex $distance 1]} {
+    set flops [lreverse $flops]
+  }
+  lappend chains [chain_order $flops]
+}
+
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} { incr stitched }
+}
+set ordered [llength [concat {*}$chains]]
+if {$ordered != $stitched} {
+  utl::error FLW 973 "the trees reach $ordered of the $stitched scan flops"
+}
+
+# each chain keeps the net from its scan_in port and the pin towards its scan_out port
+set ends {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head ""
+  while {$head eq ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [is_scan_flop $inst]) || ($pin eq "A2" && [string match *_scan_mux [$inst getName]])} {
+        set head $net
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$head eq "" && $next eq ""} {
+      utl::error FLW 974 "no scan flop behind scan_in\[$chain\]"
+    }
+    set net $next
+  }
+
+  set tail [$block findBTerm "scan_out\[$chain\]"]
+  set net [$tail getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 975 "scan_out\[$chain\] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} break
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      utl::error FLW 976 "scan_out\[$chain\] is driven through [$inst getName], not through buffers"
+    }
+    set tail [$inst findITerm A]
+    set net [$tail getNet]
+  }
+  lappend ends [list $head $tail]
+}
+
+# stitch: the scan_in net into the first flop, each flop into the next, the last one towards scan_out
+set report [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
+foreach order $chains ends $ends clock $chain_clocks chain [lsearch -all $chain_clocks *] {
+  lassign $ends link tail
+  foreach inst $order {
+    set pin [scan_input $block $inst]
+    set cell [$pin getInst]
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $pin disconnect
+    $pin connect $link
+    $cell setDoNotTouch $kept
+    set link [output_net $block $inst]
+    puts $report "$chain $clock [expr {[dict get $::scan_falling $inst] ? "falling" : "rising"}] [$inst getName]"
+  }
+  $tail disconnect
+  $tail connect $link
+  utl::info FLW 977 "scan chain $chain on $clock stitched along the tree: [llength $order] flops"
+}
+close $report
+
+# cells whose outputs reach nothing go, and then the cells that fed only them:
+# the capture buffers above leave a branch of each lane tree without loads,
+# and the stitch above leaves buffers of the old links
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]
+        || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} continue
+    set outputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend outputs $net
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      lappend idle [list $inst $outputs]
+    }
+  }
+  if {[llength $idle] == 0} break
+  foreach entry $idle {
+    lassign $entry inst outputs
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+utl::info FLW 978 "removed $removed cells that drove nothing"
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_tree_latency.rpt

@@ -241,3 +241,77 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 
 utl::info FLW 941 "stitched $scan_cells scan flops into $chain_count chains"
+
+# scan_en reaches every flop, so it is given a tree of its own once the cells
+# have places: leaf buffers over clusters of nearby pins and buffers over
+# clusters of those, up to one at the port. Left to the timing repair, it took
+# 333 small buffers, and over 500 when the placer buffered it on the way.
+proc scan_enable_clusters {loads limit span} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && max($width, $height) <= $span} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [scan_enable_clusters [lrange $sorted $half end] $limit $span]]
+}
+
+proc scan_enable_level {block db loads master name limit span} {
+  set drivers {}
+  set index 0
+  foreach cluster [scan_enable_clusters $loads $limit $span] {
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_$index"]
+    set net [odb::dbNet_create $block "${name}_${index}_out"]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $cluster {
+      lassign $load pin x y
+      set cell [$pin getInst]
+      set kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      $pin disconnect
+      $pin connect $net
+      $cell setDoNotTouch $kept
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  return $drivers
+}
+
+set scan_enable [$block findNet scan_en]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  lappend loads [list $iterm $x $y]
+}
+set load_count [llength $loads]
+set loads [scan_enable_level $block $db $loads BUFx8_ASAP7_75t_L scan_enable_leaf 64 [expr {30 * $micron}]]
+set leaf_count [llength $loads]
+set level 1
+while {[llength $loads] > 12} {
+  set loads [scan_enable_level $block $db $loads BUFx12f_ASAP7_75t_L scan_enable_branch$level 12 [expr {120 * $micron}]]
+  incr level
+}
+set root [port_buffer $block $db $core_box scan_enable_root [$block findBTerm scan_en]]
+$root swapMaster [$db findMaster BUFx16f_ASAP7_75t_L]
+[$root findITerm A] connect $scan_enable
+set root_net [odb::dbNet_create $block scan_enable_root_out]
+[$root findITerm Y] connect $root_net
+foreach load $loads {
+  [lindex $load 0] connect $root_net
+}
+utl::info FLW 943 "scan_en drives $load_count pins through $leaf_count leaf buffers and [expr {$level - 1}] levels above them"

@@ -135,12 +135,13 @@ eco_results := $(FLOW_DIR)/orfs/results/asap7/$(FLOW_TOP)/eco
 eco_run      = TIMING_SDC=$(1) REPAIR="$(2)" HOLD_MARGIN=$(5) DB_IN=$(3) DB_OUT=$(eco_dir)/$(4).odb DEF_OUT=$(eco_dir)/$(4).def \
                VERILOG_OUT=$(eco_dir)/$(4).v REPORT_OUT=$(eco_dir)/$(4)_timing.rpt \
                SCAN_EN_FREE=1 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+               EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" HOLD_AIM_ARGS="$(PNR_HOLD_AIM_ARGS)" \
                $(PNR_RUN) flow/eco.tcl > $(eco_dir)/$(4).log 2>&1 || { tail -30 $(eco_dir)/$(4).log; exit 1; }
 
 eco: $(eco_dir)/$(FLOW_TOP).gds
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key FORCE
-	$(call content_key,$(FLOW_DIR)/route.key flow/eco.tcl $(FLOW_SDC) constraints/wasaga_iqc_shift.sdc)
+	$(call content_key,$(FLOW_DIR)/route.key flow/eco.tcl $(FLOW_SDC) constraints/wasaga_iqc_shift.sdc tools/tools.mk)
 
 $(eco_dir)/func.odb: $(FLOW_DIR)/eco.key $(orfs_results)/6_final.gds
 	@mkdir -p $(eco_dir)

@@ -47,9 +47,11 @@ scan-shift: scan-chains
 	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLIST=$(scan_netlist) SCAN_RUN_DIR=$(scan_sim_dir) \
 	  SCAN_CHAIN_TABLE=$(SCAN_DIR)/chains/chains.txt
 
-# the same shift through the final routed netlist, clock trees and hold buffers included
+# the same shift through the final routed netlist, clock trees and hold buffers
+# included, against the chains as the clock tree step stitched them again
 scan-shift-final: handoff
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(handoff_dir)/$(FLOW_TOP).odb SCAN_DIR=$(SCAN_DIR)/final
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(handoff_dir)/$(FLOW_TOP).odb SCAN_DIR=$(SCAN_DIR)/final \
+	  SCAN_CHAINS=$(orfs_results)/4_scan_chains.txt
 
 scan_libs      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 scan_liberty   = $(foreach flavor,LVT SLVT,$(scan_libs)/asap7sc7p5t_AO_$(flavor)_TT_nldm_211120.lib.gz \
