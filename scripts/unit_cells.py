@@ -86,7 +86,8 @@ OUTPUT_PORTS = [
 GENERATED = re.compile(r"_\d+_|_\d+__\d+")
 LAYOUT_NAME = re.compile(
     r"(hold|rebuffer|split|remap|load_slew|wire|max_length|fanout|input|output|clkload)\d+"
-    r"|clkbuf_\S+|scan_(in|out)_buffer_\d+|lane\d+_capture_buffer|ctl_clk_delay\d*"
+    r"|clkbuf_\S+|scan_(in|out)_buffer_\d+|scan_enable_(leaf|branch\d+)_\d+|scan_enable_root"
+    r"|lane\d+_capture_buffer|ctl_clk_delay\d*"
 )
 LAYOUT_SUFFIX = re.compile(r"_scan_(inv|mux)$|__\d+$")
 PORT_BUFFER = re.compile(r"(input|output)\d+|scan_(in|out)_buffer_\d+")
