@@ -117,7 +117,7 @@ else
   registers_renamed "$synthesized" > "$work/synthesized_stripped.v"
   expect_refusal synthesized_stripped "has a clock pin but no hierarchical name" \
     --netlist "synthesized=$work/synthesized_stripped.v"
-  sed 's/u_solver\.entry\[/u_solver.entries[/' "$synthesized" > "$work/synthesized_renamed.v"
+  sed 's/u_solver\.pending\[/u_solver.waiting[/' "$synthesized" > "$work/synthesized_renamed.v"
   expect_refusal synthesized_unknown_part "no part of the solver map matches this name" \
     --netlist "synthesized=$work/synthesized_renamed.v" --parts solver
 fi
