@@ -400,6 +400,9 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set net $next
   }
 
+  # the walk towards the last flop stops at a buffer that drives anything
+  # besides this path: repair can share the last flop's buffers with its
+  # functional loads, and moving such a buffer would move those loads too
   set tail [$block findBTerm "scan_out\[$chain\]"]
   set net [$tail getNet]
   while {1} {
@@ -408,7 +411,11 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
       utl::error FLW 975 "scan_out\[$chain\] has no driver"
     }
     set inst [$driver getInst]
-    if {[is_scan_flop $inst]} break
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 1 || [is_scan_flop $inst]} break
     if {![string match BUF* [[$inst getMaster] getName]]} {
       utl::error FLW 976 "scan_out\[$chain\] is driven through [$inst getName], not through buffers"
     }

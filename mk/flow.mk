@@ -7,7 +7,7 @@ FLOW_SDC      := constraints/wasaga_iqc_func.sdc
 listed_rtl    := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 rtl_sources   := $(listed_rtl) $(filter-out $(listed_rtl),$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place early check-floorplan equivalence layout-picture synth-taps flow-clean FORCE
+.PHONY: synth floorplan place early check-floorplan equivalence equivalence-final equivalence-final-bad layout-picture synth-taps flow-clean FORCE
 .PHONY: tree global-route route final eco handoff signoff-slack signoff-full signoff-record signoff-release route-picture
 
 # a stage's key changes only with the content of its inputs, so that a stage
@@ -216,6 +216,35 @@ equivalence: $(orfs_results)/3_place.def
 	  EQUIV_NETLIST=$(equiv_dir)/inputs/placed.v EQUIV_STAGES=$(abspath $(synth_dir)/stages) \
 	  EQUIV_CLOCKS="core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3" \
 	  $(EQUIV_RUN)
+
+# the final routed netlist against the rtl, clock trees, hold buffers and the
+# chains as stitched along the tree included
+EQUIV_FINAL_NETLIST ?= $(handoff_dir)/$(FLOW_TOP).v
+equiv_final_dir := $(abspath $(FLOW_DIR)/equiv_final)
+
+equivalence-final: handoff
+	rm -rf $(equiv_final_dir)
+	@mkdir -p $(equiv_final_dir)/inputs
+	cp $(EQUIV_FINAL_NETLIST) $(equiv_final_dir)/inputs/final.v
+	EQUIV_DIR=$(equiv_final_dir) EQUIV_TOP=$(FLOW_TOP) EQUIV_RTL="$(abspath $(rtl_sources))" \
+	  EQUIV_NETLIST=$(equiv_final_dir)/inputs/final.v EQUIV_STAGES=$(abspath $(synth_dir)/stages) \
+	  EQUIV_CLOCKS="core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3" \
+	  $(EQUIV_RUN)
+
+# the same with one register of the final netlist tied low, which must fail
+equiv_final_bad_dir := $(abspath $(FLOW_DIR)/equiv_final_bad)
+
+equivalence-final-bad: handoff tests/cases/equiv/final_register_tied.sed
+	rm -rf $(equiv_final_bad_dir)
+	@mkdir -p $(equiv_final_bad_dir)/inputs
+	sed -f tests/cases/equiv/final_register_tied.sed $(EQUIV_FINAL_NETLIST) > $(equiv_final_bad_dir)/inputs/final.v
+	test $$(diff $(EQUIV_FINAL_NETLIST) $(equiv_final_bad_dir)/inputs/final.v | grep -c '^>') -eq 1
+	if EQUIV_DIR=$(equiv_final_bad_dir) EQUIV_TOP=$(FLOW_TOP) EQUIV_RTL="$(abspath $(rtl_sources))" \
+	  EQUIV_NETLIST=$(equiv_final_bad_dir)/inputs/final.v EQUIV_STAGES=$(abspath $(synth_dir)/stages) \
+	  EQUIV_CLOCKS="core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3" \
+	  $(EQUIV_RUN) > $(equiv_final_bad_dir)/run.log 2>&1; then \
+	  echo "FAIL: the tied register passed the equivalence check"; exit 1; \
+	else echo "tied register refused as expected"; fi
 
 # a small picture of the placed layout
 layout-picture: $(orfs_results)/3_place.def
