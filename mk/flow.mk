@@ -231,7 +231,9 @@ equivalence-final: handoff
 	  EQUIV_CLOCKS="core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3" \
 	  $(EQUIV_RUN)
 
-# the same with one register of the final netlist tied low, which must fail
+# the same with one register of the final netlist tied low, which must not
+# pass; with the registers unpaired the checker ends it undecided (exit 2,
+# about 12 minutes on 8 threads), and only exit 0 passes
 equiv_final_bad_dir := $(abspath $(FLOW_DIR)/equiv_final_bad)
 
 equivalence-final-bad: handoff tests/cases/equiv/final_register_tied.sed
@@ -244,7 +246,7 @@ equivalence-final-bad: handoff tests/cases/equiv/final_register_tied.sed
 	  EQUIV_CLOCKS="core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3" \
 	  $(EQUIV_RUN) > $(equiv_final_bad_dir)/run.log 2>&1; then \
 	  echo "FAIL: the tied register passed the equivalence check"; exit 1; \
-	else echo "tied register refused as expected"; fi
+	else echo "tied register not passed, as expected: $$(grep -o 'Verdict: [A-Z_ ]*(exit [0-9]*)' $(equiv_final_bad_dir)/run.log)"; fi
 
 # a small picture of the placed layout
 layout-picture: $(orfs_results)/3_place.def
