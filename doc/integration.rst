@@ -247,14 +247,9 @@ flops; the chain lists in the scan build give each flop's place.
      - Flops
      - Falling-edge flops, first
      - scan_in launched / scan_out taken
-   * - 0
+   * - 0 to 7
      - core_clk
-     - 1,183
-     - 0
-     - rising / rising
-   * - 1 to 7
-     - core_clk
-     - 1,184 each
+     - 1,043 (even chains) and 1,044 (odd chains)
      - 0
      - rising / rising
    * - 8
@@ -270,8 +265,13 @@ flops; the chain lists in the scan build give each flop's place.
 
 The lengths are those of the final routed netlist (``make scan-shift-final``
 in the release run, every chain's shift delay equal to its flop count). The
-chip's test controller drives scan_en to every partition and must buffer it
-as a tree.
+chains on core_clk are stitched along the clock tree once it is built, each
+taking the flops of one leaf buffer before it moves on, so the order of
+flops in a chain follows the tree and not the placement alone. Inside the
+block, scan_en drives its own buffer tree from the port (one buffer at the
+pin, 4 and 31 buffers on two branch levels and 261 leaf buffers over some
+9,900 pins), so the chip sees
+one buffer input on it.
 
 Power
 -----

@@ -100,145 +100,172 @@ each have a clock gate of their own and are stopped between updates.
 Size against the plan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The frozen design has 60,259 standard cells as synthesized and 66,287 as
-placed in the final layout, at T = 3, against about 50,000 planned. The
-table gives each unit's cells as ``make unit-cells`` attributes them in the
-release run. Registers, SRAMs and clock gates keep their hierarchical names;
-every other gate belongs to the unit whose registers, SRAM pins or output
-ports it reaches first, forward through unnamed logic. Hold and repair
+Release 1.1 has 52,317 standard cells as synthesized and 55,610 as placed in
+the final layout, at T = 3, against about 50,000 planned and 66,287 placed in
+release 1.0. The table gives each unit's cells as ``make unit-cells``
+attributes them. Registers, SRAMs and clock gates keep their hierarchical
+names; every other gate belongs to the unit whose registers, SRAM pins or
+output ports it reaches first, forward through unnamed logic. Hold and repair
 buffers therefore count with the unit they feed, and the clock tree, port
-buffers and tie cells stand in rows of their own. The T = 4 column is a
-synthesis of the same RTL at the planned tap count (``make unit-cells-taps``).
+buffers and tie cells stand in rows of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 12 12 12 29
+   :widths: 18 11 11 11 11 11 27
 
    * - Unit
      - Planned at T = 4
-     - Synthesized, T = 4
-     - Synthesized, T = 3
-     - Placed, T = 3
+     - 1.0 synthesized
+     - 1.0 placed
+     - 1.1 synthesized
+     - 1.1 placed
      - Reason for the difference
    * - Lane capture (x4)
      - 80 flops a lane
-     - 428
      - 425
      - 545
+     - 432
+     - 521
      - 57 flops a lane: both edges of nine inputs, frame alignment and
        assembly
    * - Lane FIFO (x4)
      - 300 flops a lane
-     - 3,769
      - 3,777
      - 4,029
+     - 3,767
+     - 3,949
      - 298 flops a lane as planned, with the read multiplexer and pointer
        logic
    * - Scheduler
      - small
      - 616
-     - 616
      - 648
+     - 616
+     - 641
      -
    * - Corrector
      - about 20,000
-     - 16,611
      - 12,929
      - 13,685
+     - 12,922
+     - 13,335
      - 12 products at T = 3, where the plan's 16 products at T = 4 scale to
        about 15,000
    * - Capture sequencer
      - small
-     - 657
      - 660
      - 819
+     - 657
+     - 709
      -
    * - Buffers (x3)
      - 12 SRAMs
-     - 3,512
      - 3,507
      - 4,695
+     - 3,747
+     - 4,399
      - the plan counted the SRAMs alone; the wrappers hold the word packing,
-       read registers and address counters, and the layout adds the planned
-       delay cell on every SRAM input
+       read registers and address counters, and in release 1.1 the solver's
+       entry port
    * - Correlation array
      - about 15,000
-     - 19,204
      - 14,920
      - 15,484
+     - 14,894
+     - 15,177
      - the plan counted the products; each lane also holds a 48-bit complex
        accumulator, and the array registers the 2T - 1 correlations and the
        reference power
    * - Solver
      - about 4,000
-     - 22,572
      - 19,765
      - 21,101
-     - its flop arrays for the matrix, the inverses and the solution take
-       about 12,600 cells, and the floating-point multiplier, adder and
-       reciprocal the most of the rest
+     - 11,693
+     - 12,056
+     - release 1.0 kept its entries in flops (6,001 cells with their
+       multiplexers); release 1.1 keeps them in the residual buffer, and its
+       multiplier (4,198), normalizers (1,668) and sequencer (2,844) take the
+       most (Solver cells by part and the storage schemes, run record)
    * - Update and convergence
      - small
-     - 1,837
      - 1,711
      - 2,092
+     - 1,649
+     - 1,728
      -
    * - Register file
      - about 1,500
-     - 1,430
      - 1,353
      - 1,432
+     - 1,333
+     - 1,388
      -
    * - AXI4-Lite slave
      - about 1,000
-     - 501
      - 503
      - 677
+     - 514
+     - 650
      - one outstanding access each way needs less than planned
    * - Resets and top-level registers
      -
      - 76
-     - 76
      - 254
+     - 76
+     - 232
      -
    * - Clock tree
      -
-     -
      - 0
      - 481
+     - 0
+     - 521
      - added by the layout
    * - Port buffers and tie cells
      -
      - 17
-     - 17
      - 297
+     - 17
+     - 304
      - added by the layout, and the constants on the unused outputs
    * - Cells without a load
      -
-     -
      - 0
      - 48
-     - left behind by repair and by the lane capture buffers (Cells by unit,
-       run record)
+     - 0
+     - 0
+     - release 1.0 left them behind repair and the lane capture buffers;
+       release 1.1 removes them
    * - Total
      - about 50,000
-     - 71,230
      - 60,259
      - 66,287
+     - 52,317
+     - 55,610
      -
 
-The corrected planned size of the block is the placed column: about 66,300
-cells at T = 3, of which 6,240 are added by the layout (hold and repair
-buffers, the clock tree and port buffers), and the twelve SRAMs. At the
-planned T = 4 the design synthesizes to 71,230 cells, 21,200 over the plan.
-Against the units that the plan sized, the solver is 18,600 cells over,
-because the plan sized it for one complex multiplier and counted no
-registers, and the correlation array 4,200 over, because the plan counted its
-products alone. The corrector is 3,400 under its figure. The plan gave no
-cell count for the buffers' wrappers (3,500 cells) or for the units it called
-small (3,100 together). Nothing was padded or cut. T = 3 remains the tap
-count nearest to 50,000, since every larger T adds cells (Synthesis at each
-tap count).
+The size table of release 1.0 was the reason to reopen the RTL: its solver
+held 21,101 placed cells against about 4,000 planned, because its entries sat
+in flops, and the layout added 6,028 cells, 2,633 of them hold buffers and
+2,683 repair buffers. Release 1.1 moved the entries into the residual
+buffer's SRAMs (Solver storage and schedule) and fixed the layout's added
+cells at their causes (Cells added by the layout, run record), which left
+3,293 more placed cells than synthesized ones. Its target was at most 55,000 placed cells.
+It misses that by 610 cells, and the miss stands in the pending list. The
+cells that remain above the synthesized netlist are 800 slew buffers behind
+minimum-size synthesized drivers of wide nets, 669 hold buffers (nearly all
+on functional paths: the AXI, transmit and lane inputs, paths between
+core_clk and ctl_clk, and the buffers' gated registers; 13 on scan links),
+666 setup repair buffers and the 298 buffers of the scan enable tree.
+
+At the planned T = 4, release 1.0 synthesized to 71,230 cells. The solver
+is still over its planned 4,000 cells, because the plan sized it for one
+complex multiplier and counted no normalizers, sequencer or registers, and
+the correlation array is over its plan, because the plan counted its
+products alone. The plan gave no cell count for the buffers' wrappers or
+for the units it called small. Nothing was padded or cut. T = 3 remains the
+tap count nearest to 50,000, since every larger T adds cells (Synthesis at
+each tap count).
 
 Data flow
 ---------

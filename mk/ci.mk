@@ -29,7 +29,7 @@ ci:
 # the whole sign-off from a clean checkout: the layout to GDS with its ECO,
 # the sign-off command, the project's own scripts and the hand-off views,
 # each run whatever the one before it gave
-SIGNOFF_STEPS := signoff-full scan-shift-final own-checks check-views check-handoff-sdc check-model-arcs grid-trial \
+SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final own-checks check-views check-handoff-sdc check-model-arcs grid-trial \
                  unit-cells worst-paths
 .PHONY: signoff
 signoff:
