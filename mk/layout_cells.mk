@@ -50,3 +50,32 @@ layout-cells: $(checks_seq_libs)
 	  $(foreach log,3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt,--log $(log)=$(layout_cells_logs)/$(log).log) \
 	  --log eco_func=$(LAYOUT_CELLS_FLOW)/eco/func.log --log eco_shift=$(LAYOUT_CELLS_FLOW)/eco/$(FLOW_TOP).log \
 	  --final $(layout_cells_final) --out $(layout_cells_out)/layout_cells.txt
+
+# the joining script on hand-written tables: the good pair gives one buffer
+# needed in both modes and one in func alone, a short line and a buffer that
+# one mode lacks are refused
+layout_cells_cases := tests/cases/layout_cells
+
+.PHONY: test-layout-cells
+test-layout-cells:
+	@mkdir -p $(LAYOUT_CELLS_DIR)/test
+	@failed=0; \
+	$(PYTHON_EXE) scripts/layout_cells.py --hold-func $(layout_cells_cases)/hold_func.tsv --hold-shift $(layout_cells_cases)/hold_shift.tsv \
+	  --out $(LAYOUT_CELLS_DIR)/test/good.txt > $(LAYOUT_CELLS_DIR)/test/good.log 2>&1 \
+	  && grep -Eq '^scan links across leaves +1 +0 +0 +0 +1$$' $(LAYOUT_CELLS_DIR)/test/good.txt \
+	  && grep -Eq '^transmit inputs +0 +1 +0 +0 +1$$' $(LAYOUT_CELLS_DIR)/test/good.txt \
+	  && echo "ok good: one buffer needed in both modes, one in func alone" \
+	  || { echo "FAIL good: see $(LAYOUT_CELLS_DIR)/test/good.log"; failed=$$((failed + 1)); }; \
+	for case in short:'5 fields where 12 are expected' missing:'the two modes list different hold buffers'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(PYTHON_EXE) scripts/layout_cells.py --hold-func $(layout_cells_cases)/hold_func.tsv \
+	       --hold-shift $(layout_cells_cases)/hold_shift_$$name.tsv --out $(LAYOUT_CELLS_DIR)/test/$$name.txt \
+	       > $(LAYOUT_CELLS_DIR)/test/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the table was taken"; failed=$$((failed + 1)); \
+	  elif grep -q "^FAIL: .*$$message" $(LAYOUT_CELLS_DIR)/test/$$name.log; then \
+	    echo "ok $$name: $$(cat $(LAYOUT_CELLS_DIR)/test/$$name.log)"; \
+	  else \
+	    echo "FAIL $$name: refused for another reason"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
