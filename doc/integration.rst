@@ -44,9 +44,9 @@ partition's boundary. Inside, ctl_clk is balanced to the mean arrival of
 core_clk at the registers.
 
 Clock insertion inside the partition, from its pin to the registers at SS,
-is 282.4 ps on core_clk (41.5 ps of skew over all sinks) and at most
-141.2 ps on a lane clock (rx_fclk3); these come from ``make clock-report``
-in the release run. The chip's tree must allow for them when it balances
+is 271.3 ps on core_clk (45.6 ps of skew over all sinks) and at most
+128.1 ps on a lane clock (rx_fclk0); these come from ``make clock-report``
+in the release run of release 1.1. The chip's tree must allow for them when it balances
 core_clk and ctl_clk against other partitions.
 
 A forwarded lane clock may stop or start at any time. A lane whose clock
@@ -196,8 +196,11 @@ The lane crossings keep their bound of one core_clk period in both modes.
 Pins
 ----
 
-The pin order is set by the flow's pin script (``flow/pins.tcl``), which
-finds the die size from the floorplan. The hand-off file
+The die of release 1.1 is 216.162 x 146.88 um (31,750 um2), with the core
+2.16 um inside it on every side; release 1.0's was 225.666 x 151.20 um. The
+pin order is set by the flow's pin script (``flow/pins.tcl``), which finds
+the die size from the floorplan, so every side keeps its order and the lane
+groups and the output group move with the middle of their edges. The hand-off file
 ``wasaga_iqc_pins.csv`` lists every port of the routed layout with its side,
 its place along that side, its layer and its position.
 
@@ -283,9 +286,9 @@ Power
    * - Supply pins
      - Shapes
    * - VDD
-     - 21 straps on M7, 0.544 um wide, from y = 2.151 to 149.049 um
+     - 20 straps on M7, 0.544 um wide, from y = 2.151 to 144.729 um
    * - VSS
-     - 21 straps on M7, 0.544 um wide, beside the VDD straps
+     - 20 straps on M7, 0.544 um wide, beside the VDD straps
 
 The VDD and VSS straps alternate at a pitch of 10.8 um each. The partition
 routes nothing on M8 and M9, which belong to the chip's grid. The chip's M8
@@ -294,8 +297,8 @@ macro grid on the instance; the abstract is open on M7 over every supply
 pin (Chip grid on the block's abstract, run record).
 
 The block has a share of 3% of the supply for its static drop, measured from
-its M7 pins at SS with 4 mW on every SRAM. The release run reads 0.77%
-(4.9 mV), an estimate. The drop of the chip's grid from its bumps down to
+its M7 pins at SS with 4 mW on every SRAM. The release run reads 0.96%
+(6.0 mV) on VDD and 0.80% on VSS, an estimate. The drop of the chip's grid from its bumps down to
 these pins adds to it and must come out of the chip's own budget.
 
 .. list-table:: Power on the sustained workload, func, SS (estimate)
@@ -306,17 +309,17 @@ these pins adds to it and must come out of the chip's own budget.
      - Power
      - Note
    * - SRAMs
-     - 83.9 mW
+     - 84.6 mW
      - from the SRAM's typical-only view and 4 mW counted on each
    * - Clock tree
      - 3.3 mW
      - buffers and clock gates
    * - Logic
-     - 15.5 mW
-     - 8.9 mW in registers, 6.5 mW in combinational cells
+     - 15.3 mW
+     - 8.9 mW in registers, 6.3 mW in combinational cells
    * - Total
-     - 102.7 mW
-     - leakage 2.5 mW of it
+     - 103.1 mW
+     - leakage 2.4 mW of it
 
 The activity comes from the testbench's sustained workload without cell
 delays, so glitch power is left out.
@@ -361,12 +364,15 @@ as a margin on its setup and hold).
 
 Each model was compared, port by port, with the routed netlist and its
 parasitics under the same boundary constraints (``make check-model-arcs``).
-Every input setup and hold arc and every output arc agreed within 3.9 ps
+Every input setup and hold arc and every output arc agreed within 3.6 ps
 against a tolerance of 5 ps; the exceptions that the model writer leaves out
-move no port arc. The reset ports are the exception: the block bounds them by
+move no port arc. In func, scan_in[0] has no arc on either side, since its
+only load is the scan leg of the multiplexer ahead of a reset synchronizer
+stage, which scan_en at 0 switches off. The reset ports are the exception: the block bounds them by
 a maximum delay that ignores clock latency, and the model turns that into a
-setup arc against the clock port, which gives 225 ps (core_rst_n) and 263 ps
-(ctl_rst_n) more slack at SS than the layout. A chip that times the reset
+setup arc against the clock port, which gave 225 ps (core_rst_n) and 263 ps
+(ctl_rst_n) more slack at SS than the layout in release 1.0, about the clock
+insertion; release 1.1 was not measured again. A chip that times the reset
 pins against the models is therefore optimistic by about the clock
 insertion, and must keep the block's own bound on them instead.
 
@@ -436,9 +442,9 @@ SDC that sources a file or has an exception without its reason.
 Sign-off state
 --------------
 
-The routed layout at the frozen outline (Specification, RTL freeze) passes
-the whole sign-off in both modes at SS, TT and FF, and the release bars. The
-scan shift simulation through the final netlist, the project's own
-measurements and the checks of the hand-off views pass with it (Release 1.0,
-run record). Power, IR drop and the paths through the SRAMs rest on the
+The routed layout at the frozen outline of release 1.1 (Specification, RTL
+freeze) passes the whole sign-off in both modes at SS, TT and FF, and the
+release bars. The equivalence of the final netlist with the RTL, the scan
+shift simulation through it, the project's own measurements and the checks
+of the hand-off views pass with it (Release 1.1, run record). Power, IR drop and the paths through the SRAMs rest on the
 SRAM's typical-only view and are estimates.

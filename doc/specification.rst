@@ -930,7 +930,10 @@ whose mean arrival the port budgets of the shift mode count from. The nine
 data paths of a lane are placed and routed alike, so that data
 arrival minus clock arrival at the capture flops stays within the per-lane
 spread of Sign-off targets at every corner. Every tree is built to meet the
-clock slew limit at the slow corner.
+clock slew limit at the slow corner. The tree builder sizes the upper levels
+for the leaves' slew alone, so once the tree stands every tree buffer whose
+loads read over 45 ps at the slow corner on the placement estimate is made
+one size larger (Cells added by the layout, run record).
 
 Power grid
 ~~~~~~~~~~
@@ -971,7 +974,11 @@ Two modes are signed off, func and shift. In shift every flop is on a chain,
 the lane capture flops and the synchronizers included, with scan_en at 1,
 every clock at its shift period and both reset ports held inactive. The scan ports stand
 in the RTL with scan_out tied low, and the flops are swapped and stitched by
-location in the layout. Every clock gate is an ICGx1 cell behind the clock
+location in the layout. Once the clock tree stands, the chains of every clock
+are stitched again along the tree: a chain takes every flop of one leaf
+buffer before it moves on, and the nearest branch next, so that few links
+join flops of different leaves, whose parted clock paths would need hold
+buffers in shift. scan_en gets a buffer tree of its own after placement. Every clock gate is an ICGx1 cell behind the clock
 gate wrapper with its test enable on scan_en, so shift clocks every flop.
 
 .. list-table::
@@ -997,7 +1004,7 @@ Chain N runs from scan_in[N] to scan_out[N]. The chains follow these rules:
 * No chain mixes clocks, so no lockup latch is needed.
 * No chain ends on the first stage of a synchronizer.
 * In each lane chain the falling-edge flops are stitched first from scan_in,
-  and then the rising-edge flops, each group in order of location. A
+  and then the rising-edge flops, each group in the order of the tree. A
   falling-edge flop that followed a rising-edge flop would take the new bit
   half a cycle after it was shifted in, and one bit would be lost (Design
   review, S5).

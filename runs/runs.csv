@@ -32,3 +32,7 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,5ed14a9 clean clone,signoff make signoff,0.036,0.000,0.007,0,0,10083,66287,SIGNOFF PASS; scan shift on the final netlist; own checks and views check pass; see signoff_clean.rst
 2026-12-25,1feeed5 working area,signoff --release,0.036,0.000,0.007,0,0,10083,66287,SIGNOFF PASS with the die-area goal (3 of 3 goals) and the record compared (17 of 17); layout of 5ed14a9; see closure.rst
 2026-12-25,e327bc3 clean clone,make release,0.036,0.000,0.007,0,0,10083,66287,SIGNOFF PASS and the release bars pass (29 checks; goals 3 of 3; record 17 of 17); own scripts and views checks pass; see release_1_0.rst
+2026-12-25,96591c6,route final (release 1.0 flow and outline),0.022,,0.008,,,8897,58171,solver entries in the residual buffer's SRAMs; flow estimate at the ECO; 3034 hold buffers; see layout_cells.rst
+2026-12-25,96591c6 working area,signoff slack electrical (trial outline 212.328 x 142.56),0.050,,0.005,,,8901,58459,release 1.0 flow at a trial outline; not kept
+2026-12-25,c0ed33c,signoff equiv slack electrical,0.039,,0.008,0,,8677,55588,equiv FAILS: the stitch along the tree moved a shared buffer of a scan_out link; 8 registers differ; see layout_cells.rst
+2026-12-25,785dfe8,signoff --record,0.039,0.000,0.008,0,0,8692,55610,SIGNOFF PASS 28 checks; scan_out walk stops at shared buffers; die 31750 um2; placed-cells target of 55000 missed (pending)

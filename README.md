@@ -11,88 +11,100 @@ partition. The specification is in [doc/](doc/index.rst).
 
 ![routed layout](runs/wasaga_iqc_route.png)
 
-The routed layout of release 1.0 ([runs/release_1_0.rst](runs/release_1_0.rst)),
+The routed layout of release 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)),
 drawn with its placement density: twelve SRAMs in two rows on the east, the
-four lanes on the west edge, the corrector between them.
+four lanes on the west edge, the corrector between them, the solver in the
+east of the band between the residual buffer's SRAMs.
 
 ## State
 
-Release 1.0 is commit e327bc3. `make release` from a clean checkout of it
-ended in **SIGNOFF PASS** (29 checks passed, in func and shift at SS, TT and
-FF, with the die-area goal met and the figures compared with the record),
-the release bars passed with nothing pending, and the scan shift simulation
-through the final netlist, the project's own checks, the views check, the
-hand-off SDC comparison, the model arcs check and the chip grid trial passed
-([runs/release_1_0.rst](runs/release_1_0.rst)). The figures below come from
-that run. The RTL is frozen at TAPS = 3 with the outline from 56% of the
-placed cells and the SRAMs: a core of 221.346 x 146.88 um in a die of
-225.666 x 151.20 um (34,121 um2). The closure of that outline is recorded in
-[runs/closure.rst](runs/closure.rst), the worst paths in
-[runs/worst_paths.rst](runs/worst_paths.rst), and the hand-off in
-[doc/integration.rst](doc/integration.rst).
+Release 1.1 is commit 0fe3f1f. It recovers area at a smaller outline:
+the solver's entries moved from flops into the residual buffer's SRAMs, the
+cells that the layout adds were fixed at their causes, and the outline was
+derived again from 56% of the placed cells and the SRAMs, a core of
+211.842 x 142.56 um in a die of 216.162 x 146.88 um (31,750 um2, against
+34,121 um2 in release 1.0). `make release` from a clean checkout of it ended
+in **SIGNOFF PASS** (29 checks passed, in func and shift at SS, TT and FF,
+with the goals met and the figures compared with the record), and the
+release bars passed. The run was made from its parent d9e2be4, whose model
+arcs check lacked one untimed port; 0fe3f1f lists it, and that check ran
+again on the same build and passed, as did every other script of
+`make signoff` ([runs/release_1_1.rst](runs/release_1_1.rst)).
+The figures below come from that run.
 
-Closed for this release: the die-area goal and the record check, the latency
-assertion judged only after a reset, the widest sum under the pivot proof,
-the cells by unit against the plan, the stand-alone SDC of each mode, the
-timing models measured against the layout, the derates of the models, and
-the abstract opened over its M7 supply pins and tried in a chip grid.
+Release 1.0 is commit e327bc3 ([runs/release_1_0.rst](runs/release_1_0.rst));
+`git checkout e327bc3 && make release` rebuilds and judges it again from its
+own files.
+
+Closed for this release: the solver's storage in the residual buffer with
+its scoreboard and half-rate multiplier, bit-exact on the locked testbench
+at T = 3 and T = 6 and on the solver's unit bench at T = 3 to 6; the
+measurement of the layout's hold and repair buffers and their fixes (scan
+chains stitched along the clock tree, a scan enable tree, repair on the
+legal placement, ECO rounds on extracted wires); no cell left without a
+load; the upper clock tree sized for slew (48.5 ps, from 54.3 ps); the new
+outline; the equivalence of the final routed netlist with the RTL in
+`make signoff`; and the design review of the change (A1 to A6 in
+[doc/design_review.rst](doc/design_review.rst)).
 
 Open and weak points:
 
-- The least hold slack is +7.1 ps at FF in both modes, on a scan link of the
-  solver and on the AXI write data inputs; the worst clock pin slew is
-  54.3 ps at SS against 60 ps. Both pass, and no margin was taken at this
-  outline, since either means a new layout
-  ([runs/closure.rst](runs/closure.rst)).
-- The design is larger than planned: 66,287 cells placed against 50,000.
-  The corrected plan is about 66,300 cells placed at TAPS = 3; the solver is
-  18,600 cells and the correlation array 4,200 over their plan at TAPS = 4
-  (specification, Size against the plan; [runs/unit_cells.rst](runs/unit_cells.rst)).
-- 48 cells of the final layout drive nothing, among them one clock buffer of
-  lane 1's tree whose loads moved to the lane's capture buffer
-  ([runs/unit_cells.rst](runs/unit_cells.rst)).
-- Power, IR drop and paths through the SRAMs rest on the SRAM's typical-only
-  view and are estimates.
-- One mutant survives (the solver's pivot row at k = 0), and ten branches
-  are not reached. The invariant that makes that mutant change nothing is
-  proved by the project's own property check, outside sign-off
-  ([runs/verify.rst](runs/verify.rst)).
-- The SS and FF SPEF are the same, since the kit has one set of extraction
-  rules. The timing models match the layout within 3.9 ps on every port
-  arc but the reset ports, which the chip must time by the block's own
-  bound ([runs/views.rst](runs/views.rst)).
-- The hand-off SDC holds one reference pin a clock where sign-off takes the
-  mean arrival at each corner; it times the layout within 0.6 ps of the
-  source constraints ([runs/views.rst](runs/views.rst)).
+- The target of at most 55,000 placed standard cells is missed: 55,610
+  placed (66,287 in release 1.0). It stands in `signoff/pending` as the
+  project's own row `placed-cells`. Above the 52,317 synthesized cells remain
+  800 slew and capacitance buffers, most behind minimum-size inverters of
+  synthesis on wide nets, 669 hold buffers on functional paths, 666 setup
+  repair buffers and the 298 buffers of the scan enable tree
+  (specification, Size against the plan; [runs/layout_cells.rst](runs/layout_cells.rst)).
+- Lane 1's falling-edge inputs spread by 42.5 ps at SS against the 50 ps
+  limit (0.9 ps in release 1.0): the shift-mode ECO round put two hold
+  buffers on rx_data1[7]'s falling-edge capture path alone.
+- The least hold slack is +7.7 ps at FF in both modes, on a scan link of
+  the solver's coefficient registers; no margin was taken beyond the ECO's
+  8 ps aim.
+- The sign-off command's rtl check rests 90 of 30,470 compare points (the
+  high slices of the solver's multiplier) on random cycles; the project's own
+  equivalence runs prove the placed and the final netlist against the RTL
+  ([runs/release_1_1.rst](runs/release_1_1.rst), Equivalence).
+- Power, IR drop and paths through the SRAMs rest on the SRAM's
+  typical-only view and are estimates. The SS and FF SPEF are the same,
+  since the kit has one set of extraction rules.
+- Three mutants survive the sign-off command's run, which uses the
+  top-level testbench alone; the solver's unit bench refuses two of them and
+  the pivot property check proves the invariant behind the third.
+- The solver reads z with x and y in the cycle after issue and carries it
+  to the adder, so the solve at T = 6 takes 1,429 cycles; the unit bench's
+  budget of 7,697 cycles comes from the update bound.
 
 ## Targets against measured results
 
-Every figure is from the release run of commit e327bc3
-([runs/release_1_0.rst](runs/release_1_0.rst)) unless the row says otherwise.
+Every figure is from the release run of commit 0fe3f1f
+([runs/release_1_1.rst](runs/release_1_1.rst)) unless the row says otherwise.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +35.7 ps | signoff slack |
-| hold, every mode, SS to FF | 10 ps uncertainty | +7.1 ps (func and shift, FF) | signoff slack |
-| core_clk insertion / skew over all sinks | 350 / 80 ps | 282.4 / 41.5 ps (SS) | make clock-report |
-| SRAM clock pins against registers | about 25 ps early | 30 ps early (SS) | make clock-report |
-| rx_fclk insertion | 350 ps | 141.2 ps (rx_fclk3, SS) | make clock-report |
-| per-lane spread of data minus clock | 50 ps | 0.9 ps (lane 3, SS) | make lane-skew |
-| clock slew at every tree pin, SS | 60 ps | 54.3 ps | make clock-slew |
+| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +39.1 ps | signoff slack |
+| hold, every mode, SS to FF | 10 ps uncertainty | +7.7 ps (func and shift, FF) | signoff slack |
+| core_clk insertion / skew over all sinks | 350 / 80 ps | 271.3 / 45.6 ps (SS) | make clock-report |
+| SRAM clock pins against registers | about 25 ps early | 29.7 ps early (SS) | make clock-report |
+| rx_fclk insertion | 350 ps | 128.1 ps (rx_fclk0, SS) | make clock-report |
+| per-lane spread of data minus clock | 50 ps | 42.5 ps (lane 1 falling edge, SS) | make lane-skew |
+| clock slew at every tree pin, SS | 60 ps | 48.5 ps | make clock-slew |
 | corrector latency | 11 cycles | 11 cycles | RTL assertion, make latency |
 | corrector rate | at least 983.04 Msps | 1,124.99 Msps | signoff goals |
-| update, block to live coefficients | under 14,000 cycles | 6,468 cycles | signoff goals |
-| die area | 34,121 um2 | 34,121 um2 | signoff goals |
-| SLVT share | 28% | 4.9% | make vt-share |
-| static IR drop at SS, 4 mW per SRAM | 3% | 0.77% (estimate) | signoff ir |
-| utilization | 56% of the placed cells at freeze | 56.0% placed, 57.5% routed | make check-floorplan (CI), signoff placement |
-| cells | 50,000 planned, about 66,300 as corrected, 100,000 ceiling | 60,259 synthesized, 66,287 placed | signoff size, make unit-cells |
-| routing layers, DRC, LVS | M1 to M7, clean | M2 to M7, 0 markers, pass | signoff routing, drc, lvs |
-| coverage, lines / branches | 90% | 100% / 98.2% | signoff coverage |
-| mutants caught, all / control | 85% / 70% | 96.7% / 100% | signoff mutants |
+| update, block to live coefficients | under 14,000 cycles | 6,619 cycles (7,618 at T = 6, make bench-taps6) | signoff goals |
+| die area | 34,121 um2 | 31,750 um2 | signoff goals |
+| SLVT share | 28% | 4.8% | make vt-share |
+| static IR drop at SS, 4 mW per SRAM | 3% | 0.96% (estimate) | signoff ir |
+| utilization | 56% of the placed cells at freeze | 56.0% placed, 57.2% routed | make check-floorplan (CI), signoff placement |
+| cells | 55,000 placed (release 1.1 target), 100,000 ceiling | 52,317 synthesized, 55,610 placed (missed, pending) | signoff size, make unit-cells |
+| routing layers, DRC, LVS | M1 to M7, clean | M2 to M7, 0 router violations, pass | signoff routing, drc, lvs |
+| coverage, lines / branches | 90% | 100% / 98.6% | signoff coverage |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% | signoff mutants |
 | scan chains | 13, shift delay equals flop count | 13, pass on the final netlist | make scan-shift-final |
 | outputs after reset in four states | none unknown | pass, RTL and netlist | make reset-x |
-| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written; views check, SDC comparison, model arcs and chip grid pass | make views check-views check-handoff-sdc check-model-arcs grid-trial |
+| final netlist against the RTL | equivalent | EQUIVALENT | make equivalence-final |
+| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written; views check, SDC comparison (within 1.0 ps), model arcs (within 3.6 ps) and chip grid trial pass | make views check-views check-handoff-sdc check-model-arcs grid-trial |
 
 ## Building and testing
 
@@ -100,22 +112,30 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs the model tests, the unit benches, the latency report, the widest
-sum under the pivot proof, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow through detailed placement (failing on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), the floorplan and scan
-check, the equivalence check of the placed netlist against the RTL, and the
-sign-off command's early run on the placed DEF and the bad inputs of the
-unit split. Other targets:
+It runs the model tests, the unit benches with the solver's bad copies,
+the latency report, the pivot proof and the widest sum under it, the locked
+testbench at T = 6 and in the four-state simulator (with a bad copy), the
+sign-off command's lock, design, bench, coverage and mutant checks, the flow
+through detailed placement (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+the floorplan and scan check, the equivalence check of the placed netlist
+against the RTL, the sign-off command's early run on the placed DEF and the
+bad inputs of the unit split. Other targets:
 
 | target | does |
 | --- | --- |
 | `make bench` | the top-level testbench, every run |
+| `make bench-taps4 bench-taps5 bench-taps6` | the same testbench at another tap count, from a copy of the package |
+| `make bench-four-state bench-four-state-bad` | the testbench in the four-state simulator, and a solver copy whose unknowns it must refuse |
 | `make unit-datapath unit-estimator unit-solver unit-control` | unit benches |
+| `make unit-solver-bad` | the solver's unit bench on 18 bad copies of the solver, buffer and multiplier |
 | `make latency` | corrector latency from FIFO read to output register, from reset and from random starts, and its failure on a late output register |
 | `make place` | synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make check-floorplan equivalence early layout-picture` | checks of the placed design |
-| `make signoff` | the layout to GDS with its ECO, the whole sign-off (figures compared with runs/signoff.csv), the scan shift simulation, the project's own checks, the hand-off views and their checks, cells by unit and the worst paths |
+| `make equivalence-final equivalence-final-bad` | the final routed netlist against the RTL, and a netlist with one register tied low |
+| `make layout-cells test-layout-cells` | hold and repair buffers of a built layout by class and cause |
+| `make solver-parts solver-parts-compare` | the solver's cells by part at T = 3 and T = 6 |
+| `make signoff` | the layout to GDS with its ECO, the whole sign-off (figures compared with runs/signoff.csv), the equivalence of the final netlist, the scan shift simulation, the project's own checks, the hand-off views and their checks, cells by unit and the worst paths |
 | `make release` | `make signoff`, then the sign-off command's release bars |
 | `make signoff-record` | the whole sign-off, writing its figures to runs/signoff.csv |
 | `make scan-shift scan-shift-final own-checks` | scan chains of the placement and of the final netlist, and the project's own measurements |
