@@ -15,9 +15,10 @@ the package with the tap count changed, as in the synthesis at each tap count.
    make FLOW_THREADS=4 solver-parts-compare    # and the RTL copied into build/compare
    make test-unit-cells                        # the split on its bad inputs
 
-The release 1.0 RTL is that of commit baeae12. The release 1.1 RTL was an
-uncommitted working tree, of which ``rtl/`` and ``design.json`` were copied
-into ``build/compare``. It differs from release 1.0 in six files:
+The release 1.0 RTL is that of commit baeae12. The release 1.1 RTL was a
+working tree, of which ``rtl/`` and ``design.json`` were copied into
+``build/compare``; it was committed unchanged as 96591c6. It differs from
+release 1.0 in six files:
 
 ==================================  ====================
 File                                sha256, first digits
