@@ -18,6 +18,10 @@ FLOW_MAKE    ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_E
 # the router's tree builder makes pin latencies, set before the tree, into skew
 PNR_TREE_ARGS ?= -latency_as_skew
 
+# setup repair after the tree rebuilds no cones of logic (with buffering
+# skipped, rebuilding took 767 new cells where sizing closed the ends)
+PNR_SETUP_ARGS ?= -skip_remap
+
 # the router's timer uses an extraction only when told to, and its hold repair
 # pads only the ends that miss the margin when told to (the ECO rounds)
 PNR_EXTRACT_ARGS  ?= -for_timing
