@@ -50,7 +50,16 @@ foreach inst $port_buffers { $inst setDoNotTouch 1 }
 # extracted rounds it put 560 buffers on 37 ends that missed
 remove_fillers
 global_route -start_incremental
-repair_timing {*}$::env(REPAIR) -setup_margin 5 -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_AIM_ARGS) -verbose
+# setup first where the round repairs it, then hold with the kit's hold cells,
+# which are barred from every other step (as after the tree)
+set repair $::env(REPAIR)
+if {"-hold" ni $repair} {
+  repair_timing -setup {*}$repair -setup_margin 5 -hold_margin $::env(HOLD_MARGIN) -verbose
+}
+set hold_cells [get_lib_cells HB*]
+unset_dont_use $hold_cells
+repair_timing -hold {*}[lsearch -all -inline -not -exact $repair -hold] -setup_margin 5 -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_AIM_ARGS) -verbose
+set_dont_use $hold_cells
 detailed_placement
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
 

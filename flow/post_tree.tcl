@@ -487,7 +487,22 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_tree_latency.rpt
 report_clock_skew >> $::env(REPORTS_DIR)/4_tree_latency.rpt
 
-repair_timing_helper
+# setup repair sizes cells and swaps thresholds, and adds no buffers. With
+# buffering, sizing first left 26 ends within 2.9 ps of the repair's aim, and
+# the buffering step then added 748 buffers and ended 28 ps past it; sizing
+# alone closes those ends. SETUP_ARGS (from the tool include) also keeps the
+# cones of logic as they are: without buffering, rebuilding them took 767
+# cells for 315.
+repair_timing_helper -setup -skip_buffering {*}$::env(SETUP_ARGS)
+
+# hold repair may take the kit's hold cells, which the flow's bar on the
+# smallest drives keeps out of every other step. A transmit or AXI input that
+# needs 20 to 40 ps took two or three buffers of 12 to 17 ps each at FF; the
+# largest hold cell gives about 35 to 40 ps there.
+set hold_cells [get_lib_cells HB*]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

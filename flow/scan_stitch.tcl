@@ -299,7 +299,11 @@ foreach iterm [$scan_enable getITerms] {
   lappend loads [list $iterm $x $y]
 }
 set load_count [llength $loads]
-set loads [scan_enable_level $block $db $loads BUFx8_ASAP7_75t_L scan_enable_leaf 64 [expr {30 * $micron}]]
+# scan_en is held by case analysis in both signed-off modes, so its tree needs
+# only the electrical limits and a setup within the period in the flow, where
+# it is left free: a BUFx12f takes up to 128 pins. Up to 64 pins under a BUFx8
+# took 260 leaf buffers, as many as a clock would need.
+set loads [scan_enable_level $block $db $loads BUFx12f_ASAP7_75t_L scan_enable_leaf 128 [expr {30 * $micron}]]
 set leaf_count [llength $loads]
 set level 1
 while {[llength $loads] > 12} {

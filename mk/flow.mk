@@ -54,7 +54,7 @@ orfs_logs    := $(FLOW_DIR)/orfs/logs/asap7/$(FLOW_TOP)/base
 orfs_reports := $(FLOW_DIR)/orfs/reports/asap7/$(FLOW_TOP)/base
 orfs         := $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(orfs_work) \
                 NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(abspath $(synth_netlist)) \
-                TREE_ARGS="$(PNR_TREE_ARGS)"
+                TREE_ARGS="$(PNR_TREE_ARGS)" SETUP_ARGS="$(PNR_SETUP_ARGS)"
 
 floorplan_inputs := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/grid.tcl
 place_inputs     := flow/config.mk flow/place.tcl $(wildcard flow/scan_stitch.tcl)
