@@ -228,7 +228,7 @@ review read the plan of that change against the released design.
      - * solver unit bench at T = 3 to 6 against the model (make
          unit-solver), which counts solve cycles and the read, write and
          idle cycles of the SRAMs
-       * make unit-solver-bad (16 bad copies of the solver and buffer, each
+       * make unit-solver-bad (18 bad copies of the solver, buffer and multiplier, each
          seen to fail)
    * - A2
      - high

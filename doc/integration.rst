@@ -272,8 +272,8 @@ chains on core_clk are stitched along the clock tree once it is built, each
 taking the flops of one leaf buffer before it moves on, so the order of
 flops in a chain follows the tree and not the placement alone. Inside the
 block, scan_en drives its own buffer tree from the port (one buffer at the
-pin, 4 and 31 buffers on two branch levels and 261 leaf buffers over some
-9,900 pins), so the chip sees
+pin, 2 and 16 buffers on two branch levels and 144 leaf buffers over 9,906
+pins), so the chip sees
 one buffer input on it.
 
 Power
@@ -297,8 +297,8 @@ macro grid on the instance; the abstract is open on M7 over every supply
 pin (Chip grid on the block's abstract, run record).
 
 The block has a share of 3% of the supply for its static drop, measured from
-its M7 pins at SS with 4 mW on every SRAM. The release run reads 0.96%
-(6.0 mV) on VDD and 0.80% on VSS, an estimate. The drop of the chip's grid from its bumps down to
+its M7 pins at SS with 4 mW on every SRAM. The release run reads 0.80%
+(5.1 mV) on VDD and 0.79% on VSS, an estimate. The drop of the chip's grid from its bumps down to
 these pins adds to it and must come out of the chip's own budget.
 
 .. list-table:: Power on the sustained workload, func, SS (estimate)
@@ -312,14 +312,14 @@ these pins adds to it and must come out of the chip's own budget.
      - 84.6 mW
      - from the SRAM's typical-only view and 4 mW counted on each
    * - Clock tree
-     - 3.3 mW
+     - 3.7 mW
      - buffers and clock gates
    * - Logic
-     - 15.3 mW
-     - 8.9 mW in registers, 6.3 mW in combinational cells
+     - 15.4 mW
+     - 8.9 mW in registers, 6.5 mW in combinational cells
    * - Total
-     - 103.1 mW
-     - leakage 2.4 mW of it
+     - 103.6 mW
+     - leakage 2.5 mW of it
 
 The activity comes from the testbench's sustained workload without cell
 delays, so glitch power is left out.

@@ -100,7 +100,7 @@ each have a clock gate of their own and are stopped between updates.
 Size against the plan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 has 52,317 standard cells as synthesized and 55,610 as placed in
+Release 1.1 has 52,317 standard cells as synthesized and 54,809 as placed in
 the final layout, at T = 3, against about 50,000 planned and 66,287 placed in
 release 1.0. The table gives each unit's cells as ``make unit-cells``
 attributes them. Registers, SRAMs and clock gates keep their hierarchical
@@ -125,7 +125,7 @@ buffers and tie cells stand in rows of their own.
      - 425
      - 545
      - 432
-     - 521
+     - 503
      - 57 flops a lane: both edges of nine inputs, frame alignment and
        assembly
    * - Lane FIFO (x4)
@@ -133,7 +133,7 @@ buffers and tie cells stand in rows of their own.
      - 3,777
      - 4,029
      - 3,767
-     - 3,949
+     - 3,919
      - 298 flops a lane as planned, with the read multiplexer and pointer
        logic
    * - Scheduler
@@ -141,14 +141,14 @@ buffers and tie cells stand in rows of their own.
      - 616
      - 648
      - 616
-     - 641
+     - 636
      -
    * - Corrector
      - about 20,000
      - 12,929
      - 13,685
      - 12,922
-     - 13,335
+     - 13,253
      - 12 products at T = 3, where the plan's 16 products at T = 4 scale to
        about 15,000
    * - Capture sequencer
@@ -156,14 +156,14 @@ buffers and tie cells stand in rows of their own.
      - 660
      - 819
      - 657
-     - 709
+     - 691
      -
    * - Buffers (x3)
      - 12 SRAMs
      - 3,507
      - 4,695
      - 3,747
-     - 4,399
+     - 4,248
      - the plan counted the SRAMs alone; the wrappers hold the word packing,
        read registers and address counters, and in release 1.1 the solver's
        entry port
@@ -172,7 +172,7 @@ buffers and tie cells stand in rows of their own.
      - 14,920
      - 15,484
      - 14,894
-     - 15,177
+     - 15,047
      - the plan counted the products; each lane also holds a 48-bit complex
        accumulator, and the array registers the 2T - 1 correlations and the
        reference power
@@ -181,7 +181,7 @@ buffers and tie cells stand in rows of their own.
      - 19,765
      - 21,101
      - 11,693
-     - 12,056
+     - 11,853
      - release 1.0 kept its entries in flops (6,001 cells with their
        multiplexers); release 1.1 keeps them in the residual buffer, and its
        multiplier (4,198), normalizers (1,668) and sequencer (2,844) take the
@@ -191,42 +191,42 @@ buffers and tie cells stand in rows of their own.
      - 1,711
      - 2,092
      - 1,649
-     - 1,728
+     - 1,703
      -
    * - Register file
      - about 1,500
      - 1,353
      - 1,432
      - 1,333
-     - 1,388
+     - 1,355
      -
    * - AXI4-Lite slave
      - about 1,000
      - 503
      - 677
      - 514
-     - 650
+     - 570
      - one outstanding access each way needs less than planned
    * - Resets and top-level registers
      -
      - 76
      - 254
      - 76
-     - 232
+     - 173
      -
    * - Clock tree
      -
      - 0
      - 481
      - 0
-     - 521
+     - 559
      - added by the layout
    * - Port buffers and tie cells
      -
      - 17
      - 297
      - 17
-     - 304
+     - 299
      - added by the layout, and the constants on the unused outputs
    * - Cells without a load
      -
@@ -241,7 +241,7 @@ buffers and tie cells stand in rows of their own.
      - 60,259
      - 66,287
      - 52,317
-     - 55,610
+     - 54,809
      -
 
 The size table of release 1.0 was the reason to reopen the RTL: its solver
@@ -249,14 +249,19 @@ held 21,101 placed cells against about 4,000 planned, because its entries sat
 in flops, and the layout added 6,028 cells, 2,633 of them hold buffers and
 2,683 repair buffers. Release 1.1 moved the entries into the residual
 buffer's SRAMs (Solver storage and schedule) and fixed the layout's added
-cells at their causes (Cells added by the layout, run record), which left
-3,293 more placed cells than synthesized ones. Its target was at most 55,000 placed cells.
-It misses that by 610 cells, and the miss stands in the pending list. The
-cells that remain above the synthesized netlist are 800 slew buffers behind
-minimum-size synthesized drivers of wide nets, 669 hold buffers (nearly all
-on functional paths: the AXI, transmit and lane inputs, paths between
-core_clk and ctl_clk, and the buffers' gated registers; 13 on scan links),
-666 setup repair buffers and the 298 buffers of the scan enable tree.
+cells at their causes (Cells that the layout adds, run record), which left
+3,293 more placed cells than synthesized ones in its first cut (commit
+0fe3f1f), 610 over its target of at most 55,000 placed cells. A third attempt
+took the rest at its causes (Cells that the layout adds, run record, Third
+attempt): setup repair after the tree sizes cells and adds no buffers, hold
+repair takes the kit's hold cells, and the scan enable tree has half as many
+leaves. Above the 52,317 synthesized cells the layout now adds 2,547 and
+takes out 55 (``make unit-cells``): 824 slew and capacitance buffers of
+design repair on the placement, 549 buffers of the clock trees, 395 hold
+buffers, 188 setup repair buffers, the 163 buffers of the scan enable tree
+and 230 buffers of the functional and scan ports; the rest are tie cells,
+the scan multiplexers and inverters of the reset flops and the delay cells
+of ctl_clk. The outline is the one derived for the first cut (Outline).
 
 At the planned T = 4, release 1.0 synthesized to 71,230 cells. The solver
 is still over its planned 4,000 cells, because the plan sized it for one
@@ -783,7 +788,10 @@ derivation, run record). Release 1.1 derived the outline again from the
 placed cells of its own frozen RTL (Release 1.1, run record): 53,841 cells of
 8,483 um2 and the SRAMs' 8,427 um2 give 30,197 um2 at 56%, a height of
 66 x 2.16 = 142.56 um near 1.5:1 and a width of 3,923 sites (aspect 1.49).
-The SRAMs take 27.9% of that core. The height is a multiple of 2.16 um, the least
+The SRAMs take 27.9% of that core. The placement of the third attempt on
+the same netlist (Size against the plan) holds 8,469 um2 of cells, which
+with the SRAMs fill 55.9% of the core (``make check-floorplan``, within the
+2 points it allows), so the outline stayed. The height is a multiple of 2.16 um, the least
 common multiple of the row height and the M4 track pitch, so the SRAM pins of
 both rows fall on tracks.
 

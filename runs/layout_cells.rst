@@ -408,6 +408,116 @@ the one before the tree, so it could not see this fault; the sign-off
 command's check did. The project's own check on the faulty netlist ended
 undecided (exit 2), which its target counts as a failure.
 
+Third attempt
+-------------
+
+The first cut of release 1.1 (commit 0fe3f1f) held 55,610 placed cells
+against the target of 55,000. Its layout's own classes gave the causes that
+were left:
+
+* Setup repair after the tree first sized cells, which left 26 of 107 ends
+  within 2.9 ps of the slack that the repair aims for on a placement (the
+  5 ps margin and 1 to 1.5% of the period for the wires to come); its
+  buffering step then added 748 buffers and rebuilt 93 cones of logic, and
+  ended 28 ps past that aim. The routed layout met setup by 39.1 ps at SS.
+* Hold repair took the smallest buffers that the flow allows, BUFx2 and
+  BUFx4 (12 to 17 ps at FF). The transmit and AXI inputs and the SRAM inputs
+  need 20 to 40 ps each and took two or three of them. The kit's hold cells
+  (HB1xp67 to HB4xp67, about 15 to 40 ps at FF with their usual load) fall
+  under the flow's bar on the smallest drives.
+* The scan_en tree put at most 64 pins under each BUFx8 (260 leaves over
+  9,906 pins), a fanout chosen like a clock's. scan_en is held by case
+  analysis in both signed-off modes, so only the electrical limits and, in
+  the flow where it is left free, a setup within the period apply to it.
+* Design repair on the placement added 829 buffers on 617 nets behind
+  drivers that synthesis had sized for its own wire estimate (518 nets took
+  one buffer, 355 buffers stood behind an INVx1).
+
+Trials
+~~~~~~
+
+Each trial ran the flow of the first cut through both ECO rounds from the
+release 1.1 synthesis at the release 1.1 outline, on 8 threads, in a scratch
+clone of commit d239a71 with the flow files changed as the table says. Cells
+are the standard cells of the final layout, counted as ``make unit-cells``
+counts them (the adopted run gives the same figure there); the slack is the
+router's own report after the last ECO round, and the sign-off slack that of
+``signoff run --only slack,electrical`` where it ran.
+
+=====  ========================================================  ======  ====  =====  =====  =====  =====  =======  ==================  ==================
+Trial  Change                                                    Cells   Hold  Setup  Slew   Clock  Scan   Rebuilt  Router setup/hold   Sign-off setup/hold
+=====  ========================================================  ======  ====  =====  =====  =====  =====  =======  ==================  ==================
+cut 1  first cut of release 1.1                                  55,610  669   666    800    511    298    122      +32.4 / +8.05 ps    +39.1 / +7.7 ps
+E1     hold repair may take the hold cells                       55,404  466   666    797    511    298    122      +32.0 / +8.12 ps
+E2     E1, setup repair on failing paths alone, cell by cell     55,152  392   402    855    511    298    73       +21.6 / +8.06 ps
+E3     E1, setup repair without buffering or rebuilt logic       54,919  459   144    818    511    298    0        +24.8 / +8.22 ps    +30.6 / +6.8 ps
+F1     E3, scan_en leaves of up to 128 pins under a BUFx12f      54,809  395   188    824    549    163    0        +22.2 / +8.24 ps    +36.3 / +6.6 ps
+F2     E3, clock tree leaves aimed at 45 ps of slew              55,034  423   344    797    487    298    0        +22.6 / +8.05 ps
+G1     F1, a sizing pass without buffers before design repair    54,759  399   343    595    577    163    91       +29.9 / +8.08 ps
+A2     cut 1, the same sizing pass                               55,874  724   900    570    732    298    108      +26.2 / +8.06 ps
+=====  ========================================================  ======  ====  =====  =====  =====  =====  =======  ==================  ==================
+
+Hold, setup and slew are the hold buffers, the setup repair buffers and the
+slew and capacitance buffers of design repair; clock the buffers of the clock
+trees with the lanes' capture buffers; scan the scan_en tree; rebuilt the
+cells of rebuilt logic. F1 is the change adopted, in commit 4db87a7, whose
+build gives its final DEF byte for byte.
+
+* The hold cells (E1) took 203 hold buffers out and changed nothing else
+  before the ECO rounds.
+* Without buffering (E3), setup repair sized the last 26 ends to the aim and
+  added 144 buffers where its buffering step had added 748; with the rebuilt
+  logic left on (a trial on 4 threads that reached global routing), the
+  rebuilding step replaced 315 cells by 767 of its own, so both are off.
+  Setup repair on failing paths alone (E2) kept 402 buffers.
+* The scan_en tree of F1 has 144 leaves, 16 and 2 buffers on two branch
+  levels and the root, 163 in all, for the same 9,906 pins. Its leaves drive
+  up to 128 pins; the sign-off command's electrical check passes on them.
+  The placement that follows moved the clock tree's leaves (549 against 511
+  buffers) and the setup repair after it (188 against 144).
+* Clock leaves aimed at 45 ps (F2) took 24 tree buffers out, and setup
+  repair added 200 more buffers for the slower edges: not kept.
+* The sizing pass before design repair (G1, A2) is a command of the router's
+  own with no OpenROAD counterpart. It halved design repair's buffers, but
+  the tree and the setup repair that followed moved by as much: 50 cells
+  fewer on top of F1, and 264 more on the first cut. Not kept. A first run
+  of it, whose hook was sourced before the flow set its cell bars, sized
+  7,195 cells down to INVxp33 and other barred cells (54,678 cells); such a
+  layout breaks the flow's own bars and was dropped.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+``build/layout_cells/release_1_1_cut1/layout_cells.txt`` (the build of the
+first cut's release run, with the parasitics of its sign-off) against
+``build/layout_cells/release_1_1_cut2/layout_cells.txt`` (the adopted build,
+with the parasitics of its slack and electrical run):
+
+=============================================  ===========  ================
+Class                                          First cut    Adopted (F1)
+=============================================  ===========  ================
+hold buffers                                   669          395
+of them on transmit inputs                     107          49
+of them on AXI inputs                          108          42
+of them on SRAM inputs                         290          193
+of them on lane inputs (shift)                 54           36
+slew and capacitance buffers of placement      800          824
+setup repair buffers                           666          188
+rebuilt logic of setup repair                  122          0
+scan_en tree                                   298          163
+clock tree buffers and lane capture buffers    511          549
+cells that drive nothing                       0            0
+standard cells                                 55,610       54,809
+=============================================  ===========  ================
+
+The 395 hold buffers by group (func and shift need them, only shift, or
+neither once their own delay is taken off at the 8 ps margin): scan links
+12, scan inputs 5, SRAM inputs 193, transmit inputs 49, AXI inputs 42, lane
+inputs 36 (shift alone), register inputs 58; 89 of them pass the margin
+without their own delay. 311 came from the repair after the tree, 10 from
+global routing and 74 from the two ECO rounds. The least hold slack of the
+sign-off command is +6.6 ps at FF (+7.7 ps in the first cut).
+
 Failed and unchecked
 --------------------
 
@@ -450,3 +560,22 @@ Failed and unchecked
   ahead of the repair after the tree, which moved that repair's choices in a
   repeated trial; their counts are close to, not exactly, those of the same
   scripts without it.
+
+Of the third attempt:
+
+* The trials ran in scratch clones outside the repository's build, whose
+  builds were not kept; only F1 is rebuilt from the repository's files. The
+  sign-off command's slack and electrical checks ran on E3 and F1 alone;
+  the other trials are judged by the router's own report after the ECO.
+* Each trial is one placement. A change ahead of the tree moves the tree
+  and the setup repair after it (F1 moved them by 38 and 44 cells against
+  E3), so a difference of under 100 cells between two trials (G1 against
+  F1) lies within that spread.
+* The least hold slack fell from +7.7 to +6.6 ps at FF; no margin was taken
+  beyond the ECO's 8 ps aim.
+* Design repair made the scan_en root at the port a BUFx6f and put five
+  buffers on its 102 um wire to the branch level; the root was placed as a
+  BUFx16f.
+* The largest tree of design repair that is left, 17 buffers under an
+  INVx2 of synthesis that drives 405 loads over 252 um (``_010972_``), was
+  not looked into.
