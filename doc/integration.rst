@@ -44,8 +44,8 @@ partition's boundary. Inside, ctl_clk is balanced to the mean arrival of
 core_clk at the registers.
 
 Clock insertion inside the partition, from its pin to the registers at SS,
-is 271.3 ps on core_clk (45.6 ps of skew over all sinks) and at most
-128.1 ps on a lane clock (rx_fclk0); these come from ``make clock-report``
+is 258.0 ps on core_clk (39.6 ps of skew over all sinks) and at most
+132.2 ps on a lane clock (rx_fclk0); these come from ``make clock-report``
 in the release run of release 1.1. The chip's tree must allow for them when it balances
 core_clk and ctl_clk against other partitions.
 
@@ -364,7 +364,7 @@ as a margin on its setup and hold).
 
 Each model was compared, port by port, with the routed netlist and its
 parasitics under the same boundary constraints (``make check-model-arcs``).
-Every input setup and hold arc and every output arc agreed within 3.6 ps
+Every input setup and hold arc and every output arc agreed within 4.2 ps
 against a tolerance of 5 ps; the exceptions that the model writer leaves out
 move no port arc. In func, scan_in[0] has no arc on either side, since its
 only load is the scan leg of the multiplexer ahead of a reset synchronizer

@@ -941,7 +941,7 @@ spread of Sign-off targets at every corner. Every tree is built to meet the
 clock slew limit at the slow corner. The tree builder sizes the upper levels
 for the leaves' slew alone, so once the tree stands every tree buffer whose
 loads read over 45 ps at the slow corner on the placement estimate is made
-one size larger (Cells added by the layout, run record).
+one size larger (Cells that the layout adds, run record).
 
 Power grid
 ~~~~~~~~~~

@@ -8,14 +8,13 @@ the plan) was the reason to reopen the RTL: the solver's entries moved from
 flops into three of the residual buffer's SRAMs, its scoreboard waits for the
 SRAM's read latency, and its multiplier makes one complex product every two
 cycles (Specification, Solver storage and schedule). The cells that the
-layout adds were measured and fixed at their causes (Cells added by the
-layout, run record), and the outline was derived again from 56% of the
+layout adds were measured and fixed at their causes (Cells that the layout
+adds, run record), and the outline was derived again from 56% of the
 placed cells and the SRAMs.
 
-Release 1.1 is commit 0fe3f1f. Its parent d9e2be4, which differs from it
-only in the model arcs check's list of untimed ports, was cloned into an
-empty folder and built and judged by one command, on 8 threads for the flow
-and the sign-off command:
+Release 1.1 is commit 19739c0. It was cloned into an empty folder and
+built and judged by one command, on 8 threads for the flow and the sign-off
+command:
 
 .. code-block:: sh
 
@@ -28,15 +27,20 @@ and both ECO rounds, the whole sign-off with its figures compared with
 scan shift simulation through the final netlist, the project's own checks,
 the hand-off views and their checks, the cells by unit and the worst paths),
 then the sign-off command once more with ``--release`` on the same build.
-The whole run took 55 minutes. Every step passed but the model arcs check,
-which failed on scan_in[0] in func: the stitch along the tree now starts
-chain 0 at a reset synchronizer stage, whose scan input is a multiplexer leg
-that scan_en at 0 switches off, so neither the layout nor the model has an
-arc from that port in func, and the check's list of untimed ports did not
-name it. Commit 0fe3f1f lists it with that reason; the clone was moved to
-that commit and ``make check-model-arcs`` and ``make test-model-arcs`` ran
-again on the same build and passed. No stage key changed. The routed layout is byte for byte the one that ``make signoff-record`` recorded in ``runs/signoff.csv`` (the final DEF compared equal). CI (``.ci/run``) passed on a clean clone of the same commit:
-19 steps, 0 failed, in 658 s.
+The whole run took 52 minutes, and every step passed. The routed layout
+is byte for byte the one that ``make signoff-record`` recorded in
+``runs/signoff.csv`` (the final DEF compared equal). CI (``.ci/run``) passed
+on a clean clone of the same commit: 19 steps, 0 failed, in 608 s.
+
+A first cut of release 1.1, commit 0fe3f1f, was released the same way from
+its parent d9e2be4 with 55,610 placed cells, over the target of 55,000, and
+listed that miss in ``signoff/pending``. Its figures stand in the column
+"1.1 first cut" of the table below. A third attempt on the cells that the
+layout adds (Cells that the layout adds, run record, Third attempt) changed
+three steps of the flow and nothing else: setup repair after the tree sizes
+cells and adds no buffers, hold repair may take the kit's hold cells, and the
+scan enable tree puts up to 128 pins under each leaf. The RTL, synthesis,
+constraints, outline and margins are those of the first cut.
 
 Release 1.0 stays reproducible from its own commit:
 
@@ -51,7 +55,7 @@ The whole sign-off, in func and shift at SS, TT and FF::
 
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
-   figures: bench_update_cycles=6619 bench_corrector_msps=1125 synth_cells=52317 die_area_um2=31750 core_area_um2=30200 cell_area_um2=8692.4 wire_length_um=3.4331e+05 power_mw=103.13 period_ns=0.8889 setup_slack_ns=0.039062 hold_slack_ns=0.00774 timed_endpoints=41161 exceptions=14 excepted_endpoints=728 max_delays_ns=0.8889
+   figures: bench_update_cycles=6619 bench_corrector_msps=1125 synth_cells=52317 die_area_um2=31750 core_area_um2=30200 cell_area_um2=8651.5 wire_length_um=3.4174e+05 power_mw=103.57 period_ns=0.8889 setup_slack_ns=0.036344 hold_slack_ns=0.006634 timed_endpoints=41161 exceptions=14 excepted_endpoints=728 max_delays_ns=0.8889
    SIGNOFF PASS wasaga_iqc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's own scripts, in the order ``make signoff`` ran them::
@@ -61,23 +65,19 @@ The project's own scripts, in the order ``make signoff`` ran them::
    own checks: 6 passed, failed: none
    views: PASS
    hand-off sdc timing: PASS, 4 runs the same within 1.0 ps
-   model arcs: 4 models checked, failed: func_SS func_FF
+   model arcs: 4 models checked, failed: none
    grid trial: PASS
-   standard cells      52,317   7,605.5   55,610   8,692.4   3,494
+   standard cells      52,317   7,605.5   54,809   8,651.5   2,547
    PASS: every selection of setup_func_SS finds paths, on registers clocked on both edges
    PASS: every selection of hold_func_FF finds paths, on registers clocked on both edges
    PASS: every selection of hold_shift_FF finds paths, on registers clocked on both edges
-   make signoff failed: check-model-arcs
 
-The model arcs check again at 0fe3f1f, on the same build::
+The model arcs, from the same run::
 
-   func SS: scan_in[0]: untimed, its only load is the scan leg of the multiplexer ahead of the first flop of chain 0, a reset synchronizer stage, which scan_en at 0 switches off
-   func SS: 538 arcs compared, worst -3.55 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
-   func FF: 538 arcs compared, worst -2.62 ps at scan_out[5] setup (core_clk rise), tolerance 5.0 ps
-   shift SS: 540 arcs compared, worst -3.55 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
-   shift FF: 540 arcs compared, worst -2.61 ps at scan_out[5] setup (core_clk rise), tolerance 5.0 ps
-   model arcs: 4 models checked, failed: none
-   model arcs test: PASS
+   func SS: 538 arcs compared, worst -4.14 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
+   func FF: 538 arcs compared, worst -3.09 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
+   shift SS: 540 arcs compared, worst -4.14 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
+   shift FF: 540 arcs compared, worst -3.09 ps at scan_in[9] setup (rx_fclk0 fall), tolerance 5.0 ps
 
 The release bars, the same checks with ``--release``, on the same build::
 
@@ -85,150 +85,191 @@ The release bars, the same checks with ``--release``, on the same build::
    SIGNOFF PASS wasaga_iqc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its report gives the verdict PASS with the release flag set and no check
-left out. ``tb/pending`` is empty. ``signoff/pending`` holds one row, the
-project's own key ``placed-cells`` for the missed cells target below, which
-names no check of the sign-off command; the release bars passed with it.
+left out. ``tb/pending`` is empty, and there is no ``signoff/pending``.
 
 Release 1.0 against 1.1
 -----------------------
 
-Every release 1.1 figure is from the run above; every release 1.0 figure is
-from the release run of commit e327bc3 (Release 1.0, run record) unless the
-row names another run.
+Every release 1.1 figure is from the run above; every figure of the first
+cut is from its release run (the build of d9e2be4, released as 0fe3f1f);
+every release 1.0 figure is from the release run of commit e327bc3
+(Release 1.0, run record) unless the row names another run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 18 16 16 16
 
    * - Figure
      - Release 1.0
+     - 1.1 first cut
      - Release 1.1
      - From
    * - standard cells, synthesized
      - 60,259
      - 52,317
+     - 52,317
      - signoff size, make unit-cells
    * - standard cells, placed
      - 66,287
      - 55,610
+     - 54,809
      - make unit-cells
    * - solver, synthesized and placed
      - 19,765 and 21,101
      - 11,693 and 12,056
+     - 11,693 and 11,853
      - make unit-cells
    * - correlation array, synthesized and placed
      - 14,920 and 15,484
      - 14,894 and 15,177
+     - 14,894 and 15,047
      - make unit-cells
    * - corrector, synthesized and placed
      - 12,929 and 13,685
      - 12,922 and 13,335
+     - 12,922 and 13,253
      - make unit-cells
    * - buffers, synthesized and placed
      - 3,507 and 4,695
      - 3,747 and 4,399
+     - 3,747 and 4,248
      - make unit-cells
    * - hold buffers
      - 2,633
      - 669
-     - layout names (Cells added by the layout)
+     - 395
+     - layout names (Cells that the layout adds)
    * - repair buffers (slew and capacitance, setup, rebuilt logic)
      - 2,683
      - 1,588 (800, 666, 122)
-     - layout names (Cells added by the layout)
+     - 1,012 (824, 188, 0)
+     - layout names (Cells that the layout adds)
    * - scan enable tree
      - none (525 repair buffers)
      - 298
+     - 163
      - layout names
    * - cells that drive nothing
      - 48
+     - 0
      - 0
      - make unit-cells
    * - die
      - 225.666 x 151.20 um, 34,121 um2
      - 216.162 x 146.88 um, 31,750 um2
+     - 216.162 x 146.88 um, 31,750 um2
      - signoff placement, goals
    * - core
      - 221.346 x 146.88 um, 32,511 um2
+     - 211.842 x 142.56 um, 30,200 um2
      - 211.842 x 142.56 um, 30,200 um2
      - signoff placement
    * - utilization, placed cells and SRAMs over the core
      - 56.0% placed, 57.5% routed
      - 56.0% placed, 57.2% routed
+     - 55.9% placed, 57.1% routed
      - make check-floorplan, signoff placement
    * - setup, func, SS
      - +35.7 ps
      - +39.1 ps
+     - +36.3 ps
      - signoff slack
    * - setup, shift, SS
-     - +568.8 ps (Cells added by the layout)
+     - +568.8 ps (Cells that the layout adds)
      - +574.7 ps
+     - +568.1 ps
      - signoff slack
    * - hold, func and shift, FF
      - +7.1 ps
      - +7.7 ps
+     - +6.6 ps
      - signoff slack
    * - core_clk insertion and skew, SS
      - 282.4 and 41.5 ps
      - 271.3 and 45.6 ps
+     - 258.0 and 39.6 ps
      - make clock-report
    * - SRAM clock pins ahead of the registers, SS
      - 30.1 ps
      - 29.7 ps
+     - 28.9 ps
      - make clock-report
    * - worst clock pin slew, SS
      - 54.3 ps
      - 48.5 ps
+     - 52.0 ps
      - make clock-slew
    * - per-lane spread, data less clock
      - 0.9 ps
      - 42.5 ps (lane 1, falling edge)
+     - 1.7 ps (lane 3, rising edge)
      - make lane-skew
    * - SLVT share
      - 4.9%
      - 4.8%
+     - 9.3%
      - make vt-share
    * - update cycles at T = 3 and T = 6
      - 6,468 and 7,060
+     - 6,619 and 7,618
      - 6,619 and 7,618
      - signoff goals (T = 3), make bench-taps6 (T = 6, outside sign-off)
    * - solve cycles at T = 3 and T = 6
      - 282 and 872
      - 431 and 1,429
+     - 431 and 1,429
      - make unit-solver
    * - power on the workload, func, SS
      - 102.7 mW (SRAMs 83.9)
      - 103.1 mW (SRAMs 84.6)
+     - 103.6 mW (SRAMs 84.6)
      - signoff power (estimate)
    * - static IR drop at SS, 4 mW per SRAM
      - 0.77%
      - 0.96%
+     - 0.80%
      - signoff ir (estimate)
    * - coverage, lines and branches
      - 100% and 98.2%
      - 100% and 98.6%
+     - 100% and 98.6%
      - signoff coverage
    * - mutants caught, all and control
      - 96.7% and 100%
+     - 93.3% and 95%
      - 93.3% and 95%
      - signoff mutants
 
 The release 1.0 figures at T = 6 come from the same testbench and unit bench
 run on a copy of that commit's RTL with the package at T = 6.
 
+The update and solve cycles at T = 6 of release 1.1 come from ``make
+bench-taps6`` and ``make unit-solver``, which run in CI; the RTL is that of
+the first cut.
+
 The cells target of this release, at most 55,000 placed standard cells, is
-missed by 610 cells and stands in ``signoff/pending`` as the project's own
-row ``placed-cells``. Two levers were taken through the flow in three layouts:
-the solver's storage with the release 1.0 scripts at the old outline (58,171
-placed), the layout's added cells at their causes on the release 1.0
-netlist (63,827 from 66,287), and both at the new outline (55,610). What
-remains above the synthesized netlist is 800 slew and capacitance buffers,
-most of them behind minimum-size inverters of synthesis on wide nets, 669
-hold buffers, nearly all on functional paths (the AXI, transmit and lane
-inputs, the paths between core_clk and ctl_clk, the buffers' gated
-registers), 666 setup repair buffers and the 298 buffers of the scan enable
-tree. A third lever on those classes, drivers sized by synthesis for the
-wide nets, was not tried.
+met with 54,809. Three levers were taken through the flow: the solver's
+storage (58,171 placed with the release 1.0 scripts at the old outline), the
+layout's added cells at their causes (55,610 at the new outline, the first
+cut), and a third attempt on what the first cut left: setup repair that
+sizes cells where its buffering step had added 748 buffers to close 26 ends
+that sizing had left within 2.9 ps of its aim, hold repair with the kit's
+hold cells where inputs took two or three of the smallest buffers, and a
+scan enable tree with leaves of up to 128 pins (Cells that the layout adds,
+run record, Third attempt). Drivers sized before design repair, the lever
+that the first cut named, gave 50 cells on top of that, within the spread
+that any change ahead of the tree brings, and was not kept. What remains
+above the synthesized netlist is 824 slew and capacitance buffers of design
+repair, 549 clock tree buffers, 395 hold buffers, 188 setup repair buffers,
+163 buffers of the scan enable tree and 230 port buffers.
+
+The third attempt moved other figures within their targets: setup at SS
+fell from +39.1 to +36.3 ps, hold at FF from +7.7 to +6.6 ps, the worst clock
+pin slew rose from 48.5 to 52.0 ps (limit 60 ps) and the SLVT share from
+4.8% to 9.3% (limit 28%), whose causes were not measured, and the lane
+spread fell from 42.5 to 1.7 ps: the shift-mode ECO round now puts one hold
+buffer on each of the 36 lane inputs, where it put two on rx_data1[7]'s
+falling-edge path.
 
 Notes that sign-off prints against passing checks
 -------------------------------------------------
@@ -258,7 +299,7 @@ Each note below stands against a check that passed in the run above.
      - compared only with scan_en = 0; outputs not compared: scan_out[0] to scan_out[12]
      - the scan paths are covered by the scan shift simulation of the final netlist, not by the equivalence checks.
    * - rtl
-     - not a full proof: 90 of 30470 compare points rest on 20000 random cycles
+     - not a full proof: 92 of 30470 compare points rest on 20000 random cycles
      - see Equivalence below; the project's own proof of the netlists covers them.
    * - lvs
      - black boxes with no layout, taken as their LEF pins: fakeram_256x64
@@ -300,7 +341,7 @@ Each note below stands against a check that passed in the run above.
      - the deck ran on 66 of the die's 330 windows; another seed draws others
      - the rules were checked on a sample of the die, not all of it.
    * - drc
-     - 32,942 markers lie in 15 rules that stock blocks break too, and are not judged
+     - 32,530 markers lie in 14 rules that stock blocks break too, and are not judged
      - the kit's own cells break those rules; no other class of marker was found.
    * - ir
      - static, with ideal supplies: VDD over its 20 pin shapes on M7; VSS over its 20 pin shapes on M7
@@ -315,12 +356,15 @@ Equivalence
 In release 1.0 the sign-off command's rtl check passed with 195 of 33,839
 compare points (the solver's operation register and multiplier slices)
 resting on 20,000 random cycles, not on a proof, and no record said so. In
-release 1.1 the same check rests 90 of 30,470 compare points on 20,000 random cycles. Those points are the high
-slices of the solver's multiplier, whose products the half-rate schedule
-now takes from two operand registers in turn. Sign-off's equiv check (final
-netlist against the synthesized one) proved every point: 76 of 76 outputs,
-9,836 registers' next states, their clocks and resets, and 900 SRAM inputs,
-with scan_en held at 0.
+release 1.1 the same check rests 92 of 30,470 compare points on 20,000
+random cycles (90 in the first cut). Those points are the high slices of
+the solver's multiplier, whose products the half-rate schedule takes from
+two operand registers in turn. The check proved the next states of 9,760
+of 9,852 registers, every register's clock, edge, reset and set, all 76
+outputs and all 900 SRAM inputs, with scan_en held at 0. Sign-off's equiv
+check (final netlist against the synthesized one) proved every point: 76 of
+76 outputs, 9,836 registers' next states, their clocks and resets, and 900
+SRAM inputs, with scan_en held at 0.
 
 The project's own equivalence runs prove the placed netlist (``make
 equivalence``, in CI) and the final routed netlist (``make
@@ -359,15 +403,10 @@ testbench alone:
 Not run
 -------
 
-* The whole ``make release`` was not run again at 0fe3f1f; only the model
-  arcs check and its bad models ran there, on the build of d9e2be4.
-* The third lever on the remaining added cells (drivers sized by synthesis
-  for the wide nets, so that placement needs fewer slew buffers) was not
-  tried; the cells target stays missed by 610 cells.
-* Lane 1's falling-edge inputs spread by 42.5 ps at SS (limit 50 ps,
-  release 1.0 0.9 ps): the shift-mode ECO round put two hold buffers on
-  rx_data1[7]'s falling-edge path alone, and the other eight inputs kept
-  one port buffer. Matching them was not tried.
+* Lane 1's spread of the first cut (42.5 ps) is gone in this layout; the
+  way a single ECO round can put more hold buffers on one input of a lane
+  than on the others is not guarded by the flow, only found by ``make
+  lane-skew``.
 * The top-level testbench was not run from a random start state; its runs
   start with both resets asserted.
 * The solver's pivot proof runs at T = 3 in CI; at T = 4 to 6 it ran once
@@ -375,3 +414,6 @@ Not run
   solver-pivot-proof-bad``, about five minutes each) ran outside CI.
 * The chip grid trial wrote no chip GDS and ran no DRC deck on the chip.
 * The timing models were compared at the constraints' one driver and load.
+* The trials of the third attempt other than the adopted one were judged by
+  the router's report or the sign-off command's slack and electrical checks
+  alone (Cells that the layout adds, run record).

@@ -36,3 +36,12 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,96591c6 working area,signoff slack electrical (trial outline 212.328 x 142.56),0.050,,0.005,,,8901,58459,release 1.0 flow at a trial outline; not kept
 2026-12-25,c0ed33c,signoff equiv slack electrical,0.039,,0.008,0,,8677,55588,equiv FAILS: the stitch along the tree moved a shared buffer of a scan_out link; 8 registers differ; see layout_cells.rst
 2026-12-25,785dfe8,signoff --record,0.039,0.000,0.008,0,0,8692,55610,SIGNOFF PASS 28 checks; scan_out walk stops at shared buffers; die 31750 um2; placed-cells target of 55000 missed (pending)
+2026-12-25,d239a71 with flow files changed,route final (trial E1; router's report),0.032,,0.008,,,,55404,hold repair may take the kit's hold cells; 466 hold buffers; see layout_cells.rst Third attempt
+2026-12-25,d239a71 with flow files changed,route final (trial E2; router's report),0.022,,0.008,,,,55152,E1 and setup repair on failing paths alone; 402 setup repair buffers
+2026-12-25,d239a71 with flow files changed,signoff slack electrical (trial E3),0.031,,0.007,,,,54919,E1 and setup repair without buffering or rebuilt logic; 144 setup repair buffers
+2026-12-25,d239a71 with flow files changed,signoff slack electrical (trial F1),0.036,,0.007,,,,54809,E3 and scan_en leaves of up to 128 pins; adopted in 4db87a7 (same final DEF)
+2026-12-25,d239a71 with flow files changed,route final (trial F2; router's report),0.023,,0.008,,,,55034,E3 and clock leaves aimed at 45 ps; not kept
+2026-12-25,d239a71 with flow files changed,route final (trial G1; router's report),0.030,,0.008,,,,54759,F1 and the router's sizing pass before design repair; not kept
+2026-12-25,d239a71 with flow files changed,route final (trial A2; router's report),0.026,,0.008,,,,55874,first cut and the router's sizing pass before design repair; not kept
+2026-12-25,4db87a7,signoff --record,0.036,0.000,0.007,0,0,8652,54809,SIGNOFF PASS 28 checks; placed-cells target of 55000 met
+2026-12-25,19739c0 clean clone,make release,0.036,0.000,0.007,0,0,8652,54809,SIGNOFF PASS and the release bars pass (29 checks; goals 3 of 3; record 17 of 17); own scripts and views checks pass; see release_1_1.rst

@@ -18,19 +18,24 @@ east of the band between the residual buffer's SRAMs.
 
 ## State
 
-Release 1.1 is commit 0fe3f1f. It recovers area at a smaller outline:
+Release 1.1 is commit 19739c0. It recovers area at a smaller outline:
 the solver's entries moved from flops into the residual buffer's SRAMs, the
-cells that the layout adds were fixed at their causes, and the outline was
-derived again from 56% of the placed cells and the SRAMs, a core of
-211.842 x 142.56 um in a die of 216.162 x 146.88 um (31,750 um2, against
-34,121 um2 in release 1.0). `make release` from a clean checkout of it ended
-in **SIGNOFF PASS** (29 checks passed, in func and shift at SS, TT and FF,
-with the goals met and the figures compared with the record), and the
-release bars passed. The run was made from its parent d9e2be4, whose model
-arcs check lacked one untimed port; 0fe3f1f lists it, and that check ran
-again on the same build and passed, as did every other script of
-`make signoff` ([runs/release_1_1.rst](runs/release_1_1.rst)).
-The figures below come from that run.
+cells that the layout adds were fixed at their causes in three attempts, and
+the outline was derived again from 56% of the placed cells and the SRAMs, a
+core of 211.842 x 142.56 um in a die of 216.162 x 146.88 um (31,750 um2,
+against 34,121 um2 in release 1.0). It holds 54,809 placed standard cells,
+within the target of 55,000 (66,287 in release 1.0). `make release` from a
+clean checkout of it ended in **SIGNOFF PASS** (29 checks passed, in func
+and shift at SS, TT and FF, with the goals met and the figures compared with
+the record), the release bars passed with nothing pending, and every script
+of `make signoff` passed ([runs/release_1_1.rst](runs/release_1_1.rst)). The
+figures below come from that run.
+
+A first cut of release 1.1, commit 0fe3f1f, held 55,610 placed cells and
+listed the miss of the target as pending; the third attempt on the layout's
+added cells (setup repair by sizing, hold repair with the kit's hold cells,
+a scan enable tree with half the leaves) took it under the target
+([runs/layout_cells.rst](runs/layout_cells.rst), Third attempt).
 
 Release 1.0 is commit e327bc3 ([runs/release_1_0.rst](runs/release_1_0.rst));
 `git checkout e327bc3 && make release` rebuilds and judges it again from its
@@ -41,28 +46,21 @@ its scoreboard and half-rate multiplier, bit-exact on the locked testbench
 at T = 3 and T = 6 and on the solver's unit bench at T = 3 to 6; the
 measurement of the layout's hold and repair buffers and their fixes (scan
 chains stitched along the clock tree, a scan enable tree, repair on the
-legal placement, ECO rounds on extracted wires); no cell left without a
-load; the upper clock tree sized for slew (48.5 ps, from 54.3 ps); the new
-outline; the equivalence of the final routed netlist with the RTL in
-`make signoff`; and the design review of the change (A1 to A6 in
+legal placement, ECO rounds on extracted wires, setup repair that sizes
+cells and adds no buffers, hold repair with the kit's hold cells); no cell
+left without a load; the upper clock tree sized for slew; the new outline;
+the cells target; the equivalence of the final routed netlist with the RTL
+in `make signoff`; and the design review of the change (A1 to A6 in
 [doc/design_review.rst](doc/design_review.rst)).
 
 Open and weak points:
 
-- The target of at most 55,000 placed standard cells is missed: 55,610
-  placed (66,287 in release 1.0). It stands in `signoff/pending` as the
-  project's own row `placed-cells`. Above the 52,317 synthesized cells remain
-  800 slew and capacitance buffers, most behind minimum-size inverters of
-  synthesis on wide nets, 669 hold buffers on functional paths, 666 setup
-  repair buffers and the 298 buffers of the scan enable tree
-  (specification, Size against the plan; [runs/layout_cells.rst](runs/layout_cells.rst)).
-- Lane 1's falling-edge inputs spread by 42.5 ps at SS against the 50 ps
-  limit (0.9 ps in release 1.0): the shift-mode ECO round put two hold
-  buffers on rx_data1[7]'s falling-edge capture path alone.
-- The least hold slack is +7.7 ps at FF in both modes, on a scan link of
-  the solver's coefficient registers; no margin was taken beyond the ECO's
-  8 ps aim.
-- The sign-off command's rtl check rests 90 of 30,470 compare points (the
+- The least hold slack is +6.6 ps at FF in both modes, on an AXI write-data
+  input (s_axi_wdata[1]); no margin was taken beyond the ECO's 8 ps aim
+  (+7.7 ps in the first cut).
+- The worst clock pin slew is 52.0 ps at SS against the 60 ps limit, at an
+  upper buffer of the solver's gated tree (48.5 ps in the first cut).
+- The sign-off command's rtl check rests 92 of 30,470 compare points (the
   high slices of the solver's multiplier) on random cycles; the project's own
   equivalence runs prove the placed and the final netlist against the RTL
   ([runs/release_1_1.rst](runs/release_1_1.rst), Equivalence).
@@ -75,36 +73,38 @@ Open and weak points:
 - The solver reads z with x and y in the cycle after issue and carries it
   to the adder, so the solve at T = 6 takes 1,429 cycles; the unit bench's
   budget of 7,697 cycles comes from the update bound.
+- 54,809 placed cells lie 191 under the target; the count moves by a few
+  hundred cells with any change ahead of the clock tree (Third attempt).
 
 ## Targets against measured results
 
-Every figure is from the release run of commit 0fe3f1f
+Every figure is from the release run of commit 19739c0
 ([runs/release_1_1.rst](runs/release_1_1.rst)) unless the row says otherwise.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +39.1 ps | signoff slack |
-| hold, every mode, SS to FF | 10 ps uncertainty | +7.7 ps (func and shift, FF) | signoff slack |
-| core_clk insertion / skew over all sinks | 350 / 80 ps | 271.3 / 45.6 ps (SS) | make clock-report |
-| SRAM clock pins against registers | about 25 ps early | 29.7 ps early (SS) | make clock-report |
-| rx_fclk insertion | 350 ps | 128.1 ps (rx_fclk0, SS) | make clock-report |
-| per-lane spread of data minus clock | 50 ps | 42.5 ps (lane 1 falling edge, SS) | make lane-skew |
-| clock slew at every tree pin, SS | 60 ps | 48.5 ps | make clock-slew |
+| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +36.3 ps | signoff slack |
+| hold, every mode, SS to FF | 10 ps uncertainty | +6.6 ps (func and shift, FF) | signoff slack |
+| core_clk insertion / skew over all sinks | 350 / 80 ps | 258.0 / 39.6 ps (SS) | make clock-report |
+| SRAM clock pins against registers | about 25 ps early | 28.9 ps early (SS) | make clock-report |
+| rx_fclk insertion | 350 ps | 132.2 ps (rx_fclk0, SS) | make clock-report |
+| per-lane spread of data minus clock | 50 ps | 1.7 ps (lane 3 rising edge, SS) | make lane-skew |
+| clock slew at every tree pin, SS | 60 ps | 52.0 ps | make clock-slew |
 | corrector latency | 11 cycles | 11 cycles | RTL assertion, make latency |
 | corrector rate | at least 983.04 Msps | 1,124.99 Msps | signoff goals |
 | update, block to live coefficients | under 14,000 cycles | 6,619 cycles (7,618 at T = 6, make bench-taps6) | signoff goals |
 | die area | 34,121 um2 | 31,750 um2 | signoff goals |
-| SLVT share | 28% | 4.8% | make vt-share |
-| static IR drop at SS, 4 mW per SRAM | 3% | 0.96% (estimate) | signoff ir |
-| utilization | 56% of the placed cells at freeze | 56.0% placed, 57.2% routed | make check-floorplan (CI), signoff placement |
-| cells | 55,000 placed (release 1.1 target), 100,000 ceiling | 52,317 synthesized, 55,610 placed (missed, pending) | signoff size, make unit-cells |
+| SLVT share | 28% | 9.3% | make vt-share |
+| static IR drop at SS, 4 mW per SRAM | 3% | 0.80% (estimate) | signoff ir |
+| utilization | 56% of the placed cells at freeze | 55.9% placed, 57.1% routed | make check-floorplan (CI), signoff placement |
+| cells | 55,000 placed (release 1.1 target), 100,000 ceiling | 52,317 synthesized, 54,809 placed | signoff size, make unit-cells |
 | routing layers, DRC, LVS | M1 to M7, clean | M2 to M7, 0 router violations, pass | signoff routing, drc, lvs |
 | coverage, lines / branches | 90% | 100% / 98.6% | signoff coverage |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% | signoff mutants |
 | scan chains | 13, shift delay equals flop count | 13, pass on the final netlist | make scan-shift-final |
 | outputs after reset in four states | none unknown | pass, RTL and netlist | make reset-x |
 | final netlist against the RTL | equivalent | EQUIVALENT | make equivalence-final |
-| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written; views check, SDC comparison (within 1.0 ps), model arcs (within 3.6 ps) and chip grid trial pass | make views check-views check-handoff-sdc check-model-arcs grid-trial |
+| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written; views check, SDC comparison (within 1.0 ps), model arcs (within 4.2 ps) and chip grid trial pass | make views check-views check-handoff-sdc check-model-arcs grid-trial |
 
 ## Building and testing
 
@@ -169,6 +169,6 @@ the project's own hooks in `flow/`, and the constraints are in
 | model/ | the bit-exact reference model and the vector generators |
 | constraints/, flow/ | SDC for func and shift; floorplan, grid, scan, placement and later stages |
 | scripts/ | the floorplan and scan checks and the project's own sign-off measurements |
-| signoff/ | the sign-off configuration, limits and pending list |
+| signoff/ | the sign-off configuration and limits |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, resets, integration notes, design review, reference model |
