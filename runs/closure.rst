@@ -50,16 +50,16 @@ reset is low, and a count of cycles since the reset ended, saturating at
 ISSUE_TO_OUT + 1, enable them. The bound of 11 cycles is unchanged. Both
 registers are read by the assertions alone, so synthesis removes them.
 
-==============================================  ===============  ===============
-Run                                             Before           After
-==============================================  ===============  ===============
-latency bench, reset start                      11 cycles, pass  11 cycles, pass
-latency bench, random starts 1 to 4             start 2 fires    all quiet, pass
-output register one cycle late (bad copy)       not run          fires, refused
-synthesized netlist against the frozen one      (frozen)         byte-identical
-placed netlist against the new RTL              (proved before)  equivalent
-sign-off lock, design, bench, coverage, mutants pass             pass
-==============================================  ===============  ===============
+================================================  ===============  ===============
+Run                                               Before           After
+================================================  ===============  ===============
+latency bench, reset start                        11 cycles, pass  11 cycles, pass
+latency bench, random starts 1 to 4               start 2 fires    all quiet, pass
+output register one cycle late (bad copy)         not run          fires, refused
+synthesized netlist against the frozen one        (frozen)         byte-identical
+placed netlist against the new RTL                (proved before)  equivalent
+sign-off lock, design, bench, coverage, mutants   pass             pass
+================================================  ===============  ===============
 
 ``make latency`` runs the first three rows, and CI runs it on every landing.
 The bad copy (``tests/cases/latency/output_register_late.sed``) delays the
