@@ -106,7 +106,7 @@ max = 13999                        # under 14,000 cycles
 figure = "bench_min_corrector_msps"
 min = 983.04
 
-# outline frozen at RTL freeze from 56% utilization: die 225.666 x 151.20 um
+# outline frozen at the RTL freeze of release 1.1 from 56% utilization: die 216.162 x 146.88 um
 [[goal]]
 figure = "die_area_um2"
-max = 34121
+max = 31750
