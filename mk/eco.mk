@@ -3,7 +3,7 @@ ECO_SRC := $(ECO_DIR)/src
 
 # the frozen release's rtl, bench and unit benches, copied and patched
 eco_patches    := $(sort $(wildcard eco/*.patch))
-eco_base_files := $(rtl_sources) tb/wasaga_iqc_tb.sv $(sort $(shell find tests/unit -type f)) design.json
+eco_base_files  = $(rtl_sources) tb/wasaga_iqc_tb.sv $(sort $(shell find tests/unit -type f)) design.json
 
 .PHONY: eco-sources
 
@@ -31,3 +31,4 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/sources.key design.json
 	  d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
 	  json.dump(d, open(src + "/design.json.new", "w"), indent=2)' $(ECO_SRC)
 	mv $(ECO_SRC)/design.json.new $@
+
