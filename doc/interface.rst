@@ -5,7 +5,9 @@ Wasaga-IQC takes four source-synchronous receive lanes on the west edge and a
 transmit reference on the south edge, and gives the corrected stream with its
 antenna tag on the east edge. Software reaches the configuration, status and
 coefficients through an AXI4-Lite slave on the north edge. This document gives
-what is seen at the ports and in the registers, fully enough to verify from.
+what is seen at the ports and in the registers of revision 0x02 (release 1.2),
+fully enough to verify from. Revision 0x01 differs only in two registers and
+its ID, as listed under Revision 0x01.
 
 Ports
 -----
@@ -334,21 +336,27 @@ An access fails in these cases:
      - Outcome
    * - Address not in the register map, or not a multiple of four
      - read returns 0, write has no effect, SLVERR
-   * - Write to a read-only register
+   * - Write to a read-only register (ID, LANE_STATUS, EST_STATUS,
+       EST_METRIC or EST_CYCLES), whatever its strobes
      - no effect, SLVERR
    * - Write to a coefficient while the run bit is set
      - no effect, SLVERR
    * - Access outstanding when core_rst_n is asserted
      - SLVERR, read returns 0
 
-Byte strobes apply to every read-write and write-one-to-clear register. A
-write with no strobe set changes nothing and gives OKAY.
+A write to EST_UPDATES or EST_DISCARDS does not fail. It gives OKAY and
+clears by its byte strobes (Clearing the statistics). Byte strobes apply to
+every read-write, write-one-to-clear and write-clear register. A write with
+no strobe set to one of these changes nothing and gives OKAY, unless it is a
+coefficient write that is refused as above.
 
 Register map
 ------------
 
 Addresses are byte offsets. Bits not listed read 0 and ignore writes. RW is
-read-write, RO read-only and W1C write-one-to-clear.
+read-write, RO read-only and W1C write-one-to-clear. WC is write-clear: the
+register is read-only, and a write clears it, or the fields whose strobes
+are set, whatever the data.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +370,7 @@ read-write, RO read-only and W1C write-one-to-clear.
    * - 0x000
      - ID
      - RO
-     - 0x5749_TT01
+     - 0x5749_TT02
      - identity, tap count and revision
    * - 0x004
      - LANE_CTRL
@@ -421,12 +429,12 @@ read-write, RO read-only and W1C write-one-to-clear.
      - last metric
    * - 0x038
      - EST_UPDATES
-     - RO
+     - WC
      - 0x0000_0000
      - committed updates
    * - 0x03C
      - EST_DISCARDS
-     - RO
+     - WC
      - 0x0000_0000
      - discarded blocks by cause
    * - 0x040
@@ -464,8 +472,8 @@ ID (0x000)
      - tap count
    * - 7:0
      - revision
-     - 0x01
-     - revision
+     - 0x02
+     - revision of the register interface
 
 LANE_CTRL (0x004)
 ~~~~~~~~~~~~~~~~~
@@ -722,8 +730,52 @@ Estimation results
      - cycles from the end of the last committed block's capture to its
        commit
 
-Each field of EST_DISCARDS stops at 255. All of these are cleared only by
-core_rst_n.
+EST_UPDATES wraps, and each field of EST_DISCARDS stops at 255. EST_UPDATES
+and EST_DISCARDS are cleared by a write (Clearing the statistics) and by
+core_rst_n. EST_METRIC and EST_CYCLES are cleared only by core_rst_n.
+ctl_rst_n clears none of them.
+
+Clearing the statistics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to EST_UPDATES or EST_DISCARDS clears by its byte strobes. The write
+data is ignored, and every such write gives OKAY, with or without strobes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Register
+     - Strobes set
+     - Cleared
+   * - EST_UPDATES
+     - any of s_axi_wstrb[3:0]
+     - all 32 bits
+   * - EST_DISCARDS
+     - s_axi_wstrb[0]
+     - bits 7:0, c_tt below the floor
+   * -
+     - s_axi_wstrb[1]
+     - bits 15:8, tx_valid gap
+   * -
+     - s_axi_wstrb[2]
+     - bits 23:16, small pivot
+   * -
+     - s_axi_wstrb[3]
+     - bits 31:24, lane not ready or silent
+   * - either
+     - none
+     - nothing
+
+A field of EST_DISCARDS whose strobe is not set keeps its count. The clear
+takes effect at the core_clk edge at which the register file performs the
+write, which comes after the write address and data have both been accepted
+and before s_axi_bvalid rises. Events counted at earlier edges are cleared,
+and events at later edges count from 0. An event of the same counter or
+field in the cycle of the clear, counted at the same edge, counts after the
+clear, so the counter or field reads 1, also a field that stood at 255
+(Concurrent requests). That cycle cannot be chosen from the ports, because
+the time from an accepted address to its response is not fixed.
 
 COEF a,k (0x100 + 0x20 a + 4 k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,6 +799,35 @@ COEF a,k (0x100 + 0x20 a + 4 k)
 
 A read returns the live coefficient, which the loop may change at any commit.
 A write is refused while the run bit is set.
+
+Revision 0x01
+~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 read revision 0x01 in ID. Their ports, register map and
+registers are those given here, except in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Revision 0x01
+     - Revision 0x02
+   * - ID bits 7:0
+     - 0x01
+     - 0x02
+   * - EST_UPDATES and EST_DISCARDS
+     - RO
+     - WC
+   * - Write to EST_UPDATES or EST_DISCARDS, with or without strobes
+     - no effect, SLVERR
+     - clears by its strobes, OKAY (Clearing the statistics)
+   * - Statistics cleared by
+     - core_rst_n only
+     - a write or core_rst_n
+
+The two rows of Concurrent requests on a clear of the statistics do not
+apply to revision 0x01.
 
 Timing at the ports
 -------------------
@@ -831,6 +912,25 @@ with the outcome, or with a statement that the order is free.
      - The write is performed first, so the read returns the written value.
        A read whose access has already been passed to the register file
        before the write became complete returns the old value.
+       EST_UPDATES and EST_DISCARDS hold no written data and have the next
+       row instead.
+   * - AXI read of EST_UPDATES or EST_DISCARDS held in the same cycle as a
+       write that clears it
+     - The write is performed first, so the read returns the cleared value,
+       0, or 1 after an event in the cycle of the clear. Events counted
+       between the clear and the read's own access are added as usual.
+       Only the tx_gap and lane fields can count again that soon, when
+       blocks are discarded within a few cycles of their arm (a lane that
+       is not ready, or a tx_gap_max or lane_timeout of a few cycles), so
+       those two fields can read more than 1. A field whose strobe was not
+       set returns its count. A read whose access has already been passed
+       to the register file before the write became complete returns the
+       value before the clear.
+   * - Clear of EST_UPDATES, or of a field of EST_DISCARDS, in the cycle of
+       a count event of that counter or field
+     - The event counts after the clear, so the counter or field reads 1,
+       also a field that stood at 255. An event of a field that is not
+       cleared counts as usual.
    * - Write address before write data
      - The address is held and awready stays low. The write is performed
        when the data arrives.
