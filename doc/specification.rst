@@ -736,6 +736,114 @@ configuration. A lane is reset alone by its reset bit or by clearing its
 enable bit. The behaviour of each reset, its minimum length and the
 synchronizers are given in Resets.
 
+Register file
+-------------
+
+The register file holds the configuration on core_clk and performs each
+access that the AXI engine passes to it (Clocks and resets). The engine sets
+the word address (req_addr), the write flag (req_write), the write data and
+the byte strobes (req_wstrb) one ctl_clk cycle before it raises req, and
+keeps them through the access. The register file performs the access at the
+first core_clk edge with req high and ack low, the access edge. There it
+registers the read data and the error flag of the response and writes the
+selected register. The address decode (select_q), the write selects, the
+error flag (error_q) and the coefficient read word are registered in every
+cycle from the request, so they have settled by the access edge. Assertions
+hold the address and req_write stable at that edge, and the whole request
+while req and ack are both high. The registers are given in Interface,
+Register map.
+
+error_q is set for an address outside the map, for a write to a register in
+its own mask of the registers that refuse a write (ID, LANE_STATUS,
+EST_STATUS, EST_METRIC and EST_CYCLES), and for a coefficient write that is
+refused. The write selects keep the wider read-only mask, which also holds
+EST_UPDATES and EST_DISCARDS, so the selects of those two registers stay
+at 0.
+
+Revision
+~~~~~~~~
+
+ID gives the code 0x5749, the tap count and the revision of the register
+interface (Interface, ID). Release 1.2 is revision 0x02. Releases 1.0 and
+1.1 are revision 0x01, which differs only in its revision and in
+EST_UPDATES and EST_DISCARDS (Interface, Revision 0x01). The revision is a
+constant of the package, and the step from 0x01 to 0x02 changes read-data
+bits 1:0 alone.
+
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+The counters behind EST_UPDATES and EST_DISCARDS are held in the estimation
+control, part of the update and convergence unit, next to the sequence that
+raises their events. The register file reads them with the loop's status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 46 22
+
+   * - Counter
+     - Bits
+     - Event
+     - At its limit
+   * - updates
+     - 32
+     - the cycle of a commit
+     - wraps
+   * - discard_ctt
+     - 8
+     - a block discarded for c_tt below the floor
+     - stops at 255
+   * - discard_tx_gap
+     - 8
+     - a block discarded for a tx_valid gap
+     - stops at 255
+   * - discard_pivot
+     - 8
+     - a block discarded for a small pivot
+     - stops at 255
+   * - discard_lane
+     - 8
+     - a block discarded because its lane was not ready or silent
+     - stops at 255
+
+A commit is counted in its own cycle and a discard in the cycle in which the
+loop decides the block, and no counter has more than one event in a cycle.
+In a cycle with a clear of its own, a counter loads that cycle's event, 1 or
+0, in place of its count, whatever the count was. Without a clear it counts
+as in revision 0x01. core_rst_n clears every counter.
+
+Clear decode
+~~~~~~~~~~~~
+
+No register is added for the clear. It is decoded from registers that
+already exist and acts at the access edge of the write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Decode
+   * - clear_write
+     - req high, ack low (the access) and req_write
+   * - clear_updates
+     - clear_write, select_q of EST_UPDATES and any of req_wstrb[3:0]
+   * - clear_discards[N]
+     - clear_write, select_q of EST_DISCARDS and req_wstrb[N], for N = 0
+       to 3 in the field order of EST_DISCARDS (ctt, tx_gap, pivot, lane)
+
+clear_updates and clear_discards run from the register file to the counters
+in the estimation control, on core_clk. Their paths start at the ctl_clk
+flops of req, req_write and req_wstrb and at the core_clk flops of ack and
+select_q, and have a full core_clk period, because every ctl_clk edge falls
+on a core_clk edge.
+
+The write selects are not used for the clear. In release 1.1 those of
+EST_UPDATES and EST_DISCARDS are constant 0, so synthesis removed their flops
+and the routed database of release 1.1 has none. Selects for the clear would
+bring two new flops, new clock sinks outside the scan chains, into a database
+whose clock tree and chains are kept (Design review, E1).
+
 Floorplan
 ---------
 
@@ -807,7 +915,8 @@ table (Size against the plan) was the reason to reopen the RTL for release
 1.1: the solver's entries moved into the residual buffer's SRAMs
 (Solver storage and schedule), and the RTL was frozen again once its placed
 cells were counted. Any later change of the RTL needs a reason from a
-report, a review or a failing test, and is made as an ECO.
+report, a review or a failing test, and is made as an ECO. Release 1.2 is
+such a change (Release 1.2).
 
 Regions
 ~~~~~~~
@@ -1097,3 +1206,67 @@ Interface, Timing at the ports.
      - 50,000 planned, about 66,300 placed at T = 3 as corrected (Size
        against the plan), ceiling 100,000
      - signoff size, make unit-cells
+
+Release 1.2
+-----------
+
+Release 1.2 makes EST_UPDATES and EST_DISCARDS clearable by a write and
+raises the revision to 0x02 (Register file). In release 1.1 software can
+clear the statistics only by core_rst_n, which also stops the corrected
+stream of all four antennas. Release 1.1 has been handed off, so release 1.2
+is made as a functional ECO on its routed database. The ports, pins and pin
+order, the outline, the clock tree, the scan chains and the placement of
+every start cell (every cell of that database) are kept.
+
+The RTL, constraints and scripts of release 1.1 stay as they are, and make
+still builds and signs off its routed database as release 1.1. The RTL
+change and the test changes are patches in eco/. ``make eco-sources`` applies
+them to copies of the RTL, the testbench and the unit benches in the build
+folder, and fails when one does not apply. A constraint change, if the new
+paths need one, is a patch too, with its reason.
+
+The netlist is patched at the inputs of the changed registers, and their
+fan-in cones are kept. Small gates are inserted between each cone and its
+register:
+
+* a clear term on every bit of the five counters, with the event of the
+  cycle as the new low bit,
+* a mask on error_q,
+* the revision's two read-data bits.
+
+The changed registers are the 32 bits of updates, the four 8-bit discard
+counters, error_q and bits 1:0 of the read data. The patch is derived from
+the RTL difference as a script of the inserted gates that finds every pin
+and net by query, and is proven by equivalence. Nothing is removed. If a
+cone had to be replaced instead, its old gates would be swept and each
+listed with its reason among the exceptions of the frozen table.
+
+The new cells are placed by legalization next to their loads, with every
+start cell locked. The clear nets fan out to 64 counter bits, so design
+repair (slew, capacitance and fanout) runs on the new nets first, then setup
+repair and hold repair on the new paths only, with the kit's hold cells and
+the hold margin of 8 ps of release 1.1 (Design review, E3). The changed
+nets are rerouted incrementally, and the fill is redone. The new paths have
+a full core_clk period (Clear decode), so hold at FF is their risk.
+
+The 64 counter bits take one or two gates each and the decode a few more,
+so the ECO is expected to add about 80 to 150 cells with the repair buffers
+and to remove none, under 1% of the 54,809 placed cells of release 1.1, and
+to reroute a few hundred nets. Copying the changed registers' cones whole
+would remove start cells as well (Design review, E2). A layout on which the
+ECO needs far more cells, or moves a start cell, points to a wrong patch
+and is no reason to relax the frozen table.
+
+The ECO has its own sign-off configuration. It includes the same locked
+limits and a frozen table against the routed database of release 1.1
+(ports, pins, pin order, outline, clock tree and placement), and its goals
+are derived from the patch before the run: the cells added, no start cell
+moved or removed, and the nets rerouted. The final netlist of the ECO is
+proven equivalent to the patched RTL and to a resynthesis of it, and the
+scan shift simulation runs through it, since the chains must be unchanged.
+A clear in the cycle of a count event cannot be placed from the ports
+(Interface, Clearing the statistics). It is held by assertions in the
+patched RTL, where a clear with an event of its counter gives 1 in the next
+cycle and a clear alone gives 0, and by a unit bench of the estimation
+control that drives a commit or a discard and a clear in the same cycle
+(Design review, E5).
