@@ -7,7 +7,9 @@ solver, the coefficient update and the residual metric exactly as the RTL
 does, with Python integers for every bit-exact quantity. The unit testbenches
 read vectors that the model writes, and the top-level testbench calls the same
 functions. numpy is used only for the signal scenarios and the modelling
-study, never on a bit-exact path.
+study, never on a bit-exact path. The model does not cover the register
+file, so the ID revision and the statistics counters are specified only in
+the Interface document.
 
 Signal model
 ------------
