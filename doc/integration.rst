@@ -91,7 +91,7 @@ At power-up both reset ports are asserted with core_clk and ctl_clk running,
 each for at least its minimum length. They may be released in either order.
 After the release, software brings the block up in this order:
 
-#. Read ID and check the code and the tap count.
+#. Read ID and check the code, the tap count and the revision (Release 1.2).
 #. Enable the lanes in LANE_CTRL, with their reset bits at 0, once the DFE
    is sending.
 #. Wait for the ready and locked bits of those lanes in LANE_STATUS, then
@@ -103,6 +103,51 @@ After the release, software brings the block up in this order:
 
 The corrector runs from the first sample with zero coefficients, which pass
 the samples through unchanged, and needs no setting.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the routed layout of release 1.1
+(Specification, Release 1.2). Its ports, pins, pin order, outline, clocks,
+resets, port budgets, scan chains and power pins are those of release 1.1.
+The change is in the register interface, which software sees.
+
+Software
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - ID bits 7:0
+     - revision 0x01
+     - revision 0x02
+   * - EST_UPDATES and EST_DISCARDS
+     - read-only, a write gives SLVERR
+     - cleared by a write, which gives OKAY
+   * - Clearing the statistics
+     - core_rst_n only
+     - a write, or core_rst_n
+
+Software tells the parts apart by the revision in ID, since the code and the
+tap count are the same. On revision 0x02 a write to EST_UPDATES with any
+byte strobe set clears it, and a write to EST_DISCARDS clears each field
+whose strobe is set, whatever the data. A write with all four strobes set
+therefore clears either register whole (Interface, Clearing the
+statistics). On revision 0x01 the same write changes nothing and gives
+SLVERR, so a driver that serves both revisions clears only on 0x02. On 0x01
+it can only take differences of successive reads, which fail once a field of
+EST_DISCARDS has stopped at 255.
+
+The statistics no longer need core_rst_n, which also resets the
+configuration and coefficients and stops the corrected stream of all four
+antennas. They can be cleared while the loop runs and the lanes deliver, and
+nothing else changes. A block that is committed or discarded in the cycle
+of the clear is counted after it, so a read just after a clear need not
+return 0 (Interface, Concurrent requests).
 
 Port budgets
 ------------
@@ -438,6 +483,12 @@ The check fails on a missing port or pin, a wrong direction or size, a model
 whose corner conditions are not its own, a fast model whose clock-to-output
 is not below the slow one's on every arc, a port without parasitics, and an
 SDC that sources a file or has an exception without its reason.
+
+The hand-off views of release 1.2 are of revision 0x02. They are written
+from the layout of the ECO on the routed database of release 1.1, not from
+a new layout, and the views of release 1.1 remain those of revision 0x01.
+The figures in these notes are those of release 1.1 until the run record of
+release 1.2 gives its own.
 
 Sign-off state
 --------------
