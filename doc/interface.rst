@@ -767,15 +767,16 @@ data is ignored, and every such write gives OKAY, with or without strobes.
      - none
      - nothing
 
-A field of EST_DISCARDS whose strobe is not set keeps its count. The clear
-takes effect at the core_clk edge at which the register file performs the
-write, which comes after the write address and data have both been accepted
-and before s_axi_bvalid rises. Events counted at earlier edges are cleared,
-and events at later edges count from 0. An event of the same counter or
-field in the cycle of the clear, counted at the same edge, counts after the
-clear, so the counter or field reads 1, also a field that stood at 255
-(Concurrent requests). That cycle cannot be chosen from the ports, because
-the time from an accepted address to its response is not fixed.
+A field of EST_DISCARDS whose strobe is not set counts on as usual. The
+clear takes effect at the core_clk edge at which the register file performs
+the write. That edge comes after the write address and data have both been
+accepted and before s_axi_bvalid rises. Events counted at earlier edges are
+cleared, and events at later edges count on from the cleared value. An event
+of the same counter or field in the cycle of the clear, which is counted at
+the same edge, counts after the clear, so the counter or field reads 1, also
+a field that stood at 255 (Concurrent requests). That cycle cannot be chosen
+from the ports, because the time from an accepted address to its response is
+not fixed.
 
 COEF a,k (0x100 + 0x20 a + 4 k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
