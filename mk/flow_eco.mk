@@ -45,6 +45,8 @@ $(ECO_DIR)/layout.odb: $(ECO_DIR)/layout.key $(ECO_DIR)/patch.odb
 	  SETUP_ARGS="$(PNR_SETUP_ARGS)" EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" HOLD_AIM_ARGS="$(PNR_HOLD_AIM_ARGS)" \
 	  $(PNR_RUN) eco/layout.tcl > $(ECO_DIR)/layout.log 2>&1 || { tail -30 $(ECO_DIR)/layout.log; exit 1; }
 	@head -3 $(ECO_DIR)/layout_timing.rpt
+	$(PYTHON_EXE) scripts/eco_changes.py --patch $(ECO_DIR)/patch.csv --layout $(ECO_DIR)/layout_changes.csv \
+	  --config signoff/$(FLOW_TOP)_eco.toml --out $(ECO_DIR)/changes.txt
 
 eco-timing: $(ECO_DIR)/timing_func.rpt $(ECO_DIR)/timing_shift.rpt
 
