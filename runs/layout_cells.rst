@@ -578,4 +578,6 @@ Of the third attempt:
   BUFx16f.
 * The largest tree of design repair that is left, 17 buffers under an
   INVx2 of synthesis that drives 405 loads over 252 um (``_010972_``), was
-  not looked into.
+  not looked into here. It is the core_clk domain's synchronous reset, traced
+  in Review of the release 1.1 layout (run record), which also measures the
+  causes of the higher SLVT share and clock pin slew.
