@@ -6,7 +6,7 @@ work started. Each finding below has a failing case worked through the plan,
 and the fix now in the Specification, or the reason for none. A second review
 of the plan followed, and its cases are in the second table. The plan's area
 recovery for release 1.1 was reviewed in the same way, and its cases are in
-the third table. The last column names the test or run that covers the case. Bench runs are named by their
+the third table, as was the functional ECO of release 1.2 in the fourth. The last column names the test or run that covers the case. Bench runs are named by their
 plusargs.
 
 First review
@@ -281,3 +281,79 @@ review read the plan of that change against the released design.
      - The SRAMs take about 28% of a 30,000 um2 core, not half.
      - Plan corrected.
      - floorplan of release 1.1 (Release 1.1, run record)
+
+Release 1.2: functional ECO
+---------------------------
+
+EST_UPDATES and EST_DISCARDS become clearable by a write, and the ID revision
+becomes 0x02, by an ECO on the routed database of release 1.1
+(Specification, Release 1.2). The review read the plan of that change
+against the released design and its build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - E1
+     - high
+     - The plan took the clear from the register file's registered write
+       select, but write_select_q[12] and [13] are constant 0 in release 1.1
+       (both registers are read-only), so synthesis removed them. Resynthesis
+       of the patched RTL brings two new flops: added, they are new clock
+       sinks and unscanned flops; left out, equivalence with the resynthesized
+       netlist finds two unmatched registers.
+     - No register is added. The clear is decoded from registers that exist
+       (the access edge, select_q, req_write held at the access edge and the
+       byte strobes), and error_q gets its own mask of the registers that
+       refuse a write. The resynthesized patched RTL has the same 9,835
+       registers, by name, as release 1.1.
+     - * make eco-equivalence (final ECO netlist against the patched RTL)
+       * sign-off equiv, rtl and frozen (clock tree, placement) on the ECO
+         layout (signoff/wasaga_iqc_eco.toml)
+       * scan shift simulation through every chain of the ECO netlist
+   * - E2
+     - low
+     - Copying the changed registers' cones whole adds about 340 cells and
+       removes about 275, over the plan's 300, so a correct run would be read
+       as a wrong cone selection.
+     - The patch is made at the register inputs with the cones kept: 101
+       gates at 66 register inputs, none removed. The goals are derived from
+       the patch before the run (cells added 101 to 150, none removed, moved
+       or resized, 187 to 236 nets routed again).
+     - * goals and frozen of the ECO's sign-off configuration
+       * make eco-layout, which writes the changes beside the goals
+   * - E3
+     - low
+     - The clear nets fan out to 64 register inputs, and the inserted gates
+       come without design repair; setup and hold repair alone would leave
+       slew and capacitance misses.
+     - Design repair runs on the new nets before setup and hold repair, with
+       every start cell and every net that reaches no patch cell held.
+     - * sign-off electrical on the ECO layout
+   * - E4
+     - low
+     - The concurrent-request row "a read held with a write of one address
+       returns the written value" is false for the two registers, whose
+       written data is ignored.
+     - New row: the write is performed first, so the read returns the
+       cleared value, 0, or 1 after an event in the cycle of the clear
+       (Interface, Concurrent requests).
+     - * patched top-level testbench (make eco-bench), and its failure on
+         the release 1.1 RTL (make eco-bench-base)
+   * - E5
+     - low
+     - A clear in the cycle of a count cannot be placed from the ports, since
+       the time from address to response is not fixed. The control unit
+       bench still expects SLVERR on writes to 0x038 and 0x03C.
+     - Assertions in the patched RTL (an event with a clear gives 1 in the
+       next cycle, a clear alone gives 0), a unit bench of the estimation
+       control that drives an event and a clear in one cycle, and the
+       control unit bench patched.
+     - * the assertions in every run of the patched RTL
+       * make eco-unit-estimation-control, with a bad copy refused
+       * make eco-unit-control

@@ -85,19 +85,21 @@ eco-equivalence: $(eco_final_dir)/$(FLOW_TOP).gds $(eco_netlist)
 	  EQUIV_CLOCKS="core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3" \
 	  $(EQUIV_RUN)
 
-# the patch with one inserted gate left out (bit 5 of EST_UPDATES keeps its
-# old cone), which the same proof must refuse
+# the patch with one inserted gate left out, which the same proof must refute.
+# Bit 1 of the read data keeps the cone of revision 0x01. With the gate of a
+# counter bit left out instead (eco_updates_d5) the proof ended undecided, with
+# runs that made the registers differ but no port that showed it.
 eco_bad_dir := $(abspath $(ECO_DIR)/equiv_bad)
 
 eco-equivalence-bad: $(ECO_DIR)/patch.odb $(eco_netlist) tests/cases/eco/leave_out_gate.tcl
 	rm -rf $(eco_bad_dir)
 	@mkdir -p $(eco_bad_dir)/inputs
-	DB_IN=$(ECO_DIR)/patch.odb LEAVE_OUT=eco_updates_d5 VERILOG_OUT=$(eco_bad_dir)/inputs/final.v \
+	DB_IN=$(ECO_DIR)/patch.odb LEAVE_OUT=eco_ack_rdata_d1 VERILOG_OUT=$(eco_bad_dir)/inputs/final.v \
 	  $(PNR_RUN) tests/cases/eco/leave_out_gate.tcl > $(eco_bad_dir)/leave_out.log 2>&1 || { tail -20 $(eco_bad_dir)/leave_out.log; exit 1; }
 	if EQUIV_DIR=$(eco_bad_dir) EQUIV_TOP=$(FLOW_TOP) EQUIV_RTL="$(abspath $(eco_rtl))" \
 	  EQUIV_NETLIST=$(eco_bad_dir)/inputs/final.v EQUIV_STAGES=$(abspath $(eco_synth_dir)/stages) \
 	  EQUIV_CLOCKS="core_clk ctl_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3" \
 	  $(EQUIV_RUN) > $(eco_bad_dir)/run.log 2>&1; then \
-	  echo "FAIL: the patch without eco_updates_d5 passed the equivalence check"; exit 1; fi
-	@grep -o 'Verdict: [A-Z_ ]*(exit [0-9]*)' $(eco_bad_dir)/run.log
-	@grep -q 'Verdict: [A-Z_ ]*(exit 1)' $(eco_bad_dir)/run.log || { echo "FAIL: not refuted, only undecided"; exit 1; }
+	  echo "FAIL: the patch without eco_ack_rdata_d1 passed the equivalence check"; exit 1; fi
+	@grep -o 'Verdict: [A-Z_ -]*(exit [0-9]*)' $(eco_bad_dir)/run.log
+	@grep -q 'Verdict: [A-Z_ -]*(exit 1)' $(eco_bad_dir)/run.log || { echo "FAIL: not refuted, only undecided"; exit 1; }

@@ -38,7 +38,8 @@ listed that miss in ``signoff/pending``. Its figures stand in the column
 "1.1 first cut" of the table below. A third attempt on the cells that the
 layout adds (Cells that the layout adds, run record, Third attempt) changed
 three steps of the flow and nothing else: setup repair after the tree sizes
-cells and adds no buffers, hold repair may take the kit's hold cells, and the
+cells and skips its buffering step (it still added 195 buffers, Review of
+the release 1.1 layout), hold repair may take the kit's hold cells, and the
 scan enable tree puts up to 128 pins under each leaf. The RTL, synthesis,
 constraints, outline and margins are those of the first cut.
 
@@ -266,7 +267,8 @@ repair, 549 clock tree buffers, 395 hold buffers, 188 setup repair buffers,
 The third attempt moved other figures within their targets: setup at SS
 fell from +39.1 to +36.3 ps, hold at FF from +7.7 to +6.6 ps, the worst clock
 pin slew rose from 48.5 to 52.0 ps (limit 60 ps) and the SLVT share from
-4.8% to 9.3% (limit 28%), whose causes were not measured, and the lane
+4.8% to 9.3% (limit 28%), whose causes were measured later (Review of the
+release 1.1 layout), and the lane
 spread fell from 42.5 to 1.7 ps: the shift-mode ECO round now puts one hold
 buffer on each of the 36 lane inputs, where it put two on rx_data1[7]'s
 falling-edge path.

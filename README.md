@@ -47,7 +47,7 @@ at T = 3 and T = 6 and on the solver's unit bench at T = 3 to 6; the
 measurement of the layout's hold and repair buffers and their fixes (scan
 chains stitched along the clock tree, a scan enable tree, repair on the
 legal placement, ECO rounds on extracted wires, setup repair that sizes
-cells and adds no buffers, hold repair with the kit's hold cells); no cell
+cells and skips buffering, hold repair with the kit's hold cells); no cell
 left without a load; the upper clock tree sized for slew; the new outline;
 the cells target; the equivalence of the final routed netlist with the RTL
 in `make signoff`; and the design review of the change (A1 to A6 in
