@@ -32,3 +32,14 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/sources.key design.json
 	  json.dump(d, open(src + "/design.json.new", "w"), indent=2)' $(ECO_SRC)
 	mv $(ECO_SRC)/design.json.new $@
 
+
+# the estimator's loop bench on the patched units, with the clears tied off
+.PHONY: eco-unit-estimator signoff-eco-function
+
+eco-unit-estimator: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory unit-estimator-loop ESTIMATOR_BUILD=$(ECO_DIR)/estimator \
+	  ESTIMATOR_RTL="$(addprefix $(ECO_SRC)/,$(ESTIMATOR_RTL))" ESTIMATOR_UNIT=$(ECO_SRC)/tests/unit/estimator
+
+# lock, design and bench of the ECO's sign-off configuration, in a folder of their own
+signoff-eco-function: $(ECO_SRC)/design.json
+	signoff run signoff/wasaga_iqc_eco.toml --only lock,design,bench -j 4 --out build/signoff/eco_function
