@@ -14,3 +14,18 @@ wasaga_iqc,setup_slack_ns,0.036344
 wasaga_iqc,synth_cells,52317
 wasaga_iqc,timed_endpoints,41161
 wasaga_iqc,wire_length_um,341738
+wasaga_iqc_eco,bench_corrector_msps,1124.99
+wasaga_iqc_eco,bench_update_cycles,6619
+wasaga_iqc_eco,cell_area_um2,8660.26
+wasaga_iqc_eco,core_area_um2,30200.2
+wasaga_iqc_eco,die_area_um2,31749.9
+wasaga_iqc_eco,excepted_endpoints,728
+wasaga_iqc_eco,exceptions,14
+wasaga_iqc_eco,hold_slack_ns,0.006643
+wasaga_iqc_eco,max_delays_ns,0.8889
+wasaga_iqc_eco,period_ns,0.8889
+wasaga_iqc_eco,power_mw,103.571
+wasaga_iqc_eco,setup_slack_ns,0.036344
+wasaga_iqc_eco,synth_cells,52567
+wasaga_iqc_eco,timed_endpoints,41161
+wasaga_iqc_eco,wire_length_um,342592
