@@ -1,4 +1,4 @@
-CHECKS_DIR        := build/checks
+CHECKS_DIR        ?= build/checks
 CHECKS_THREADS    := 2
 CHECKS_DEF        ?= build/flow/final/wasaga_iqc.def
 CHECKS_CORNERS    ?= SS TT FF

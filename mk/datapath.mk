@@ -1,12 +1,13 @@
-DATAPATH_BUILD := build/datapath
+DATAPATH_BUILD ?= build/datapath
 DATAPATH_TAPS := 3 4 5 6
 DATAPATH_SEEDS := 1 2 3
 DATAPATH_THREADS ?= 1
-DATAPATH_UNIT := tests/unit/datapath
+DATAPATH_UNIT ?= tests/unit/datapath
+DATAPATH_RTL ?= rtl
 
 DATAPATH_CORRECTOR := rtl/wiq_corrector_csa.sv rtl/wiq_corrector_product.sv rtl/wiq_corrector_register.sv rtl/wiq_corrector.sv
 DATAPATH_LANE := rtl/wiq_sync.sv rtl/wiq_reset_sync.sv rtl/wiq_lane_capture.sv rtl/wiq_lane_fifo.sv rtl/wiq_lane.sv
-DATAPATH_TOP := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+DATAPATH_TOP := $(sort $(wildcard $(DATAPATH_RTL)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(DATAPATH_RTL)/*.sv))) \
                 tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
 
 .PHONY: unit-datapath unit-datapath-corrector unit-datapath-lane unit-datapath-scheduler unit-datapath-random-start latency latency-late lint-datapath
@@ -79,13 +80,13 @@ LATENCY_LATE := $(DATAPATH_BUILD)/late_output
 
 latency-late:
 	@mkdir -p $(LATENCY_LATE)
-	sed -f tests/cases/latency/output_register_late.sed rtl/wiq_corrector.sv > $(LATENCY_LATE)/wiq_corrector.sv
-	! cmp -s rtl/wiq_corrector.sv $(LATENCY_LATE)/wiq_corrector.sv
+	sed -f tests/cases/latency/output_register_late.sed $(DATAPATH_RTL)/wiq_corrector.sv > $(LATENCY_LATE)/wiq_corrector.sv
+	! cmp -s $(DATAPATH_RTL)/wiq_corrector.sv $(LATENCY_LATE)/wiq_corrector.sv
 	test $$(grep -c 'late_' $(LATENCY_LATE)/wiq_corrector.sv) -eq 9
-	@line=$$(grep -n 'assert property (read_gives_output);' rtl/wasaga_iqc.sv | cut -d: -f1); \
-	test -n "$$line" || { echo "FAIL: no latency assertion in rtl/wasaga_iqc.sv"; exit 1; }; \
+	@line=$$(grep -n 'assert property (read_gives_output);' $(DATAPATH_RTL)/wasaga_iqc.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "FAIL: no latency assertion in $(DATAPATH_RTL)/wasaga_iqc.sv"; exit 1; }; \
 	if $(SIM_RUN) $(SIM_THREADS_FLAG) $(DATAPATH_THREADS) $(SIM_TOP_FLAG) latency_tb $(SIM_SEED_FLAG) 1 \
-	     $(patsubst rtl/wiq_corrector.sv,$(LATENCY_LATE)/wiq_corrector.sv,$(DATAPATH_TOP)) $(DATAPATH_UNIT)/latency_tb.sv \
+	     $(patsubst $(DATAPATH_RTL)/wiq_corrector.sv,$(LATENCY_LATE)/wiq_corrector.sv,$(DATAPATH_TOP)) $(DATAPATH_UNIT)/latency_tb.sv \
 	     > $(LATENCY_LATE)/latency.log 2>&1; then \
 	  echo "FAIL: the run with a late output register passed"; exit 1; \
 	fi; \

@@ -1,4 +1,4 @@
-GRID_DIR      := build/grid_trial
+GRID_DIR      ?= build/grid_trial
 grid_threads  := 4
 grid_platform := $(FLOW_HOME)/platforms/asap7
 grid_tech     := $(grid_platform)/lef/asap7_tech_1x_201209.lef
@@ -6,8 +6,8 @@ grid_cases    := tests/cases/grid_trial
 
 # the abstract as written and as handed off, with its m7 blockage opened
 # round the supply pins (make views)
-grid_present := $(FLOW_DIR)/views_work/$(FLOW_TOP)_written.lef
-grid_opened  := $(FLOW_DIR)/views/$(FLOW_TOP).lef
+grid_present ?= $(FLOW_DIR)/views_work/$(FLOW_TOP)_written.lef
+grid_opened  ?= $(FLOW_DIR)/views/$(FLOW_TOP).lef
 
 .PHONY: grid-trial grid-trial-bad
 

@@ -1,10 +1,13 @@
-views_dir      := $(FLOW_DIR)/views
+views_dir      ?= $(FLOW_DIR)/views
 views_threads  := 4
 views_platform := $(FLOW_HOME)/platforms/asap7
-views_work     := $(FLOW_DIR)/views_work
+views_work     ?= $(FLOW_DIR)/views_work
 
-handoff_odb := $(handoff_dir)/$(FLOW_TOP).odb
-handoff_def := $(handoff_dir)/$(FLOW_TOP).def
+# the layout that the views are written from. Point this one at another
+# layout, never handoff_dir, which make handoff fills with the release files.
+views_layout ?= $(handoff_dir)
+handoff_odb  := $(views_layout)/$(FLOW_TOP).odb
+handoff_def  := $(views_layout)/$(FLOW_TOP).def
 
 view_lef     := $(views_dir)/$(FLOW_TOP).lef
 view_libs    := $(views_dir)/$(FLOW_TOP)_SS.lib $(views_dir)/$(FLOW_TOP)_FF.lib
@@ -95,7 +98,7 @@ $(view_sdcs): $(views_dir)/%: $(handoff_sdc_views)/%
 	cp $< $@.new && mv -f $@.new $@
 
 # copies of the netlist and the stream
-$(view_netlist) $(view_gds): $(views_dir)/%: $(handoff_dir)/%
+$(view_netlist) $(view_gds): $(views_dir)/%: $(views_layout)/%
 	@mkdir -p $(@D)
 	cp $< $@.new && mv -f $@.new $@
 
