@@ -26,11 +26,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off from a clean checkout: the layout to GDS with its ECO,
-# the sign-off command, the project's own scripts and the hand-off views,
-# each run whatever the one before it gave
-SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final own-checks check-views check-handoff-sdc check-model-arcs grid-trial \
-                 unit-cells worst-paths
+# the whole sign-off from a clean checkout, each step run whatever the one
+# before it gave. The release 1.1 layout is built to GDS and judged by the
+# sign-off command with its own configuration. The functional ECO of release
+# 1.2 is then made on that database and judged by its own configuration, and
+# the project's scripts and the hand-off views run on the ECO layout. The
+# release 1.1 views are no longer handed off, so only their abstract is
+# written, for the pin comparison.
+SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final unit-cells worst-paths \
+                 signoff-eco-full eco-equivalence eco-scan-shift eco-own-checks \
+                 eco-check-views eco-check-handoff-sdc eco-check-model-arcs eco-grid-trial eco-lef-pins
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -40,11 +45,13 @@ signoff:
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# a release: the whole sign-off, then the release bars on the same build
+# a release: the whole sign-off, then the release bars of both configurations
+# on the same build
 .PHONY: release
 release:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory signoff-release || failed="$$failed signoff-release"; \
+	$(MAKE) --no-print-directory signoff-eco-release || failed="$$failed signoff-eco-release"; \
 	echo "make release failed:$${failed:- none}"; \
 	test -z "$$failed"
