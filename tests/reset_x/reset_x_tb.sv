@@ -87,9 +87,11 @@ module reset_x_tb;
     end
   end
 
-  logic [21:0] control;
+  // scan_out is left out: in the functional mode a stitched netlist drives it
+  // from the last flop of each chain, which may be a data flop without reset
+  logic [9:0] control;
   assign control = {out_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
-                    s_axi_bresp, s_axi_rresp, scan_out};
+                    s_axi_bresp, s_axi_rresp};
 
   // both resets for their minimum lengths from an unknown start, then watch the control outputs
   int unknown;
@@ -115,9 +117,9 @@ module reset_x_tb;
       if ($isunknown(control)) begin
         unknown++;
         if (unknown <= 8) begin
-          $display("unknown control output at %0.2f ns: out_valid %b awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b scan_out %b",
+          $display("unknown control output at %0.2f ns: out_valid %b awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b",
                    $realtime, out_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
-                   s_axi_bresp, s_axi_rresp, scan_out);
+                   s_axi_bresp, s_axi_rresp);
         end
       end
     end
