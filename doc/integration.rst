@@ -154,8 +154,11 @@ Port budgets
 
 Every input is driven by BUFx4_ASAP7_75t_L and every output is loaded with
 10 fF. Budgets on core_clk and ctl_clk count from the mean clock arrival at
-the block's registers. The hand-off SDC names, for each clock, the register
-clock pin at that mean on the routed layout as the budget's reference pin.
+the block's registers. The hand-off SDC of each corner names, for each
+clock, the register clock pin that sign-off takes at that mean on the routed
+layout as the budget's reference pin. The register nearest the mean differs
+between SS and FF, and no one register came within 1 ps of both on the
+layout of release 1.2, so the constraints are handed off for each corner.
 Lane budgets count from the lane's forwarded clock at its pin.
 
 .. list-table:: Functional mode (func)
@@ -464,11 +467,13 @@ and the DEF. Every view below comes from the release run.
      - SS, FF
      - the extracted parasitics; the kit has one set of extraction rules, so
        both hold the same values
-   * - ``wasaga_iqc_func.sdc``, ``wasaga_iqc_shift.sdc``
+   * - ``wasaga_iqc_func_SS.sdc``, ``wasaga_iqc_func_FF.sdc``,
+       ``wasaga_iqc_shift_SS.sdc``, ``wasaga_iqc_shift_FF.sdc``
      - func, shift
-     - all
-     - the constraints of each mode, standing alone, with the reason above
-       every exception, case analysis and port budget group
+     - SS, FF
+     - the constraints of each mode at each corner, standing alone, with the
+       reason above every exception, case analysis and port budget group;
+       they differ only in the reference pins
    * - ``wasaga_iqc_func_layout.sdc``, ``wasaga_iqc_shift_layout.sdc``
      - func, shift
      - all

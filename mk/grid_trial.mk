@@ -42,9 +42,10 @@ define grid_expect_refusal
 	fi
 endef
 
-# an edited copy of the opened abstract, which must differ from it
+# an edited copy of the opened abstract, which must differ from it; the edits
+# find their strap in the abstract, so they follow a new layout
 define grid_edit
-	mkdir -p $(GRID_DIR)/$(1) && sed -f $(grid_cases)/$(2) $(grid_opened) > $(GRID_DIR)/$(1)/$(FLOW_TOP).lef && \
+	mkdir -p $(GRID_DIR)/$(1) && awk -f $(grid_cases)/$(2) $(grid_opened) > $(GRID_DIR)/$(1)/$(FLOW_TOP).lef && \
 	! cmp -s $(grid_opened) $(GRID_DIR)/$(1)/$(FLOW_TOP).lef
 endef
 
@@ -52,17 +53,18 @@ grid-trial-bad: $(grid_opened)
 	@failed=0; \
 	$(call grid_trial_run,$(grid_present),kept); \
 	$(call grid_expect_refusal,kept,FAIL blockage: [0-9]* shapes on the block.s M7 blockage); \
-	if $(call grid_edit,moved,pin_moved.sed); then \
+	if $(call grid_edit,moved,pin_moved.awk); then \
 	  $(call grid_trial_run,$(GRID_DIR)/moved/$(FLOW_TOP).lef,moved); \
 	  $(call grid_expect_refusal,moved,FAIL blockage: [0-9]* shapes on the block.s M7 blockage); \
 	else echo "FAIL moved: the edit changed nothing"; failed=1; fi; \
-	if $(call grid_edit,short,pin_short.sed); then \
+	if $(call grid_edit,short,pin_short.awk); then \
 	  $(call grid_trial_run,$(GRID_DIR)/short/$(FLOW_TOP).lef,short); \
 	  $(call grid_expect_refusal,short,FAIL unreached: VSS pin); \
 	else echo "FAIL short: the edit changed nothing"; failed=1; fi; \
 	mkdir -p $(GRID_DIR)/wire; \
+	awk -f $(grid_cases)/wire_in_opening.awk $(grid_present) > $(GRID_DIR)/wire/wire_in_opening.def || failed=1; \
 	if $(PYTHON_EXE) scripts/open_supply_pins.py --lef $(grid_present) --macro $(FLOW_TOP) --tech $(grid_tech) \
-	     --layer M7 --block-def $(grid_cases)/wire_in_opening.def --out $(GRID_DIR)/wire/$(FLOW_TOP).lef \
+	     --layer M7 --block-def $(GRID_DIR)/wire/wire_in_opening.def --out $(GRID_DIR)/wire/$(FLOW_TOP).lef \
 	     > $(GRID_DIR)/wire/openings.log 2>&1; then \
 	  echo "FAIL wire: the openings were written over another net's wire"; failed=1; \
 	elif ! grep -q 'wire_beside_vdd .* lies in an opening of VDD' $(GRID_DIR)/wire/openings.log; then \

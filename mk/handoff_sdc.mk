@@ -2,23 +2,22 @@ HANDOFF_SDC_DIR     ?= build/handoff_sdc
 HANDOFF_SDC_SPEF    ?= build/signoff/full/parasitics
 HANDOFF_SDC_SEQUENTIAL ?= $(checks_lib_dir)
 HANDOFF_SDC_THREADS ?= 4
-# one reference pin a clock serves both corners, where the mean arrival is
-# taken at each; the best such pin lies within 0.6 ps of each corner's own
+# each corner's constraints name the pin that the corner took, so the
+# comparison differs only by the timer's rounding. One pin for both corners
+# served within 0.6 ps on the layout of release 1.1, but the best one lay
+# 1.45 ps off on the ECO layout of release 1.2, so the hand-off has a file for
+# each corner.
 HANDOFF_SDC_TOLERANCE_PS ?= 1.0
 
 handoff_sdc_views   := $(HANDOFF_SDC_DIR)/views
-handoff_sdc_corners := $(HANDOFF_SDC_DIR)/corners
 handoff_sdc_work    := $(HANDOFF_SDC_DIR)/work
 handoff_sdc_layout  ?= $(handoff_dir)/$(FLOW_TOP).def
 handoff_sdc_runs    := func_SS func_FF shift_SS shift_FF
-handoff_sdcs        := $(handoff_sdc_views)/$(FLOW_TOP)_func.sdc $(handoff_sdc_views)/$(FLOW_TOP)_shift.sdc
-handoff_corner_sdcs := $(foreach run,$(handoff_sdc_runs),$(handoff_sdc_corners)/$(FLOW_TOP)_$(run).sdc)
+handoff_sdcs        := $(foreach run,$(handoff_sdc_runs),$(handoff_sdc_views)/$(FLOW_TOP)_$(run).sdc)
 
-.PHONY: handoff-sdc handoff-sdc-corners check-handoff-sdc check-handoff-sdc-corners test-check-handoff-sdc test-handoff-sdc
+.PHONY: handoff-sdc check-handoff-sdc test-check-handoff-sdc test-handoff-sdc
 
 handoff-sdc: $(handoff_sdcs)
-
-handoff-sdc-corners: $(handoff_corner_sdcs)
 
 # one timer session a mode and corner, read as at sign-off; a stem such as
 # func_SS names both
@@ -48,23 +47,14 @@ handoff_sdc_pins = --corner $(2) $(handoff_sdc_work)/source_$(1)_$(2).sdc $(hand
 $(handoff_sdc_work)/source_%.tsv: $(handoff_sdc_inputs) constraints/$(FLOW_TOP)_func.sdc constraints/$(FLOW_TOP)_shift.sdc
 	$(call handoff_sdc_session,constraints/$(FLOW_TOP)_$(handoff_sdc_mode).sdc,$(handoff_sdc_choice))
 
-# each mode's constraints, with the pins that serve both corners best
-$(handoff_sdc_views)/$(FLOW_TOP)_%.sdc: constraints/$(FLOW_TOP)_%.sdc $(handoff_sdc_work)/source_%_SS.tsv \
-                                         $(handoff_sdc_work)/source_%_FF.tsv scripts/handoff_sdc.py scripts/check_views.py
-	$(PYTHON_EXE) scripts/handoff_sdc.py --source $< --mode $* --out $@ \
-	  $(call handoff_sdc_pins,$*,SS) $(call handoff_sdc_pins,$*,FF)
-
 # each mode and corner with the pins that the corner took
-$(handoff_sdc_corners)/$(FLOW_TOP)_%.sdc: $(foreach run,$(handoff_sdc_runs),$(handoff_sdc_work)/source_$(run).tsv) \
-                                           scripts/handoff_sdc.py scripts/check_views.py
+$(handoff_sdc_views)/$(FLOW_TOP)_%.sdc: $(handoff_sdc_work)/source_%.tsv constraints/$(FLOW_TOP)_func.sdc \
+                                         constraints/$(FLOW_TOP)_shift.sdc scripts/handoff_sdc.py scripts/check_views.py
 	$(PYTHON_EXE) scripts/handoff_sdc.py --source constraints/$(FLOW_TOP)_$(handoff_sdc_mode).sdc \
 	  --mode $(handoff_sdc_mode) --out $@ $(call handoff_sdc_pins,$(handoff_sdc_mode),$(handoff_sdc_corner))
 
-$(handoff_sdc_work)/handoff_%.tsv: $(handoff_sdc_inputs) $(handoff_sdcs)
-	$(call handoff_sdc_session,$(handoff_sdc_views)/$(FLOW_TOP)_$(handoff_sdc_mode).sdc)
-
-$(handoff_sdc_work)/corner_%.tsv: $(handoff_sdc_inputs) $(handoff_sdc_corners)/$(FLOW_TOP)_%.sdc
-	$(call handoff_sdc_session,$(handoff_sdc_corners)/$(FLOW_TOP)_$*.sdc)
+$(handoff_sdc_work)/handoff_%.tsv: $(handoff_sdc_inputs) $(handoff_sdc_views)/$(FLOW_TOP)_%.sdc
+	$(call handoff_sdc_session,$(handoff_sdc_views)/$(FLOW_TOP)_$*.sdc)
 
 handoff_sdc_compare = $(PYTHON_EXE) scripts/compare_sdc_timing.py --tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
   $(foreach run,$(handoff_sdc_runs),--run $(run) $(handoff_sdc_work)/source_$(run).tsv $(handoff_sdc_work)/$(1)_$(run).tsv)
@@ -76,14 +66,11 @@ check-handoff-sdc:
 	$(MAKE) --no-print-directory -j 4 $(handoff_sdc_timings)
 	$(call handoff_sdc_compare,handoff)
 
-check-handoff-sdc-corners: $(foreach run,$(handoff_sdc_runs),$(handoff_sdc_work)/source_$(run).tsv $(handoff_sdc_work)/corner_$(run).tsv)
-	$(call handoff_sdc_compare,corner)
-
 # the comparison must see a dropped exception and a budget 2 ps longer,
 # here in a copy of the constraints that match the source at func SS
 handoff_sdc_bad := $(handoff_sdc_work)/bad/$(FLOW_TOP)_func_SS.sdc
 
-$(handoff_sdc_bad): $(handoff_sdc_corners)/$(FLOW_TOP)_func_SS.sdc
+$(handoff_sdc_bad): $(handoff_sdc_views)/$(FLOW_TOP)_func_SS.sdc
 	@mkdir -p $(@D)
 	sed -e '/^set_max_delay 888.9 -ignore_clock_latency -from \[get_ports {core_rst_n ctl_rst_n}\]$$/d' \
 	  -e 's/-max 400 \[get_ports {tx_data\* tx_valid}\]$$/-max 402 [get_ports {tx_data* tx_valid}]/' $< > $@.new

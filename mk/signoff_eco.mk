@@ -80,3 +80,20 @@ eco-lef-pins-bad: tests/cases/lef_pins/out_valid_moved.sed
 	grep -m 1 '^FAIL pin out_valid: shapes' $(eco_pins_bad)/compare.log \
 	  || { echo "FAIL: refused for another reason"; cat $(eco_pins_bad)/compare.log; exit 1; }; \
 	tail -n 1 $(eco_pins_bad)/compare.log
+
+# the bad inputs of the views checks, on the ECO's views
+.PHONY: eco-test-views eco-test-check-handoff-sdc eco-test-handoff-sdc
+
+eco-test-views:
+	$(MAKE) --no-print-directory test-views $(eco_views_vars)
+
+eco-test-check-handoff-sdc:
+	$(MAKE) --no-print-directory test-check-handoff-sdc $(eco_views_vars)
+
+eco-test-handoff-sdc:
+	$(MAKE) --no-print-directory test-handoff-sdc $(eco_views_vars)
+
+.PHONY: eco-grid-trial-bad
+
+eco-grid-trial-bad:
+	$(MAKE) --no-print-directory grid-trial-bad $(eco_views_vars)

@@ -13,7 +13,7 @@ view_lef     := $(views_dir)/$(FLOW_TOP).lef
 view_libs    := $(views_dir)/$(FLOW_TOP)_SS.lib $(views_dir)/$(FLOW_TOP)_FF.lib
 view_shift_libs := $(views_dir)/$(FLOW_TOP)_shift_SS.lib $(views_dir)/$(FLOW_TOP)_shift_FF.lib
 view_spefs   := $(views_dir)/$(FLOW_TOP)_SS.spef $(views_dir)/$(FLOW_TOP)_FF.spef
-view_sdcs    := $(views_dir)/$(FLOW_TOP)_func.sdc $(views_dir)/$(FLOW_TOP)_shift.sdc
+view_sdcs    := $(foreach run,func_SS func_FF shift_SS shift_FF,$(views_dir)/$(FLOW_TOP)_$(run).sdc)
 view_written := $(views_dir)/$(FLOW_TOP)_func_layout.sdc $(views_dir)/$(FLOW_TOP)_shift_layout.sdc
 view_netlist := $(views_dir)/$(FLOW_TOP).v
 view_gds     := $(views_dir)/$(FLOW_TOP).gds
@@ -92,7 +92,7 @@ $(views_dir)/$(FLOW_TOP)_%_layout.sdc: $(handoff_odb) constraints/$(FLOW_TOP)_%.
 	  $(PNR_RUN) flow/views_sdc.tcl > $(views_work)/sdc_$*.log 2>&1 || { tail -20 $(views_work)/sdc_$*.log; exit 1; }
 	mv -f $(views_work)/$(@F) $@
 
-# each mode's constraints, written without the project's procedures
+# each mode's constraints at each corner, written without the project's procedures
 $(view_sdcs): $(views_dir)/%: $(handoff_sdc_views)/%
 	@mkdir -p $(@D)
 	cp $< $@.new && mv -f $@.new $@

@@ -313,14 +313,13 @@ def main():
         "gds": views / f"{top}.gds",
         "lef": views / f"{top}.lef",
         "pins": views / f"{top}_pins.csv",
-        "func sdc": views / f"{top}_func.sdc",
-        "shift sdc": views / f"{top}_shift.sdc",
         "func layout sdc": views / f"{top}_func_layout.sdc",
         "shift layout sdc": views / f"{top}_shift_layout.sdc",
     }
     for corner in CORNERS:
         for mode, prefix in MODELS.items():
             expected[f"{prefix}{corner} liberty"] = views / f"{top}_{prefix.replace(' ', '_')}{corner}.lib"
+            expected[f"{mode} {corner} sdc"] = views / f"{top}_{mode}_{corner}.sdc"
         expected[f"{corner} spef"] = views / f"{top}_{corner}.spef"
     for label, path in list(expected.items()) + [("def", args.layout)]:
         if not failures.check(path.is_file() and path.stat().st_size > 0, f"{label}: {path} is missing or empty"):
@@ -401,10 +400,11 @@ def main():
 
     # constraints
     for mode in ("func", "shift"):
-        text = expected[f"{mode} sdc"].read_text()
-        failures.check("create_clock" in text, f"{mode} sdc: no clock is created")
-        for problem in sdc_problems(text):
-            failures.check(False, f"{mode} sdc: {problem}")
+        for corner in CORNERS:
+            text = expected[f"{mode} {corner} sdc"].read_text()
+            failures.check("create_clock" in text, f"{mode} {corner} sdc: no clock is created")
+            for problem in sdc_problems(text):
+                failures.check(False, f"{mode} {corner} sdc: {problem}")
         text = expected[f"{mode} layout sdc"].read_text()
         failures.check("create_clock" in text, f"{mode} layout sdc: no clock is created")
         failures.check(re.search(r"^\s*source\b", text, re.M) is None, f"{mode} layout sdc: it still sources a file")

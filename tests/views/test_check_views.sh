@@ -89,8 +89,8 @@ copy_views spef_port "${top}_FF.spef"
 grep -v '^\*P tx_valid I' "$views/${top}_FF.spef" > "$work/spef_port/${top}_FF.spef"
 expect_refusal spef_port "FF spef: 1 ports without a net"
 
-copy_views sdc_missing "${top}_shift.sdc"
-expect_refusal sdc_missing "shift sdc"
+copy_views sdc_missing "${top}_shift_FF.sdc"
+expect_refusal sdc_missing "shift FF sdc"
 
 copy_views layout_source "${top}_func_layout.sdc"
 cp "constraints/${top}_func.sdc" "$work/layout_source/${top}_func_layout.sdc"

@@ -9,9 +9,9 @@ top=wasaga_iqc
 failed=0
 mkdir -p "$work"
 
-for mode in func shift; do
-  if [ ! -s "$constraints/${top}_$mode.sdc" ]; then
-    echo "FAIL no $constraints/${top}_$mode.sdc"
+for run in func_SS func_FF shift_SS shift_FF; do
+  if [ ! -s "$constraints/${top}_$run.sdc" ]; then
+    echo "FAIL no $constraints/${top}_$run.sdc"
     echo "hand-off sdc test: FAIL"
     exit 1
   fi
@@ -25,8 +25,8 @@ copy_views() {
   for file in "$views"/*; do
     if [ -f "$file" ]; then ln -s "$(realpath "$file")" "$work/$1/"; fi
   done
-  for mode in func shift; do
-    ln -sf "$(realpath "$constraints/${top}_$mode.sdc")" "$work/$1/${top}_$mode.sdc"
+  for run in func_SS func_FF shift_SS shift_FF; do
+    ln -sf "$(realpath "$constraints/${top}_$run.sdc")" "$work/$1/${top}_$run.sdc"
   done
   rm -f "$work/$1/$2"
 }
@@ -67,27 +67,27 @@ else
   failed=1
 fi
 
-copy_views sources_file "${top}_func.sdc"
-sed '2a source wasaga_iqc_procedures.tcl' "$constraints/${top}_func.sdc" > "$work/sources_file/${top}_func.sdc"
-expect_refusal sources_file "func sdc: it sources a file (line 3)"
+copy_views sources_file "${top}_func_SS.sdc"
+sed '2a source wasaga_iqc_procedures.tcl' "$constraints/${top}_func_SS.sdc" > "$work/sources_file/${top}_func_SS.sdc"
+expect_refusal sources_file "func SS sdc: it sources a file (line 3)"
 
-copy_views exception_reason "${top}_func.sdc"
-strip_reason '^set_false_path' "$constraints/${top}_func.sdc" > "$work/exception_reason/${top}_func.sdc"
-expect_refusal exception_reason "func sdc: set_false_path on line [0-9]* has no reason"
+copy_views exception_reason "${top}_func_FF.sdc"
+strip_reason '^set_false_path' "$constraints/${top}_func_FF.sdc" > "$work/exception_reason/${top}_func_FF.sdc"
+expect_refusal exception_reason "func FF sdc: set_false_path on line [0-9]* has no reason"
 
-copy_views case_reason "${top}_shift.sdc"
-strip_reason '^set_case_analysis' "$constraints/${top}_shift.sdc" > "$work/case_reason/${top}_shift.sdc"
-expect_refusal case_reason "shift sdc: set_case_analysis on line [0-9]* has no reason"
+copy_views case_reason "${top}_shift_SS.sdc"
+strip_reason '^set_case_analysis' "$constraints/${top}_shift_SS.sdc" > "$work/case_reason/${top}_shift_SS.sdc"
+expect_refusal case_reason "shift SS sdc: set_case_analysis on line [0-9]* has no reason"
 
-copy_views budget_reason "${top}_shift.sdc"
-strip_reason '^set ctl_outside' "$constraints/${top}_shift.sdc" > "$work/budget_reason/${top}_shift.sdc"
-expect_refusal budget_reason "shift sdc: set_input_delay on line [0-9]* has no reason"
+copy_views budget_reason "${top}_shift_FF.sdc"
+strip_reason '^set ctl_outside' "$constraints/${top}_shift_FF.sdc" > "$work/budget_reason/${top}_shift_FF.sdc"
+expect_refusal budget_reason "shift FF sdc: set_input_delay on line [0-9]* has no reason"
 
 # the source constraints as they were copied before
-copy_views source_copy "${top}_func.sdc"
-cp constraints/${top}_func.sdc "$work/source_copy/${top}_func.sdc"
-expect_refusal source_copy "func sdc: it reads the environment"
-expect_refusal source_copy "func sdc: it asks for the mean clock arrival"
+copy_views source_copy "${top}_func_SS.sdc"
+cp constraints/${top}_func.sdc "$work/source_copy/${top}_func_SS.sdc"
+expect_refusal source_copy "func SS sdc: it reads the environment"
+expect_refusal source_copy "func SS sdc: it asks for the mean clock arrival"
 
 if [ "$failed" -ne 0 ]; then
   echo "hand-off sdc test: FAIL"
