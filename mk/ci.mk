@@ -36,7 +36,7 @@ ci:
 # release 1.1 views are no longer handed off, so only their abstract is
 # written, for the pin comparison.
 SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final unit-cells worst-paths \
-                 signoff-eco-full eco-equivalence eco-scan-shift eco-own-checks \
+                 signoff-eco-full eco-timing eco-equivalence eco-equivalence-bad eco-scan-shift eco-own-checks \
                  eco-check-views eco-check-handoff-sdc eco-check-model-arcs eco-grid-trial eco-lef-pins
 .PHONY: signoff
 signoff:
