@@ -6,7 +6,8 @@ single instance in the modem serving all four receive antennas. Its ports,
 registers and port budgets are given in the Interface document, and its reset
 behaviour in the Resets document. These notes give what the chip around it
 must provide, and how the hand-off views are to be read. Figures name the
-run that gave them; the release run is recorded under Release 1.0.
+run that gave them; the release runs are recorded under Release 1.1 and
+Release 1.2.
 
 Clocks
 ------

@@ -1203,8 +1203,8 @@ Interface, Timing at the ports.
      - M1 to M7, supply pins on M7
      - signoff routing
    * - Cells
-     - 50,000 planned, about 66,300 placed at T = 3 as corrected (Size
-       against the plan), ceiling 100,000
+     - 50,000 planned, 55,000 placed from release 1.1 on (Size against the
+       plan), ceiling 100,000
      - signoff size, make unit-cells
 
 Release 1.2
@@ -1233,6 +1233,12 @@ register:
   cycle as the new low bit,
 * a mask on error_q,
 * the revision's two read-data bits.
+
+Bit 1 of the revision is set by a gate at its register. Bit 0 of the ID word
+is ORed with the other registers' bit 0 inside the read multiplexer, so no
+gate at the register can take it off. The multiplexer input that
+select_q[0] drives is tied high instead, which is the inverted term of a 0
+bit: one tie cell and one pin moved inside that cone, and no cell removed.
 
 The changed registers are the 32 bits of updates, the four 8-bit discard
 counters, error_q and bits 1:0 of the read data. The patch is derived from

@@ -103,3 +103,11 @@ eco-equivalence-bad: $(ECO_DIR)/patch.odb $(eco_netlist) tests/cases/eco/leave_o
 	  echo "FAIL: the patch without eco_ack_rdata_d1 passed the equivalence check"; exit 1; fi
 	@grep -o 'Verdict: [A-Z_ -]*(exit [0-9]*)' $(eco_bad_dir)/run.log
 	@grep -q 'Verdict: [A-Z_ -]*(exit 1)' $(eco_bad_dir)/run.log || { echo "FAIL: not refuted, only undecided"; exit 1; }
+
+# the region of the patch with its cells highlighted
+.PHONY: eco-picture
+
+eco-picture: $(eco_final_dir)/$(FLOW_TOP).gds
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(eco_final_dir)/$(FLOW_TOP).def) IMAGE_OUT=$(abspath runs/wasaga_iqc_eco.png) \
+	  openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	@test -s runs/wasaga_iqc_eco.png
