@@ -45,3 +45,6 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-25,d239a71 with flow files changed,route final (trial A2; router's report),0.026,,0.008,,,,55874,first cut and the router's sizing pass before design repair; not kept
 2026-12-25,4db87a7,signoff --record,0.036,0.000,0.007,0,0,8652,54809,SIGNOFF PASS 28 checks; placed-cells target of 55000 met
 2026-12-25,19739c0 clean clone,make release,0.036,0.000,0.007,0,0,8652,54809,SIGNOFF PASS and the release bars pass (29 checks; goals 3 of 3; record 17 of 17); own scripts and views checks pass; see release_1_1.rst
+2026-12-26,24e18f7 with ECO scripts uncommitted,ECO trial on the release 1.1 database (router's report),0.022,0.000,0.008,,0,,54912,first ECO trial: 101 patch cells and 2 repair buffers; frozen check passed (103 added; 0 removed or moved; 190 nets rerouted)
+2026-12-26,ecb2b9e,signoff --record (ECO configuration),0.036,0.000,0.007,0,0,8660,54912,SIGNOFF PASS 29 checks; goals 10 of 10; frozen table kept
+2026-12-26,6e52c66 clean clone,make release,0.036,0.000,0.007,0,0,8660,54912,SIGNOFF PASS in both configurations (29 and 30 checks) and both release bars; own scripts and views checks on the ECO layout pass; see release_1_2.rst
