@@ -1,0 +1,90 @@
+# spare cells on the routed database of the release 1.2 ECO, for later
+# metal-only changes
+SPARES_DIR       := build/spares
+spares_plan      := $(SPARES_DIR)/plan.csv
+spares_final_dir := $(SPARES_DIR)/final
+spares_layout    := $(spares_final_dir)/$(FLOW_TOP)
+spares_start     := $(eco_final_dir)/$(FLOW_TOP)
+
+# mask clusters per unit, and the largest distance of a spare from its point
+SPARES_MASK_REGISTER_FILE      := 5
+SPARES_MASK_ESTIMATION_CONTROL := 5
+SPARES_MOVE_LIMIT              := 6
+
+spares_lefs := $(kit_lef)/asap7_tech_1x_201209.lef $(kit_lef)/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(kit_lef)/asap7sc7p5t_28_SL_1x_220121a.lef $(kit_lef)/fakeram_256x64.lef
+
+.PHONY: spares-plan spares-place spares-route spares-layout spares-final spares-changes
+
+# clusters of the plan, from the released layout by query
+spares-plan: $(spares_plan)
+
+$(SPARES_DIR)/plan.key: $(eco_final_dir)/$(FLOW_TOP).gds FORCE
+	$(call content_key,$(ECO_DIR)/layout.key spares/plan.tcl)
+	@echo "mask $(SPARES_MASK_REGISTER_FILE) $(SPARES_MASK_ESTIMATION_CONTROL)" >> $@
+
+$(spares_plan): $(SPARES_DIR)/plan.key
+	DB_IN=$(spares_start).odb PLAN_OUT=$@.new MASK_REGISTER_FILE=$(SPARES_MASK_REGISTER_FILE) \
+	  MASK_ESTIMATION_CONTROL=$(SPARES_MASK_ESTIMATION_CONTROL) \
+	  $(PNR_RUN) spares/plan.tcl > $(SPARES_DIR)/plan.log 2>&1 || { tail -20 $(SPARES_DIR)/plan.log; exit 1; }
+	mv $@.new $@
+	@grep "planned" $(SPARES_DIR)/plan.log
+
+# the flow's barred cells, as its configuration sets them
+spares_barred := $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' flow/config.mk)
+
+# clusters placed, tied and legalized with every start cell locked; fill again
+spares-place: $(SPARES_DIR)/place.odb
+
+$(SPARES_DIR)/place.key: $(SPARES_DIR)/plan.key FORCE
+	$(call content_key,$(SPARES_DIR)/plan.key spares/place.tcl flow/config.mk)
+	@echo "move limit $(SPARES_MOVE_LIMIT)" >> $@
+
+$(SPARES_DIR)/place.odb: $(SPARES_DIR)/place.key $(spares_plan)
+	BARRED_CELLS="$(spares_barred)" \
+	  MOVE_LIMIT=$(SPARES_MOVE_LIMIT) PLAN_IN=$(spares_plan) DB_IN=$(spares_start).odb \
+	  DB_OUT=$@ DEF_OUT=$(SPARES_DIR)/place.def \
+	  $(PNR_RUN) spares/place.tcl > $(SPARES_DIR)/place.log 2>&1 || { tail -20 $(SPARES_DIR)/place.log; exit 1; }
+	@grep "clusters,\|largest distance" $(SPARES_DIR)/place.log
+
+# the tie nets alone, every other net held as special wiring in a scratch session
+spares-route: $(SPARES_DIR)/route.def
+
+$(SPARES_DIR)/route.def: $(SPARES_DIR)/place.odb spares/route.tcl
+	THREADS=$(FLOW_THREADS) LEF_FILES="$(spares_lefs)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  DEF_IN=$(SPARES_DIR)/place.def DEF_OUT=$@.new DRC_OUT=$(SPARES_DIR)/route_drc.rpt \
+	  $(PNR_RUN) spares/route.tcl > $(SPARES_DIR)/route.log 2>&1 || { tail -20 $(SPARES_DIR)/route.log; exit 1; }
+	@if test -s $(SPARES_DIR)/route_drc.rpt; then echo "FAIL: the tie nets left violations"; head -20 $(SPARES_DIR)/route_drc.rpt; exit 1; fi
+	mv $@.new $@
+
+# the tie nets' wires spliced into the placed def, which keeps every other wire
+spares-layout: $(SPARES_DIR)/layout.odb
+
+$(SPARES_DIR)/layout.odb: $(SPARES_DIR)/route.def scripts/splice_nets.py spares/finish.tcl
+	$(PYTHON_EXE) scripts/splice_nets.py --placed $(SPARES_DIR)/place.def --routed $< \
+	  --nets 'spare_*_tie_lo' --out $(SPARES_DIR)/layout.def
+	LEF_FILES="$(spares_lefs)" DEF_IN=$(SPARES_DIR)/layout.def DB_OUT=$@.new VERILOG_OUT=$(SPARES_DIR)/layout.v \
+	  PLAN_IN=$(spares_plan) CHANGES_OUT=$(SPARES_DIR)/changes.csv \
+	  $(PNR_RUN) spares/finish.tcl > $(SPARES_DIR)/finish.log 2>&1 || { tail -20 $(SPARES_DIR)/finish.log; exit 1; }
+	mv $@.new $@
+
+spares-changes: $(SPARES_DIR)/layout.odb
+	$(PYTHON_EXE) scripts/spare_changes.py --plan $(spares_plan) --changes $(SPARES_DIR)/changes.csv \
+	  --config signoff/$(FLOW_TOP)_spares.toml --out $(SPARES_DIR)/changes.txt
+
+# the stream, with the flow's layer map and the def in the flow's results
+spares_variant_dir := $(FLOW_DIR)/orfs/results/asap7/$(FLOW_TOP)/spares
+
+spares-final: $(spares_layout).gds
+
+$(spares_layout).gds: $(SPARES_DIR)/layout.odb
+	@mkdir -p $(spares_variant_dir) $(FLOW_DIR)/orfs/logs/asap7/$(FLOW_TOP)/spares $(spares_final_dir)
+	cp $(SPARES_DIR)/layout.def $(spares_variant_dir)/6_final.def
+	$(orfs) FLOW_VARIANT=spares do-gds
+	@for kind in odb def v; do cmp -s $(SPARES_DIR)/layout.$$kind $(spares_layout).$$kind || \
+	  cp $(SPARES_DIR)/layout.$$kind $(spares_layout).$$kind || exit 1; done
+	cp $(spares_variant_dir)/6_final.gds $@.new
+	mv $@.new $@
+
+# the database, def and netlist are copied with the stream
+$(spares_layout).odb $(spares_layout).def $(spares_layout).v: $(spares_layout).gds ;
