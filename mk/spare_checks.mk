@@ -1,0 +1,64 @@
+SPARES_DIR       ?= build/spares
+spares_plan      ?= $(SPARES_DIR)/plan.csv
+spares_layout    ?= $(SPARES_DIR)/final/$(FLOW_TOP)
+SPARES_VIEWS_DIR ?= $(SPARES_DIR)/views
+SPARE_CHECK_DIR  ?= $(SPARES_DIR)/check
+SPARE_BOUND      ?= 20
+
+# what the spare stage must build first; empty it to read a layout that is
+# built elsewhere without letting make rebuild it
+SPARE_INPUTS     ?= $(spares_layout).odb $(spares_plan)
+
+spare_check_threads := 3
+
+.PHONY: spare-check spare-check-bad spare-list
+
+define spare_inputs_present
+	@for file in $(spares_layout).odb $(spares_plan); do \
+	  test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; \
+	done
+endef
+
+# layout, report and log
+define spare_check_session
+	SPARES_DB=$(1) SPARES_PLAN=$(spares_plan) REPORT_OUT=$(2) UNIFORM_BOUND=$(SPARE_BOUND) \
+	  $(PNR_RUN) -threads $(spare_check_threads) scripts/spare_check.tcl > $(3) 2>&1
+endef
+
+spare-check: $(SPARE_INPUTS)
+	$(spare_inputs_present)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@$(call spare_check_session,$(spares_layout).odb,$(SPARE_CHECK_DIR)/spare_check.txt,$(SPARE_CHECK_DIR)/spare_check.log); \
+	status=$$?; \
+	grep '^\(FAIL\|PASS\|Error\|uniform\|register_file\|estimation_control\|largest\)' $(SPARE_CHECK_DIR)/spare_check.log; \
+	test $$status -eq 0 && tail -n 1 $(SPARE_CHECK_DIR)/spare_check.log | grep -q '^PASS'
+
+# two bad layouts, each from the spare layout by an edit: one input of a
+# spare freed from its tie net, and both clusters of one channel deleted
+SPARE_BAD_CHANNEL ?= channel_north_1
+spare_bad_dir     := $(SPARE_CHECK_DIR)/bad
+
+spare-check-bad: $(SPARE_INPUTS)
+	$(spare_inputs_present)
+	@mkdir -p $(spare_bad_dir)
+	@failed=0; \
+	for case in float_input remove_channel; do \
+	  DB_IN=$(spares_layout).odb DB_OUT=$(spare_bad_dir)/$$case.odb EDIT_OUT=$(spare_bad_dir)/$$case.edit \
+	    CHANNEL=$(SPARE_BAD_CHANNEL) $(PNR_RUN) tests/cases/spares/$$case.tcl > $(spare_bad_dir)/$$case.edit.log 2>&1 \
+	    || { echo "FAIL $$case: the edit did not run, see $(spare_bad_dir)/$$case.edit.log"; failed=1; continue; }; \
+	  log=$(spare_bad_dir)/$$case.log; \
+	  if $(call spare_check_session,$(spare_bad_dir)/$$case.odb,$(spare_bad_dir)/$$case.txt,$$log); then \
+	    echo "FAIL $$case: the check passed"; failed=1; continue; \
+	  fi; \
+	  missed=0; \
+	  while read -r expected; do \
+	    grep -qE "^FAIL: $$expected" $$log || { echo "FAIL $$case: no line 'FAIL: $$expected' in $$log"; missed=1; }; \
+	  done < $(spare_bad_dir)/$$case.edit; \
+	  test -s $(spare_bad_dir)/$$case.edit || { echo "FAIL $$case: the edit named no expected failure"; missed=1; }; \
+	  if [ $$missed -eq 0 ]; then \
+	    echo "ok $$case: check failed with"; sed 's/^/  /' $(spare_bad_dir)/$$case.edit; \
+	  else \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
