@@ -62,3 +62,17 @@ spare-check-bad: $(SPARE_INPUTS)
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# the hand-off list of spare cells and its count by area and kind
+spare_list       := $(SPARES_VIEWS_DIR)/$(FLOW_TOP)_spares.csv
+spare_list_count := $(SPARES_VIEWS_DIR)/$(FLOW_TOP)_spares_count.csv
+
+spare-list: $(SPARE_INPUTS)
+	$(spare_inputs_present)
+	@mkdir -p $(SPARES_VIEWS_DIR)
+	@SPARES_DB=$(spares_layout).odb SPARES_PLAN=$(spares_plan) LIST_OUT=$(spare_list) COUNT_OUT=$(spare_list_count) \
+	  $(PNR_RUN) -threads $(spare_check_threads) scripts/spare_list.tcl > $(SPARES_VIEWS_DIR)/spare_list.log 2>&1; \
+	status=$$?; \
+	sed -n '/^area /,$$p' $(SPARES_VIEWS_DIR)/spare_list.log; \
+	grep '^\(FAIL\|Error\)' $(SPARES_VIEWS_DIR)/spare_list.log; \
+	test $$status -eq 0 && tail -n 1 $(SPARES_VIEWS_DIR)/spare_list.log | grep -q '^PASS'
