@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
   }
   set expected [lindex [dict get $sets $cells $function] 0]$flavor
   if {[$master getName] ne $expected} {
-    problem "spare $name is a [$master getName], not a $expected"
+    problem "spare $name has the master [$master getName], not $expected"
   }
   if {![$inst isPlaced]} {
     problem "spare $name is not placed"
@@ -371,6 +371,7 @@ puts $channel ""
 puts $channel [format "%-26s %-8s %-20s %5s %8s %8s %8s %8s %7s" cluster kind area cells plan_x plan_y centre_x centre_y offset]
 puts $channel [join [lsort -dictionary $cluster_lines] \n]
 puts $channel ""
+puts $channel "Not judged here: the wires of the tie nets, supply pins, fill and timing, which sign-off measures."
 puts $channel "$verdict: $problems problems"
 close $channel
 
@@ -380,7 +381,7 @@ foreach line $distance_lines {
 puts [format "largest cell distance from its planned point %.2f um (%s)" $worst_offset $worst_offset_cluster]
 puts "report $report_file"
 if {$problems > 0} {
-  puts "FAIL: $problems problems in the spare cells of $layout"
+  puts "FAIL: spare cells of $layout, problems: $problems"
   exit 1
 }
 puts "PASS: [dict size $plan] clusters, $found_cells spare and tie cells as planned"
