@@ -169,7 +169,9 @@ dict for {cluster list} $members {
   }
 }
 
-# tie nets stay inside their clusters
+# tie nets stay inside their clusters and are routed
+set tie_nets 0
+set routed 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {![string match spare_* $name]} continue
@@ -180,6 +182,7 @@ foreach net [$block getNets] {
   if {[llength [$net getBTerms]] > 0} {
     problem "tie net $name reaches the port [[lindex [$net getBTerms] 0] getName]"
   }
+  incr tie_nets
   set drivers 0
   foreach iterm [$net getITerms] {
     set owner [[$iterm getInst] getName]
@@ -192,6 +195,11 @@ foreach net [$block getNets] {
   }
   if {$drivers != 1} {
     problem "tie net $name has $drivers drivers"
+  }
+  if {[$net getWire] eq "NULL"} {
+    problem "tie net $name has no wire, so its inputs float in the layout"
+  } else {
+    incr routed
   }
 }
 
@@ -357,7 +365,7 @@ set channel [open $report_file w]
 puts $channel "Spare cells of $layout against $plan_file"
 puts $channel ""
 puts $channel "Registers: $flops flip-flops and $gates clock gates, the SRAMs left out."
-puts $channel [format "Spare and tie cells: %d, %.2f um2, with %d inputs on tie-low nets." $found_cells $spare_area $tie_inputs]
+puts $channel [format "Spare and tie cells: %d, %.2f um2, with %d inputs on %d tie-low nets, %d of them with wires." $found_cells $spare_area $tie_inputs $tie_nets $routed]
 puts $channel ""
 puts $channel [format "%-8s %8s %8s" clusters planned complete]
 puts $channel [join $count_lines \n]
@@ -371,7 +379,7 @@ puts $channel ""
 puts $channel [format "%-26s %-8s %-20s %5s %8s %8s %8s %8s %7s" cluster kind area cells plan_x plan_y centre_x centre_y offset]
 puts $channel [join [lsort -dictionary $cluster_lines] \n]
 puts $channel ""
-puts $channel "Not judged here: the wires of the tie nets, supply pins, fill and timing, which sign-off measures."
+puts $channel "Not judged here: whether the tie wires reach every pin, supply pins, fill and timing, which sign-off measures."
 puts $channel "$verdict: $problems problems"
 close $channel
 
