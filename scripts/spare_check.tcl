@@ -303,16 +303,21 @@ proc nearest {x y clusters} {
   list $best $best_distance
 }
 
+# the farthest register, its cluster and distance, and the count over the bound
 proc worst_register {registers clusters} {
-  set worst [list - - -1.0]
+  set worst [list - - -1.0 0]
+  set over 0
   foreach register $registers {
     lassign $register name x y
     lassign [nearest $x $y $clusters] cluster distance
+    if {$distance > $::bound} {
+      incr over
+    }
     if {$distance > [lindex $worst 2]} {
       set worst [list $name $cluster $distance]
     }
   }
-  return $worst
+  lappend worst $over
 }
 
 # largest register distance to the nearest uniform cluster
@@ -326,8 +331,8 @@ set distance_lines {}
 if {[llength $uniform] == 0} {
   problem "no uniform cluster in the layout to measure from"
 } else {
-  lassign [worst_register $registers $uniform] register cluster distance
-  lappend distance_lines [format "%-20s %6d %8.2f %8.2f  %s to %s" uniform [llength $registers] $distance $bound $register $cluster]
+  lassign [worst_register $registers $uniform] register cluster distance over
+  lappend distance_lines [format "%-20s %9d %8.2f %6d  %s to %s" uniform [llength $registers] $distance $over $register $cluster]
   if {$distance > $bound} {
     problem [format "register %s is %.2f um from the nearest uniform cluster %s, over the bound of %.2f um" $register $distance $cluster $bound]
   }
@@ -355,8 +360,8 @@ dict for {area prefix} $mask_units {
     problem "no $area mask cluster in the layout to measure from"
     continue
   }
-  lassign [worst_register $unit_registers $own] register cluster distance
-  lappend distance_lines [format "%-20s %6d %8.2f %8s  %s to %s" $area [llength $unit_registers] $distance - $register $cluster]
+  lassign [worst_register $unit_registers $own] register cluster distance over
+  lappend distance_lines [format "%-20s %9d %8.2f %6d  %s to %s" $area [llength $unit_registers] $distance $over $register $cluster]
 }
 
 # report
@@ -370,8 +375,8 @@ puts $channel ""
 puts $channel [format "%-8s %8s %8s" clusters planned complete]
 puts $channel [join $count_lines \n]
 puts $channel ""
-puts $channel "Largest Manhattan distance from a register to the nearest cluster, centre to centre (um):"
-puts $channel [format "%-20s %6s %8s %8s  %s" clusters registers largest bound "register to cluster"]
+puts $channel [format "Manhattan distance from each register to the nearest cluster, centre to centre, in um, and the registers over %.2f um:" $bound]
+puts $channel [format "%-20s %9s %8s %6s  %s" clusters registers largest over "register to cluster"]
 puts $channel [join $distance_lines \n]
 puts $channel ""
 puts $channel [format "Largest distance of a cell from its planned point: %.2f um (%s)." $worst_offset $worst_offset_cluster]
