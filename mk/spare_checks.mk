@@ -43,6 +43,7 @@ spare-check-bad: $(SPARE_INPUTS)
 	@mkdir -p $(spare_bad_dir)
 	@failed=0; \
 	for case in float_input remove_channel; do \
+	  rm -f $(spare_bad_dir)/$$case.odb $(spare_bad_dir)/$$case.edit; \
 	  DB_IN=$(spares_layout).odb DB_OUT=$(spare_bad_dir)/$$case.odb EDIT_OUT=$(spare_bad_dir)/$$case.edit \
 	    CHANNEL=$(SPARE_BAD_CHANNEL) $(PNR_RUN) tests/cases/spares/$$case.tcl > $(spare_bad_dir)/$$case.edit.log 2>&1 \
 	    || { echo "FAIL $$case: the edit did not run, see $(spare_bad_dir)/$$case.edit.log"; failed=1; continue; }; \
@@ -67,12 +68,17 @@ spare-check-bad: $(SPARE_INPUTS)
 spare_list       := $(SPARES_VIEWS_DIR)/$(FLOW_TOP)_spares.csv
 spare_list_count := $(SPARES_VIEWS_DIR)/$(FLOW_TOP)_spares_count.csv
 
-spare-list: $(SPARE_INPUTS)
+spare-list: $(spare_list)
+
+$(spare_list) $(spare_list_count) &: $(SPARE_INPUTS) scripts/spare_list.tcl
 	$(spare_inputs_present)
-	@mkdir -p $(SPARES_VIEWS_DIR)
-	@SPARES_DB=$(spares_layout).odb SPARES_PLAN=$(spares_plan) LIST_OUT=$(spare_list) COUNT_OUT=$(spare_list_count) \
-	  $(PNR_RUN) -threads $(spare_check_threads) scripts/spare_list.tcl > $(SPARES_VIEWS_DIR)/spare_list.log 2>&1; \
+	@mkdir -p $(SPARES_VIEWS_DIR) $(SPARE_CHECK_DIR)
+	@rm -f $(spare_list) $(spare_list_count)
+	@SPARES_DB=$(spares_layout).odb SPARES_PLAN=$(spares_plan) LIST_OUT=$(spare_list).new COUNT_OUT=$(spare_list_count).new \
+	  $(PNR_RUN) -threads $(spare_check_threads) scripts/spare_list.tcl > $(SPARE_CHECK_DIR)/spare_list.log 2>&1; \
 	status=$$?; \
-	sed -n '/^area /,$$p' $(SPARES_VIEWS_DIR)/spare_list.log; \
-	grep '^\(FAIL\|Error\)' $(SPARES_VIEWS_DIR)/spare_list.log; \
-	test $$status -eq 0 && tail -n 1 $(SPARES_VIEWS_DIR)/spare_list.log | grep -q '^PASS'
+	sed -n '/^area /,$$p' $(SPARE_CHECK_DIR)/spare_list.log; \
+	grep '^\(FAIL\|Error\)' $(SPARE_CHECK_DIR)/spare_list.log; \
+	test $$status -eq 0 && tail -n 1 $(SPARE_CHECK_DIR)/spare_list.log | grep -q '^PASS'
+	@mv $(spare_list_count).new $(spare_list_count)
+	@mv $(spare_list).new $(spare_list)

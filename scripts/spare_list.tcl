@@ -137,4 +137,4 @@ close $channel
 foreach line $table {
   puts [format "%-20s %-8s %8s %6s %13s [string repeat { %5s} [llength $functions]]" {*}$line]
 }
-puts "PASS: [llength $rows] spare and tie cells listed in $list_file"
+puts "PASS: [llength $rows] spare and tie cells listed"
