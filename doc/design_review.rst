@@ -357,3 +357,66 @@ against the released design and its build.
      - * the assertions in every run of the patched RTL
        * make eco-unit-estimation-control, with a bad copy refused
        * make eco-unit-control
+
+Release 1.3: spare cells
+------------------------
+
+Spare cells are added to the routed database of release 1.2, so that a later
+fix can be made in the metal and via layers alone (Specification, Release
+1.3). The review read the plan of that stage against the released design and
+its build. Every master of the plan exists in the LVT library and none is
+barred by the flow. The checks of equivalence, scan, resets, the clock tree
+and the lanes are not affected by cells that drive nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - S1
+     - medium
+     - The goals allowed no rerouted net beyond the new tie nets, but the
+       router moves neighbouring wires and clock trunks while it fits new
+       nets, whatever their wire type. In release 1.2 sign-off counted 190
+       rerouted nets where the stage had routed 189. With about 90 tie nets
+       one extra net fails the goals, and a moved clock trunk reaches the FF
+       hold slack of +6.6 ps.
+     - The tie nets are routed alone in a scratch session read from the
+       placed DEF, in which every other net is special wiring with its own
+       shapes, and their wires are spliced back into the placed DEF. The
+       allowance is therefore zero, stated before the run. Spares are placed
+       clear of the routed wires (spacing and pin access) so that no tie net
+       needs another net to move.
+     - * goals and frozen of signoff/wasaga_iqc_spares.toml (nets rerouted
+         equal to the 94 tie nets)
+       * sign-off slack and hold at FF on the spare layout
+       * runs/release_1_3.rst, rerouted nets
+   * - S2
+     - medium
+     - A grid from the core corner at 15 or 20 um pitch puts no cluster in
+       the 8 um channels between the SRAM columns or along the band edges
+       next to the halos. Read registers in a channel would be 57 to 69 um
+       from their nearest cluster, so a 20 um bound handed off would be
+       false.
+     - One cluster column on each channel's centre line with two clusters
+       in its 42 um height, and a row of clusters just outside the halos on
+       each band edge. The largest register distance is measured from the
+       layout by query, and that figure is handed off.
+     - * make spare-check (distance bound 20 um), and make spare-check-bad,
+         which removes one channel's clusters
+       * Integration notes, Spare cells
+   * - S3
+     - medium
+     - Release 1.2 used 101 gates beside its registers, 59 of them AND2x2.
+       One AND2x2 per uniform cluster leaves 21 to 36 two-input ANDs within
+       reach of such a register, and nothing for the decode.
+     - Five mask clusters in the register file and five in the estimation
+       control (8 AND2x2, 4 NAND2x1, 4 INVx2 and a tie-low cell each), placed
+       at the centres of each unit's registers. The integration notes state
+       how many bits a metal-only fix can reach in each area.
+     - * make spare-list (spare list and its count by kind and area)
+       * Integration notes, Spare cells
