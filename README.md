@@ -112,7 +112,7 @@ a row names both.
 | corrector latency | 11 cycles | 11 cycles | RTL assertion, make latency |
 | corrector rate | at least 983.04 Msps | 1,124.99 Msps | signoff goals |
 | update, block to live coefficients | under 14,000 cycles | 6,619 cycles (7,618 at T = 6, make bench-taps6) | signoff goals |
-| die area | 34,121 um2 | 31,750 um2 | signoff goals |
+| die area | 31,750 um2 | 31,749.9 um2 (216.162 x 146.88 um) | signoff goals |
 | SLVT share | 28% | 9.3% | make vt-share |
 | static IR drop at SS, 4 mW per SRAM | 3% | 0.80% (estimate) | signoff ir |
 | utilization | 56% of the placed cells at freeze | 55.9% placed, 57.1% routed | make check-floorplan (CI), signoff placement |
