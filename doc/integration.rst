@@ -105,6 +105,15 @@ After the release, software brings the block up in this order:
 The corrector runs from the first sample with zero coefficients, which pass
 the samples through unchanged, and needs no setting.
 
+Software may also write the coefficients (COEF), for example to load taps
+found earlier. A coefficient write is accepted only while run in EST_CTRL
+and busy in EST_STATUS both read 0, and otherwise gives SLVERR with the tap
+unchanged. Busy stays set after run is cleared until a block whose capture
+has started has finished, and that block may still commit. To change taps
+after the loop has run, software clears run, waits for busy to read 0 and
+then writes the taps. A driver that waits only for run to read 0 will see
+SLVERR (Interface, COEF a,k).
+
 Release 1.2
 -----------
 

@@ -339,7 +339,8 @@ An access fails in these cases:
    * - Write to a read-only register (ID, LANE_STATUS, EST_STATUS,
        EST_METRIC or EST_CYCLES), whatever its strobes
      - no effect, SLVERR
-   * - Write to a coefficient while the run bit is set
+   * - Write to a coefficient while run (EST_CTRL) or busy (EST_STATUS) is
+       set
      - no effect, SLVERR
    * - Access outstanding when core_rst_n is asserted
      - SLVERR, read returns 0
@@ -799,7 +800,11 @@ COEF a,k (0x100 + 0x20 a + 4 k)
      - imaginary part, 15 fraction bits
 
 A read returns the live coefficient, which the loop may change at any commit.
-A write is refused while the run bit is set.
+A write is refused while run or busy is set. Busy stays set after run is
+cleared until a block already in progress has finished (Concurrent
+requests), so software that changes a coefficient clears run and waits for
+busy to read 0 before it writes. A write made after run reads 0 but while
+busy is still set gives SLVERR and leaves the coefficient unchanged.
 
 Revision 0x01
 ~~~~~~~~~~~~~
@@ -942,12 +947,13 @@ with the outcome, or with a statement that the order is free.
    * - W1C clear of a fault bit in the same cycle as a new event on that bit
      - The event wins and the bit stays set. Other bits are cleared as
        written.
-   * - Software coefficient write and a commit of the same tap in one cycle
-     - The commit wins. In different cycles the later write is kept.
-       Because writes are refused while run is set, this can happen only
-       after run has been cleared and before busy falls. Software that
-       needs its own value must wait for busy to fall.
-   * - Coefficient writes while the loop runs
+   * - Software coefficient write and a commit of the same tap
+     - They never meet. A commit is made only while busy is set, a software
+       write is refused while run or busy is set, and busy rises only after
+       run has been set, so no write is accepted from the arm of a block to
+       its commit.
+   * - Coefficient writes while the loop runs, or after run is cleared
+       while busy is still set
      - Refused with SLVERR, the coefficient is unchanged. Reads are served,
        and T taps read by separate accesses may straddle a commit.
    * - Run cleared in the middle of a block

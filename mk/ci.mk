@@ -1,5 +1,5 @@
 # the test command of the README: every step runs, and the summary counts them
-CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-solver-bad unit-control \
+CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-solver-bad unit-control unit-control-bad-busy \
             solver-pivot-widths solver-pivot-proof bench-taps6 bench-four-state bench-four-state-bad \
             signoff-function place check-floorplan scan-shift equivalence early test-unit-cells \
             eco-sources eco-bench eco-bench-base eco-unit-control eco-unit-estimation-control eco-unit-estimator \

@@ -717,6 +717,8 @@ module wiq_control_tb;
   endtask
 
   task automatic test_read_write();
+    // keep busy low, so coefficient writes go through whatever the status drew
+    est_status.busy = 1'b0;
     for (int round = 0; round < 120; round++) begin
       logic [11:0] addr;
       if ($urandom_range(0, 1)) begin
@@ -764,6 +766,40 @@ module wiq_control_tb;
                   $urandom, 4'($urandom));
     end
     check_write(REG_EST_CTRL, 32'h0000_0F00, 4'h1);
+    check_all();
+    check_outputs();
+  endtask
+
+  // run cleared while the loop is still busy: a coefficient write is refused
+  // and the tap keeps the value written before
+  task automatic test_coefficient_busy();
+    for (int round = 0; round < 8; round++) begin
+      logic [11:0] addr = 12'(REG_COEF_BASE + 'h20 * $urandom_range(0, 3) + 4 * $urandom_range(0, TAPS - 1));
+      logic [31:0] kept = $urandom;
+      logic [31:0] data;
+      logic [1:0]  write_resp;
+      logic [1:0]  read_resp;
+      logic [4*TAPS*32-1:0] store;
+
+      est_status.busy = 1'b0;
+      check_write(REG_EST_CTRL, 32'h0000_0F00, 4'hF);
+      check_write(addr, kept, 4'hF);
+
+      est_status.busy = 1'b1;
+      ctl_edge();
+      store = coef_all;
+      axi_write(addr, ~kept, 4'($urandom_range(1, 15)), write_resp);
+      axi_read(addr, data, read_resp);
+      if (write_resp != SLVERR) begin
+        fail($sformatf("coefficient write %03h with run clear and busy set: response %0d, expected SLVERR",
+                       addr, write_resp));
+      end
+      if (read_resp != OKAY || data != kept || coef_all != store) begin
+        fail($sformatf("coefficient write %03h with run clear and busy set: reads %08h, expected %08h",
+                       addr, data, kept));
+      end
+    end
+    est_status.busy = 1'b0;
     check_all();
     check_outputs();
   endtask
@@ -1093,6 +1129,8 @@ module wiq_control_tb;
     test_read_write();
     $display("%t errors", $realtime);
     test_errors();
+    $display("%t coefficient write while busy", $realtime);
+    test_coefficient_busy();
     $display("%t restart", $realtime);
     test_restart();
     $display("%t faults", $realtime);
