@@ -487,12 +487,13 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_tree_latency.rpt
 report_clock_skew >> $::env(REPORTS_DIR)/4_tree_latency.rpt
 
-# setup repair sizes cells and swaps thresholds, and adds no buffers. With
-# buffering, sizing first left 26 ends within 2.9 ps of the repair's aim, and
-# the buffering step then added 748 buffers and ended 28 ps past it; sizing
-# alone closes those ends. SETUP_ARGS (from the tool include) also keeps the
-# cones of logic as they are: without buffering, rebuilding them took 767
-# cells for 315.
+# setup repair sizes cells and swaps thresholds with its buffering step
+# skipped. It still inserts buffers of its own (195 in release 1.1, against 31
+# removed), far fewer than with buffering, where sizing first left 26 ends
+# within 2.9 ps of the repair's aim and the buffering step then added 748
+# buffers and ended 28 ps past it. SETUP_ARGS (from the tool include) also
+# keeps the cones of logic as they are: without buffering, rebuilding them
+# took 767 cells for 315.
 repair_timing_helper -setup -skip_buffering {*}$::env(SETUP_ARGS)
 
 # hold repair may take the kit's hold cells, which the flow's bar on the
