@@ -219,7 +219,7 @@ index ebdd759..0faedc0 100644
    // estimation settings, held in the register file
    typedef struct packed {
 diff --git a/rtl/wiq_regfile.sv b/rtl/wiq_regfile.sv
-index 9a6ee0b..54b87c5 100644
+index 9a6ee0b..69d8acf 100644
 --- a/rtl/wiq_regfile.sv
 +++ b/rtl/wiq_regfile.sv
 @@ -25,6 +25,8 @@ module wiq_regfile
@@ -270,3 +270,17 @@ index 9a6ee0b..54b87c5 100644
    // lane control and faults
    logic [7:0] fault_clear;
  
+@@ -330,6 +348,13 @@ module wiq_regfile
+     access |-> ($stable(req_addr) & $stable(req_write))
+   );
+ 
++  // the statistics clear and the written bytes take the strobes at the
++  // access edge itself
++  access_strobes_settled: assert property (
++    @(posedge clk) disable iff (!srst_n)
++    access |-> $stable(req_wstrb)
++  );
++
+   request_held: assert property (
+     @(posedge clk) disable iff (!srst_n)
+     (req & ack) |-> ($stable(req_addr) & $stable(req_write) & $stable(req_wdata) & $stable(req_wstrb))

@@ -2,8 +2,8 @@
 CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-solver-bad unit-control unit-control-bad-busy \
             solver-pivot-widths solver-pivot-proof bench-taps6 bench-four-state bench-four-state-bad \
             signoff-function place check-floorplan scan-shift equivalence early test-unit-cells \
-            eco-sources eco-bench eco-bench-base eco-unit-control eco-unit-estimation-control eco-unit-estimator \
-            signoff-eco-function
+            eco-sources eco-bench eco-bench-base eco-unit-control eco-unit-control-bad-strobes eco-unit-estimation-control \
+            eco-unit-estimator signoff-eco-function
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function
