@@ -159,3 +159,12 @@ the run went on to fail at that read.
 Not run: the ECO stage on the layout, its sign-off and its equivalence
 proof. The ECO works on the routed database and its patch script, and the
 netlist of the patched RTL did not change.
+
+Continuous integration
+----------------------
+
+``CI=true bash .ci/run`` in a fresh clone of commit 278f513, with an empty
+build folder and 4 pinned cores, ended with 28 steps passed and none failed
+in 787 s. The two new steps took under a second each. The control bench
+also passed ``make unit-control-verilator`` (seeds 1 to 3), and its patched
+copy passed seeds 1 to 3 when built as the patched testbench is built.
