@@ -82,3 +82,47 @@ $(spare_list) $(spare_list_count) &: $(SPARE_INPUTS) scripts/spare_list.tcl
 	test $$status -eq 0 && tail -n 1 $(SPARE_CHECK_DIR)/spare_list.log | grep -q '^PASS'
 	@mv $(spare_list_count).new $(spare_list_count)
 	@mv $(spare_list).new $(spare_list)
+
+# bits within reach of a metal-only per-bit mask or clear, by unit and area
+.PHONY: spare-reach spare-reach-bad
+
+define spare_reach_session
+	SPARES_DB=$(1) SPARES_PLAN=$(spares_plan) REPORT_OUT=$(2) REACH_BOUND=$(SPARE_BOUND) \
+	  $(PNR_RUN) -threads $(spare_check_threads) scripts/spare_reach.tcl > $(3) 2>&1
+endef
+
+spare-reach: $(SPARE_INPUTS)
+	$(spare_inputs_present)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@$(call spare_reach_session,$(spares_layout).odb,$(SPARE_CHECK_DIR)/spare_reach.txt,$(SPARE_CHECK_DIR)/spare_reach.log); \
+	status=$$?; \
+	sed -n '/^area /,/^report /p' $(SPARE_CHECK_DIR)/spare_reach.log; \
+	grep '^\(FAIL\|Error\)' $(SPARE_CHECK_DIR)/spare_reach.log; \
+	test $$status -eq 0 && tail -n 1 $(SPARE_CHECK_DIR)/spare_reach.log | grep -q '^PASS'
+
+# a layout with every spare cell and tie net deleted, and a layout that
+# does not exist
+spare-reach-bad: $(SPARE_INPUTS)
+	$(spare_inputs_present)
+	@mkdir -p $(spare_bad_dir)
+	@failed=0; \
+	rm -f $(spare_bad_dir)/remove_spares.odb $(spare_bad_dir)/remove_spares.edit; \
+	DB_IN=$(spares_layout).odb DB_OUT=$(spare_bad_dir)/remove_spares.odb EDIT_OUT=$(spare_bad_dir)/remove_spares.edit \
+	  $(PNR_RUN) tests/cases/spares/remove_spares.tcl > $(spare_bad_dir)/remove_spares.edit.log 2>&1 \
+	  || { echo "FAIL remove_spares: the edit did not run, see $(spare_bad_dir)/remove_spares.edit.log"; exit 1; }; \
+	for case in remove_spares missing_layout; do \
+	  case $$case in \
+	    remove_spares) layout=$(spare_bad_dir)/remove_spares.odb; expected=`cat $(spare_bad_dir)/remove_spares.edit`;; \
+	    missing_layout) layout=$(spare_bad_dir)/missing_layout.odb; rm -f $$layout; expected="$$layout does not exist";; \
+	  esac; \
+	  log=$(spare_bad_dir)/reach_$$case.log; \
+	  if $(call spare_reach_session,$$layout,$(spare_bad_dir)/reach_$$case.txt,$$log); then \
+	    echo "FAIL $$case: the reach report passed"; failed=1; continue; \
+	  fi; \
+	  if test -n "$$expected" && grep -qE "^FAIL: $$expected" $$log; then \
+	    echo "ok $$case: reach report failed with"; grep '^FAIL' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "FAIL $$case: no line 'FAIL: $$expected' in $$log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
