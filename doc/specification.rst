@@ -1276,3 +1276,231 @@ patched RTL, where a clear with an event of its counter gives 1 in the next
 cycle and a clear alone gives 0, and by a unit bench of the estimation
 control that drives a commit or a discard and a clear in the same cycle
 (Design review, E5).
+
+Release 1.3
+-----------
+
+Release 1.2 holds no spare cells, so a fix found after its base layers are
+made would need new cells and a new set of base masks. Release 1.3 adds spare
+cells to the routed database of release 1.2, so that a later fix can be made
+in the metal and via layers alone. It is one more stage on that database and
+changes no function. The RTL is that of release 1.1 with the patch of
+revision 0x02, and ID keeps revision 0x02 (Revision). Software sees nothing
+that tells release 1.3 from release 1.2.
+
+Every cell and wire of release 1.2 is kept: the ports, pins and pin order,
+the outline, the clock tree, the scan chains, and the place, master and
+orientation of every start cell and the wires of every net. Only the fill
+is taken out and placed again. The RTL, constraints and
+scripts of releases 1.1 and 1.2 stay as they are, and make still builds and
+signs off both layouts. The stage is in spares/ and starts from the final
+database of the release 1.2 ECO.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A spare cluster is a group of LVT cells with tie cells of its own. A uniform
+cluster holds the cells that the usual fixes in control logic take: a
+changed decode, an added term or mask, an inverted polarity, a changed
+constant, or a buffer on a net after a reconnection. A mask cluster holds
+the two-input ANDs of a per-bit mask or clear of a wide register and a few
+cells for its decode (Design review, Release 1.3: spare cells, S3).
+
+.. list-table:: Cells of a spare cluster (suffix _ASAP7_75t_L)
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Cell
+     - Uniform
+     - Mask
+     - Use in a later fix
+   * - INVx2
+     - 2
+     - 4
+     - polarity, an inverted constant, the inverter after a NAND2x1
+   * - BUFx4
+     - 1
+     -
+     - a reconnected net that is long or heavily loaded
+   * - NAND2x1
+     - 2
+     - 4
+     - any two-input function, a mask
+   * - NOR2x1
+     - 2
+     -
+     - any two-input function
+   * - AND2x2
+     - 1
+     - 8
+     - an added term, the mask or clear of one bit
+   * - OR2x2
+     - 1
+     -
+     - an added term
+   * - NAND3x1, NOR3x1
+     - 1 each
+     -
+     - a wider decode
+   * - AOI22x1, OAI22x1
+     - 1 each
+     -
+     - a multiplexer or a merged term
+   * - XOR2x1
+     - 1
+     -
+     - a compare or a toggled bit
+   * - TIELOx1
+     - 1
+     - 1
+     - drives the tie net of the cluster
+   * - TIEHIx1
+     - 1
+     -
+     - a constant 1 in a fix
+   * - Cells, inputs on the tie net
+     - 16, 31
+     - 17, 28
+     -
+
+The placement script checks every master against the kit's libraries and
+the flow's barred cells, and stops on a master that is missing or barred.
+
+Every input of a spare is on its cluster's tie net, which the TIELOx1
+drives, so every output stands at a constant level and nothing toggles.
+Spare outputs have no net. The output of the TIEHIx1 has none either, and
+is there for a fix that needs a constant 1.
+
+.. list-table:: Names in the layout
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Object
+     - Name
+   * - spare cell
+     - spare_<cluster>_<function><n>, with the function one of inv, buf,
+       nand2, nor2, and2, or2, nand3, nor3, aoi22, oai22 and xor2, and n
+       counted from 0 in each cluster
+   * - tie cells
+     - spare_<cluster>_tielo, spare_<cluster>_tiehi
+   * - tie net
+     - spare_<cluster>_tie_lo
+   * - cluster
+     - west_<column>_<row>, band_<column>_<row>,
+       channel_<south|north>_<k>_<i>, register_file_<k>,
+       estimation_control_<k>
+
+No spare flip-flop is added. A spare flip-flop would have to join a scan
+chain, since every flop is chained in shift (Test), and take a leaf of the
+core_clk tree, and both are kept as they are. A later fix that needs a new
+register remains an all-layer ECO, as release 1.2 was.
+
+Grid
+~~~~
+
+The clusters stand on a grid over the standard-cell area, at a planned pitch
+of 15 to 18 um, so that every register lies within 20 um (Manhattan) of a uniform
+cluster. A plain grid from the core corner would leave the channels between
+the SRAM columns and the rows along the band edges 40 to 70 um from a
+cluster (Design review, Release 1.3: spare cells, S2), so the grid has
+clusters of its own there. The plan is written from the release 1.2 layout
+by query (``make spares-plan``) and finds the SRAMs, their halos, the
+channels and the supply straps itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Kind
+     - Area
+     - Clusters
+     - Place
+   * - grid
+     - west
+     - 36
+     - 4 columns of 9 over the open area west of the SRAM halos
+   * - grid
+     - band
+     - 18
+     - the two inner rows of a grid of 9 columns by 4 rows over the band
+       between the SRAM rows
+   * - edge
+     - band
+     - 18
+     - the two outer rows of that grid, with their points 1.08 um outside
+       the halos along each edge of the band
+   * - channel
+     - channel_south_0 to 2, channel_north_0 to 2
+     - 12
+     - two on the centre line of each of the six channels, at a quarter and
+       three quarters of its 42 um height
+   * - mask
+     - register_file
+     - 5
+     - at the k-means centres of the registers under u_regfile
+   * - mask
+     - estimation_control
+     - 5
+     - at the k-means centres of the registers under u_estimator.u_control
+   * - all
+     -
+     - 94
+     - 84 uniform and 10 mask clusters
+
+Each column is moved to the middle between two stacks of M5 supply straps,
+so that its cells stay clear of the vias that reach down to the rails.
+Clusters may stand near the lane capture flops, because a spare adds no wire
+to a capture path and changes none of its matched delays.
+
+The cells of a cluster are set in rows of at most 2.2 um around its point,
+the tie cells first, and legalized into free sites with every start cell
+locked, once the fill has been taken out. The routed wires of release 1.2
+stay where they are, so a spare whose M1, M2 or V1 shapes would come within
+spacing of a routed wire, or whose pin would have no M2 track with room for
+a via, is moved by sites and rows and legalized again until every spare
+keeps clear. A spare may then lie at most 6 um (Manhattan) from its
+cluster's point, and the stage stops beyond that. The fill is placed again
+afterwards.
+
+Routing
+~~~~~~~
+
+The tie nets are the only nets routed. The router moves neighbouring wires,
+clock nets included, while it fits new nets, whatever their wire type
+(Design review, Release 1.3: spare cells, S1). The tie nets are therefore
+routed alone in a scratch session read from the placed DEF, in which every
+other net is special wiring with its routed shapes, so the router takes
+every other wire as an obstacle and moves none of them. The tie nets' wires
+are then spliced into the placed DEF, which keeps every other wire as it
+was. Timing, slew and capacitance change only through coupling to the new
+short wires, which sign-off measures.
+
+Goals and checks
+~~~~~~~~~~~~~~~~
+
+The stage has its own sign-off configuration. It includes the same locked
+limits and a frozen table against the routed database of release 1.2
+(ports, pins, pin order, outline, clock tree and placement). Its goals come
+from the plan before the run:
+
+* cells added equal to the planned spare and tie cells, 1,514 (1,336 spares
+  and 178 tie cells),
+* no cell removed, moved or resized,
+* nets rerouted equal to the 94 tie nets, with no allowance for other nets,
+  because every other net is held as special wiring while the tie nets are
+  routed.
+
+The spares drive nothing, so the final netlist is checked for equivalence
+with the patched RTL of revision 0x02, and the scan shift simulation runs
+through it, since the chains must be unchanged.
+
+The 1,514 cells take 149.21 um2, 2.8% of the 54,912 placed cells of release
+1.2 (Release 1.2, run record) and half a point of utilization on the
+30,200 um2 core (``make spare-check`` on the spare layout). They serve later fixes and are counted
+apart from the logic. ``make spare-check`` holds the layout to the plan
+(every cluster complete, every input on its own tie net, every output open,
+every tie net routed) and measures the distance from every register to its
+nearest uniform cluster against 20 um. ``make spare-list`` writes the list
+of spare cells for the hand-off, and ``make spare-reach`` counts the bits
+that a metal-only fix can reach. Their figures are given in Integration
+notes, Spare cells.
