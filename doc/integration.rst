@@ -490,11 +490,337 @@ whose corner conditions are not its own, a fast model whose clock-to-output
 is not below the slow one's on every arc, a port without parasitics, and an
 SDC that sources a file or has an exception without its reason.
 
-The hand-off views of release 1.2 are of revision 0x02. They are written
-from the layout of the ECO on the routed database of release 1.1, not from
-a new layout, and the views of release 1.1 remain those of revision 0x01.
-The figures in these notes are those of release 1.1 until the run record of
-release 1.2 gives its own.
+The hand-off views are those of release 1.3, of revision 0x02. They are
+written from the spare layout, the routed database of release 1.2 with the
+spare cells and their tie nets added (Spare cells), not from a new layout,
+and their LEF pins must equal those of release 1.1. The list of spare
+cells and its count go with them. The views of release 1.2 were written from the
+layout of the ECO on the routed database of release 1.1, and those of
+release 1.1 remain those of revision 0x01. A figure in these notes that
+names release 1.1 or 1.2 was measured on that release's layout.
+
+Spare cells
+-----------
+
+Release 1.3 adds 94 clusters of spare cells to the routed layout of release
+1.2, so that a later fix can be made in the metal and via layers alone
+(Specification, Release 1.3). The function, revision 0x02, ports, pins,
+clocks, resets, port budgets, scan chains and power pins are those of
+release 1.2. The figures below are from the spare layout as ``make
+spares-final`` builds it.
+
+.. list-table:: Spare set by area and kind (``make spare-list``)
+   :header-rows: 1
+   :widths: 34 12 12 12 14 16
+
+   * - Area
+     - Kind
+     - Clusters
+     - Cells
+     - Cell area
+     - Cluster set
+   * - west
+     - grid
+     - 36
+     - 576
+     - 58.26 um2
+     - uniform
+   * - band
+     - grid
+     - 18
+     - 288
+     - 29.13 um2
+     - uniform
+   * - band
+     - edge
+     - 18
+     - 288
+     - 29.13 um2
+     - uniform
+   * - channel_south_0 to 2, channel_north_0 to 2
+     - channel
+     - 2 each
+     - 32 each
+     - 3.24 um2 each
+     - uniform
+   * - register_file
+     - mask
+     - 5
+     - 85
+     - 6.63 um2
+     - mask
+   * - estimation_control
+     - mask
+     - 5
+     - 85
+     - 6.63 um2
+     - mask
+   * - all
+     -
+     - 94
+     - 1,514
+     - 149.21 um2
+     -
+
+.. list-table:: Spare cells by master, all LVT (``make spare-list``)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Master
+     - Cells
+     - Of which in mask clusters
+   * - INVx2
+     - 208
+     - 40
+   * - BUFx4
+     - 84
+     -
+   * - NAND2x1
+     - 208
+     - 40
+   * - NOR2x1
+     - 168
+     -
+   * - AND2x2
+     - 164
+     - 80
+   * - OR2x2, NAND3x1, NOR3x1, AOI22x1, OAI22x1, XOR2x1
+     - 84 each
+     -
+   * - TIELOx1
+     - 94
+     - 10
+   * - TIEHIx1
+     - 84
+     -
+
+Every input of a spare is on the tie net of its cluster, which the
+cluster's TIELOx1 drives. Every spare output is open. The output H of each
+TIEHIx1 is open too, so a fix that needs a constant 1 must add a wire from
+it, and the mask clusters have no tie-high cell. An input of a spare that a
+fix uses must be taken off the tie net. An input that the fix leaves unused
+stays on the tie net only where a 0 suits the function (a NOR or OR input,
+say), and goes to a TIEHIx1 where it needs a 1 (a NAND or AND input).
+
+No spare flip-flop exists. A fix that needs a new register remains an
+all-layer ECO, as release 1.2 was.
+
+Spare list
+~~~~~~~~~~
+
+``make spare-list`` writes two files from the spare layout by query:
+``build/spares/views/wasaga_iqc_spares.csv``, which lists every spare and
+tie cell, and ``build/spares/views/wasaga_iqc_spares_count.csv``, which
+counts them by area and kind. Both begin with a comment line that names
+their generator. The list is sorted by area, kind, cluster and function.
+
+.. list-table:: Columns of ``wasaga_iqc_spares.csv``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Content
+   * - instance
+     - instance name in the layout, spare_<cluster>_<function><n>, or
+       spare_<cluster>_tielo and spare_<cluster>_tiehi
+   * - master
+     - the library cell, such as AND2x2_ASAP7_75t_L
+   * - function
+     - inv, buf, nand2, nor2, and2, or2, nand3, nor3, aoi22, oai22, xor2,
+       tielo or tiehi
+   * - centre_x_um, centre_y_um
+     - centre of the cell in the layout, in um
+   * - cluster
+     - the cluster's name
+   * - kind
+     - grid, edge, channel or mask
+   * - area
+     - west, band, channel_south_0 to 2, channel_north_0 to 2,
+       register_file or estimation_control
+   * - tie_net
+     - spare_<cluster>_tie_lo, the net of the cell's inputs (for the
+       TIELOx1, of its output), or ``-`` for the TIEHIx1
+
+The count file has the columns area, kind, clusters, cells, cell_area_um2
+and one count for each function, with a last row for all areas.
+
+A fix script picks its cells from the list by area, then by cluster, taking
+the cluster whose cells lie nearest the registers or nets that it changes,
+and then by function. Every cell lies within 4.23 um of its cluster's
+planned point (``make spare-check``), so the cells of a cluster stand
+together. A cell is used where it is placed. The fix moves its inputs from the tie
+net to the new nets and connects its output, in metal and vias only.
+
+Distances
+~~~~~~~~~
+
+Distances are Manhattan, from the centre of a register to the centre of a
+cluster, which is the mean of its cells' centres (``make spare-check`` on
+the spare layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 10 34
+
+   * - Registers to clusters
+     - Registers
+     - Largest
+     - Over 20 um
+     - Farthest register
+   * - every register to its nearest uniform cluster (grid, edge, channel)
+     - 9,838
+     - 18.32 um
+     - 0
+     - a corrector product register, to west_1_6
+   * - register file (u_regfile) to its own mask clusters
+     - 276
+     - 14.82 um
+     - 0
+     - cfg_data[7], to register_file_0
+   * - estimation control (u_estimator.u_control) to its own mask clusters
+     - 431
+     - 45.86 um
+     - 3
+     - pivot_shift_q[0], to estimation_control_1
+
+The 9,838 registers are the 9,835 flip-flops and the three clock gates, the
+SRAMs left out. The three estimation control registers over 20 um from their
+mask clusters are pivot_shift_q[0], pivot_shift_q[2] and delta_shift_q[3],
+which stand near the solver. Like every register they lie within 18.32 um
+of a uniform cluster. The bound that the integration can rely on is
+therefore 18.32 um to the nearest uniform cluster for every register.
+
+Reach of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reach counts the register bits that a metal-only per-bit mask or clear
+can take from the spares (``make spare-reach`` on the spare layout, report
+``spare_reach.txt``). A cluster is in reach of an area when its centre lies
+within 20 um (Manhattan) of at least one flip-flop of the area, and every
+spare of every cluster in reach counts, mask and uniform alike. The decode of
+the clear is taken first, one NAND3x1 that gives the active-low clear from
+three decoded terms (or else a NOR3x1 and an INVx2). Each bit then takes one
+two-input AND, an AND2x2 or a NAND2x1 followed by an INVx2, with the clear or
+the mask as its second input. The bits are the number of such ANDs, at most
+the flip-flops of the area. Every area has a NAND3x1 in reach, so every area
+has its decode. The units are taken by name and the uniform areas by place:
+west of the SRAMs, the band between the SRAM rows, and each channel between
+the SRAM columns of a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 10 10 10 10 8 8
+
+   * - Area
+     - Flip-flops
+     - Clusters (mask, uniform)
+     - AND2x2
+     - NAND2x1
+     - INVx2
+     - NAND3x1, NOR3x1
+     - Bits
+     - Least
+   * - register file
+     - 276
+     - 9, 14
+     - 86
+     - 64
+     - 64
+     - 14, 14
+     - 150
+     - 15
+   * - estimation control
+     - 431
+     - 10, 20
+     - 100
+     - 80
+     - 80
+     - 20, 20
+     - 180
+     - 6
+   * - west
+     - 4,972
+     - 9, 40
+     - 112
+     - 116
+     - 116
+     - 40, 40
+     - 228
+     - 3
+   * - band
+     - 4,028
+     - 8, 47
+     - 111
+     - 126
+     - 126
+     - 47, 47
+     - 237
+     - 3
+   * - channel_south_0
+     - 251
+     - 0, 4
+     - 4
+     - 8
+     - 8
+     - 4, 4
+     - 12
+     - 3
+   * - channel_south_1
+     - 158
+     - 0, 4
+     - 4
+     - 8
+     - 8
+     - 4, 4
+     - 12
+     - 3
+   * - channel_south_2
+     - 32
+     - 0, 4
+     - 4
+     - 8
+     - 8
+     - 4, 4
+     - 12
+     - 6
+   * - channel_north_0
+     - 183
+     - 0, 4
+     - 4
+     - 8
+     - 8
+     - 4, 4
+     - 12
+     - 3
+   * - channel_north_1
+     - 132
+     - 0, 5
+     - 5
+     - 10
+     - 10
+     - 5, 5
+     - 15
+     - 3
+   * - channel_north_2
+     - 79
+     - 0, 5
+     - 5
+     - 10
+     - 10
+     - 5, 5
+     - 15
+     - 6
+
+Areas that lie close share spares, so their figures do not add. The
+register file and the estimation control reach each other's mask clusters,
+and the west area and the band reach 9 and 8 of the 10 mask clusters. The column Least gives
+the same count from the clusters within 20 um of one flip-flop alone, at the
+flip-flop of the area that has the fewest. A fix whose registers lie
+together at the edge of an area can therefore count on far fewer bits than
+the area's figure, down to the 3 bits of a single uniform cluster. A 32-bit
+mask or clear fits in the reach of the register file and of the estimation
+control. A fix with more bits than its area reaches, or one that needs more
+than the spares near its registers, remains an all-layer ECO.
 
 Sign-off state
 --------------
