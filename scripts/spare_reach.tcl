@@ -233,7 +233,7 @@ foreach area $areas {
   set count [llength [dict get $registers $area]]
   set bits [expr {min($ands, $count)}]
   set least [expr {min($least, $count)}]
-  lappend lines [format "%-20s %9d %5d %7d %6d %7d %5d %7d %6d %5d  %-12s %4d %5d" $area $count $mask_clusters $uniform_clusters \
+  lappend lines [format "%-20s %10d %5d %7d %6d %7d %5d %7d %6d %5d  %-12s %4d %5d" $area $count $mask_clusters $uniform_clusters \
     {*}[lmap master $masters {dict get $have $master}] $decode $bits $least]
 }
 
@@ -253,14 +253,14 @@ puts $channel "Units by name: register_file u_regfile.*, estimation_control u_es
 puts $channel "by place: west of the srams, the band between the sram rows, and the channels between sram columns."
 puts $channel "Clock gates are left out."
 puts $channel ""
-puts $channel [format "%-20s %9s %5s %7s %6s %7s %5s %7s %6s %5s  %-12s %4s %5s" area registers mask uniform \
+puts $channel [format "%-20s %10s %5s %7s %6s %7s %5s %7s %6s %5s  %-12s %4s %5s" area flip-flops mask uniform \
   {*}$masters decode bits least]
 puts $channel [join $lines \n]
 puts $channel ""
 puts $channel "PASS: [llength $areas] areas, [dict size $spares] clusters in the layout"
 close $channel
 
-puts [format "%-20s %9s %5s %7s %6s %7s %5s %7s %6s %5s  %-12s %4s %5s" area registers mask uniform {*}$masters decode bits least]
+puts [format "%-20s %10s %5s %7s %6s %7s %5s %7s %6s %5s  %-12s %4s %5s" area flip-flops mask uniform {*}$masters decode bits least]
 foreach line $lines {
   puts $line
 }
