@@ -1483,8 +1483,11 @@ limits and a frozen table against the routed database of release 1.2
 (ports, pins, pin order, outline, clock tree and placement). Its goals come
 from the plan before the run:
 
-* cells added equal to the planned spare and tie cells, 1,514 (1,336 spares
-  and 178 tie cells),
+* cells added equal to the planned spare and tie cells that the sign-off
+  command counts, 1,430. The plan places 1,514 (1,336 spares and 178 tie
+  cells), but the command counts only cells with a signal connection, and
+  the 84 tie-high cells of the uniform clusters have none in the base. The
+  spare check counts all 1,514 against the plan,
 * no cell removed, moved or resized,
 * nets rerouted equal to the 94 tie nets, with no allowance for other nets,
   because every other net is held as special wiring while the tie nets are
