@@ -14,14 +14,20 @@ SPARES_MOVE_LIMIT              := 6
 spares_lefs := $(kit_lef)/asap7_tech_1x_201209.lef $(kit_lef)/asap7sc7p5t_28_L_1x_220121a.lef \
                $(kit_lef)/asap7sc7p5t_28_SL_1x_220121a.lef $(kit_lef)/fakeram_256x64.lef
 
+# a key of the inputs' content and of the stage's own settings
+define settings_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
 .PHONY: spares-plan spares-place spares-route spares-layout spares-final spares-changes
 
 # clusters of the plan, from the released layout by query
 spares-plan: $(spares_plan)
 
 $(SPARES_DIR)/plan.key: $(eco_final_dir)/$(FLOW_TOP).gds FORCE
-	$(call content_key,$(ECO_DIR)/layout.key spares/plan.tcl)
-	@echo "mask $(SPARES_MASK_REGISTER_FILE) $(SPARES_MASK_ESTIMATION_CONTROL)" >> $@
+	$(call settings_key,$(ECO_DIR)/layout.key spares/plan.tcl,mask $(SPARES_MASK_REGISTER_FILE) $(SPARES_MASK_ESTIMATION_CONTROL))
 
 $(spares_plan): $(SPARES_DIR)/plan.key
 	DB_IN=$(spares_start).odb PLAN_OUT=$@.new MASK_REGISTER_FILE=$(SPARES_MASK_REGISTER_FILE) \
@@ -37,8 +43,7 @@ spares_barred := $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' flow
 spares-place: $(SPARES_DIR)/place.odb
 
 $(SPARES_DIR)/place.key: $(SPARES_DIR)/plan.key FORCE
-	$(call content_key,$(SPARES_DIR)/plan.key spares/place.tcl flow/config.mk)
-	@echo "move limit $(SPARES_MOVE_LIMIT)" >> $@
+	$(call settings_key,$(SPARES_DIR)/plan.key spares/place.tcl flow/config.mk,move limit $(SPARES_MOVE_LIMIT))
 
 $(SPARES_DIR)/place.odb: $(SPARES_DIR)/place.key $(spares_plan)
 	BARRED_CELLS="$(spares_barred)" \
