@@ -3,7 +3,7 @@ CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-sol
             solver-pivot-widths solver-pivot-proof bench-taps6 bench-four-state bench-four-state-bad \
             signoff-function place check-floorplan scan-shift equivalence early test-unit-cells \
             eco-sources eco-bench eco-bench-base eco-unit-control eco-unit-estimation-control eco-unit-estimator \
-            signoff-eco-function
+            signoff-eco-function signoff-spares-function
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function
@@ -30,14 +30,19 @@ ci:
 
 # the whole sign-off from a clean checkout, each step run whatever the one
 # before it gave. The release 1.1 layout is built to GDS and judged by the
-# sign-off command with its own configuration. The functional ECO of release
-# 1.2 is then made on that database and judged by its own configuration, and
-# the project's scripts and the hand-off views run on the ECO layout. The
-# release 1.1 views are no longer handed off, so only their abstract is
-# written, for the pin comparison.
+# sign-off command with its own configuration, and the functional ECO of
+# release 1.2 is made on that database and judged by its own. The spare cells
+# of release 1.3 are then added to the ECO database, which is judged by a
+# third configuration, and the project's scripts and the hand-off views run
+# on the spare layout. The earlier layouts keep their sign-off, equivalence
+# and scan shift, and of their views only release 1.1's abstract is written,
+# for the pin comparison.
 SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final unit-cells worst-paths \
-                 signoff-eco-full eco-timing eco-equivalence eco-equivalence-bad eco-scan-shift eco-own-checks \
-                 eco-check-views eco-check-handoff-sdc eco-check-model-arcs eco-grid-trial eco-lef-pins
+                 signoff-eco-full eco-timing eco-equivalence eco-equivalence-bad eco-scan-shift \
+                 signoff-spares-full spares-equivalence spares-scan-shift spares-own-checks \
+                 spare-check spare-check-bad spare-list \
+                 spares-views spares-check-views spares-check-handoff-sdc spares-check-model-arcs spares-grid-trial \
+                 spares-lef-pins
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -47,13 +52,14 @@ signoff:
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# a release: the whole sign-off, then the release bars of both configurations
-# on the same build
+# a release: the whole sign-off, then the release bars of the three
+# configurations on the same build
 .PHONY: release
 release:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory signoff-release || failed="$$failed signoff-release"; \
 	$(MAKE) --no-print-directory signoff-eco-release || failed="$$failed signoff-eco-release"; \
+	$(MAKE) --no-print-directory signoff-spares-release || failed="$$failed signoff-spares-release"; \
 	echo "make release failed:$${failed:- none}"; \
 	test -z "$$failed"
