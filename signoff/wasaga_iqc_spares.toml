@@ -23,10 +23,11 @@ sdc = ["constraints/wasaga_iqc_func.sdc"]
 name = "shift"
 sdc = ["constraints/wasaga_iqc_shift.sdc"]
 
-# targets of the spare stage, from the grid before the run. The counts below
-# are the expected 84 uniform clusters of 16 cells and 10 mask clusters of 17
-# cells, with one tie net each, and stand until the plan of the spare stage
-# gives the exact counts.
+# targets of the spare stage, from its plan before the run (make spares-plan):
+# 84 uniform clusters of 16 cells (54 on the grid, 18 along the band's edges,
+# 12 in the channels) and 10 mask clusters of 17 cells (5 each in the register
+# file and the estimation control) add 1,344 + 170 = 1,514 cells and one tie
+# net per cluster, 94 in all
 [[goal]]
 figure = "cells_added"
 min = 1514
@@ -44,8 +45,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# every other net is held as special wiring while the tie nets are routed,
-# so no net beyond them may be routed again
+# the tie nets alone, with no allowance: every other net is held as special
+# wiring while they are routed
 [[goal]]
 figure = "nets_rerouted"
 min = 94
