@@ -26,12 +26,20 @@ sdc = ["constraints/wasaga_iqc_shift.sdc"]
 # targets of the spare stage, from its plan before the run (make spares-plan):
 # 84 uniform clusters of 16 cells (54 on the grid, 18 along the band's edges,
 # 12 in the channels) and 10 mask clusters of 17 cells (5 each in the register
-# file and the estimation control) add 1,344 + 170 = 1,514 cells and one tie
-# net per cluster, 94 in all
+# file and the estimation control), 1,344 + 170 = 1,514 cells, and one tie net
+# per cluster, 94 in all. The count of added cells takes only cells on a net,
+# so it leaves out the 84 tie-high cells, whose output has no net in the base:
+# 84 x 15 + 10 x 17 = 1,430. The placed count holds all 1,514 on top of the
+# 54,912 standard cells of release 1.2.
 [[goal]]
 figure = "cells_added"
-min = 1514
-max = 1514
+min = 1430
+max = 1430
+
+[[goal]]
+figure = "placed_cells"
+min = 56426
+max = 56426
 
 [[goal]]
 figure = "cells_removed"
