@@ -93,3 +93,14 @@ $(spares_layout).gds: $(SPARES_DIR)/layout.odb
 
 # the database, def and netlist are copied with the stream
 $(spares_layout).odb $(spares_layout).def $(spares_layout).v: $(spares_layout).gds ;
+
+# the same comparison on a copy of the changes with one spare fewer must fail
+.PHONY: spares-changes-bad
+spares-changes-bad: $(SPARES_DIR)/layout.odb
+	@mkdir -p $(SPARES_DIR)/changes_bad
+	awk -F, 'BEGIN { OFS = "," } $$1 == "cells" && !done { $$4 -= 1; done = 1 } { print }' $(SPARES_DIR)/changes.csv \
+	  > $(SPARES_DIR)/changes_bad/changes.csv
+	@if $(PYTHON_EXE) scripts/spare_changes.py --plan $(spares_plan) --changes $(SPARES_DIR)/changes_bad/changes.csv \
+	     --config signoff/$(FLOW_TOP)_spares.toml --out $(SPARES_DIR)/changes_bad/changes.txt > $(SPARES_DIR)/changes_bad/run.log 2>&1; then \
+	  echo "FAIL: a layout with one spare fewer passed"; exit 1; fi
+	grep -m 1 "^FAIL: 1513 cells added" $(SPARES_DIR)/changes_bad/run.log

@@ -48,16 +48,19 @@ if added != planned_cells:
     problems.append(f"{added} cells added, the plan has {planned_cells}")
 if figures["tie_nets"] != planned_nets or figures["tie_nets_routed"] != planned_nets:
     problems.append(f"{figures['tie_nets']:.0f} tie nets, {figures['tie_nets_routed']:.0f} routed, the plan has {planned_nets}")
+# the sign-off command counts only cells with a signal connection, which
+# leaves out the tie-high cell of each uniform cluster
+counted_cells = planned_cells - sum(cluster["cells"] == "uniform" for cluster in clusters)
 goal = goals["cells_added"]
-if goal.get("min") != planned_cells or goal.get("max") != planned_cells:
-    problems.append(f"the cells_added goal is not the plan's {planned_cells}")
+if goal.get("min") != counted_cells or goal.get("max") != counted_cells:
+    problems.append(f"the cells_added goal is not the plan's {counted_cells} connected cells")
 goal = goals["nets_rerouted"]
 if goal.get("min") != planned_nets:
     problems.append(f"the nets_rerouted goal does not start at the plan's {planned_nets} tie nets")
 
 lines = [f"{len(clusters)} clusters: " + ", ".join(f"{count} {kind}" for kind, count in sorted(Counter(c['kind'] for c in clusters).items())),
-         f"cells added {added} (goal {goals['cells_added'].get('min')} to {goals['cells_added'].get('max')}), "
-         f"{figures['cell_area_um2']:.1f} um2",
+         f"cells added {added}, {added - (planned_cells - counted_cells)} with a signal connection "
+         f"(goal {goals['cells_added'].get('min')} to {goals['cells_added'].get('max')}), {figures['cell_area_um2']:.1f} um2",
          f"tie nets {figures['tie_nets']:.0f}, routed {figures['tie_nets_routed']:.0f} "
          f"(nets rerouted goal {goals['nets_rerouted'].get('min')} to {goals['nets_rerouted'].get('max')})",
          "", "kind,cells"]
