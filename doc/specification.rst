@@ -750,7 +750,9 @@ selected register. The address decode (select_q), the write selects, the
 error flag (error_q) and the coefficient read word are registered in every
 cycle from the request, so they have settled by the access edge. Assertions
 hold the address and req_write stable at that edge, and the whole request
-while req and ack are both high. The registers are given in Interface,
+while req and ack are both high. From revision 0x02 the byte strobes have
+their own assertion at the access edge, since the clear of EST_DISCARDS is
+decoded from them. The registers are given in Interface,
 Register map.
 
 error_q is set for an address outside the map, for a write to a register in
