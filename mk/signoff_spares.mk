@@ -1,8 +1,3 @@
-# the spare stage's folders, in case its flow file is absent
-SPARES_DIR       ?= build/spares
-spares_final_dir ?= $(SPARES_DIR)/final
-spares_layout    ?= $(spares_final_dir)/$(FLOW_TOP)
-
 spares_signoff_dir := build/signoff/spares_full
 spares_spef_dir    := $(spares_signoff_dir)/parasitics
 spares_signoff     := signoff run signoff/$(FLOW_TOP)_spares.toml -D eco_dir=$(ECO_DIR) -D spares_dir=$(SPARES_DIR) -j $(FLOW_THREADS)

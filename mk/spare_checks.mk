@@ -1,6 +1,3 @@
-SPARES_DIR       ?= build/spares
-spares_plan      ?= $(SPARES_DIR)/plan.csv
-spares_layout    ?= $(SPARES_DIR)/final/$(FLOW_TOP)
 SPARES_VIEWS_DIR ?= $(SPARES_DIR)/views
 SPARE_CHECK_DIR  ?= $(SPARES_DIR)/check
 SPARE_BOUND      ?= 20
