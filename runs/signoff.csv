@@ -29,3 +29,18 @@ wasaga_iqc_eco,setup_slack_ns,0.036344
 wasaga_iqc_eco,synth_cells,52567
 wasaga_iqc_eco,timed_endpoints,41161
 wasaga_iqc_eco,wire_length_um,342592
+wasaga_iqc_spares,bench_corrector_msps,1124.99
+wasaga_iqc_spares,bench_update_cycles,6619
+wasaga_iqc_spares,cell_area_um2,8809.47
+wasaga_iqc_spares,core_area_um2,30200.2
+wasaga_iqc_spares,die_area_um2,31749.9
+wasaga_iqc_spares,excepted_endpoints,728
+wasaga_iqc_spares,exceptions,14
+wasaga_iqc_spares,hold_slack_ns,0.006643
+wasaga_iqc_spares,max_delays_ns,0.8889
+wasaga_iqc_spares,period_ns,0.8889
+wasaga_iqc_spares,power_mw,103.585
+wasaga_iqc_spares,setup_slack_ns,0.036344
+wasaga_iqc_spares,synth_cells,52567
+wasaga_iqc_spares,timed_endpoints,41161
+wasaga_iqc_spares,wire_length_um,343363
