@@ -104,3 +104,11 @@ spares-changes-bad: $(SPARES_DIR)/layout.odb
 	     --config signoff/$(FLOW_TOP)_spares.toml --out $(SPARES_DIR)/changes_bad/changes.txt > $(SPARES_DIR)/changes_bad/run.log 2>&1; then \
 	  echo "FAIL: a layout with one spare fewer passed"; exit 1; fi
 	grep -m 1 "^FAIL: 1513 cells added" $(SPARES_DIR)/changes_bad/run.log
+
+# the die with every spare cell highlighted
+.PHONY: spares-picture
+
+spares-picture: $(spares_layout).def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(spares_layout).def) IMAGE_OUT=$(abspath runs/wasaga_iqc_spares.png) \
+	  openroad -gui -no_init -no_splash -exit spares/picture.tcl > $(SPARES_DIR)/picture.log 2>&1
+	@test -s runs/wasaga_iqc_spares.png
