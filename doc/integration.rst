@@ -6,8 +6,8 @@ single instance in the modem serving all four receive antennas. Its ports,
 registers and port budgets are given in the Interface document, and its reset
 behaviour in the Resets document. These notes give what the chip around it
 must provide, and how the hand-off views are to be read. Figures name the
-run that gave them; the release runs are recorded under Release 1.1 and
-Release 1.2.
+run that gave them; the release runs are recorded under Release 1.1,
+Release 1.2 and Release 1.3.
 
 Clocks
 ------
@@ -834,9 +834,12 @@ than the spares near its registers, remains an all-layer ECO.
 Sign-off state
 --------------
 
-The routed layout at the frozen outline of release 1.1 (Specification, RTL
-freeze) passes the whole sign-off in both modes at SS, TT and FF, and the
-release bars. The equivalence of the final netlist with the RTL, the scan
-shift simulation through it, the project's own measurements and the checks
-of the hand-off views pass with it (Release 1.1, run record). Power, IR drop and the paths through the SRAMs rest on the
+The spare layout of release 1.3, on the routed database of release 1.2 and
+the outline of release 1.1 (Specification, RTL freeze), passes the whole
+sign-off in both modes at SS, TT and FF, and the release bars. The
+equivalence of its final netlist with the patched RTL of revision 0x02, the
+scan shift simulation through it, the project's own measurements, the spare
+check and the checks of the hand-off views pass with it (Release 1.3, run
+record). The layouts of release 1.1 and 1.2 keep their own sign-off,
+equivalence and scan shift in the same run. Power, IR drop and the paths through the SRAMs rest on the
 SRAM's typical-only view and are estimates.
