@@ -112,3 +112,19 @@ spares-picture: $(spares_layout).def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(spares_layout).def) IMAGE_OUT=$(abspath runs/wasaga_iqc_spares.png) \
 	  openroad -gui -no_init -no_splash -exit spares/picture.tcl > $(SPARES_DIR)/picture.log 2>&1
 	@test -s runs/wasaga_iqc_spares.png
+
+# every net that the stage added or whose wires changed, against the
+# release 1.2 def; only tie nets may appear
+.PHONY: spares-changed-nets spares-changed-nets-bad
+
+spares-changed-nets: $(spares_layout).def
+	$(PYTHON_EXE) scripts/changed_nets.py --start $(spares_start).def --final $(spares_layout).def --allowed 'spare_*_tie_lo'
+
+# the same with a clock trunk moved by 36 nm must fail
+spares-changed-nets-bad: $(spares_layout).def tests/cases/spares/move_clock_wire.awk
+	@mkdir -p $(SPARES_DIR)/changed_nets_bad
+	awk -f tests/cases/spares/move_clock_wire.awk $(spares_layout).def > $(SPARES_DIR)/changed_nets_bad/$(FLOW_TOP).def
+	@if $(PYTHON_EXE) scripts/changed_nets.py --start $(spares_start).def --final $(SPARES_DIR)/changed_nets_bad/$(FLOW_TOP).def \
+	     --allowed 'spare_*_tie_lo' > $(SPARES_DIR)/changed_nets_bad/run.log 2>&1; then \
+	  echo "FAIL: a moved clock wire passed"; exit 1; fi
+	grep -m 1 "^FAIL: clknet_0__010604_ was changed" $(SPARES_DIR)/changed_nets_bad/run.log
