@@ -39,8 +39,8 @@ ci:
 # for the pin comparison.
 SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final unit-cells worst-paths \
                  signoff-eco-full eco-timing eco-equivalence eco-equivalence-bad eco-scan-shift \
-                 signoff-spares-full spares-changes spares-changes-bad spares-changed-nets spares-changed-nets-bad spares-equivalence spares-scan-shift spares-own-checks \
-                 spare-check spare-check-bad spare-list \
+                 signoff-spares-full spares-changes spares-changes-bad spares-changed-nets spares-changed-nets-bad \
+                 spares-equivalence spares-scan-shift spares-own-checks spare-check spare-check-bad spare-list spare-reach \
                  spares-views spares-check-views spares-check-handoff-sdc spares-check-model-arcs spares-grid-trial \
                  spares-lef-pins
 .PHONY: signoff
