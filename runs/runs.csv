@@ -48,3 +48,6 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-26,24e18f7 with ECO scripts uncommitted,ECO trial on the release 1.1 database (router's report),0.022,0.000,0.008,,0,,54912,first ECO trial: 101 patch cells and 2 repair buffers; frozen check passed (103 added; 0 removed or moved; 190 nets rerouted)
 2026-12-26,ecb2b9e,signoff --record (ECO configuration),0.036,0.000,0.007,0,0,8660,54912,SIGNOFF PASS 29 checks; goals 10 of 10; frozen table kept
 2026-12-26,6e52c66 clean clone,make release,0.036,0.000,0.007,0,0,8660,54912,SIGNOFF PASS in both configurations (29 and 30 checks) and both release bars; own scripts and views checks on the ECO layout pass; see release_1_2.rst
+2026-12-26,add02d1 with spare scripts uncommitted,spare stage trial on the release 1.2 database,,,,0,0,,56426,first complete spare stage: 94 clusters and 1514 cells; tie nets routed alone with 0 violations after the spares were kept clear of routed M1/M2/V1 shapes (22 violations before)
+2026-12-26,e393df1,signoff --record (spare configuration),0.036,0.000,0.007,0,0,8809,56426,SIGNOFF PASS 29 checks; goals 12 of 12; frozen table kept; 94 nets rerouted
+2026-12-26,e393df1 clean clone,make release,0.036,0.000,0.007,0,0,8809,56426,SIGNOFF PASS in all three configurations (29 30 30 checks) and all three release bars; own scripts and views checks on the spare layout pass; see release_1_3.rst

@@ -16,72 +16,97 @@ drawn with its placement density: twelve SRAMs in two rows on the east, the
 four lanes on the west edge, the corrector between them, the solver in the
 east of the band between the residual buffer's SRAMs. Release 1.2 keeps that
 layout and adds 103 cells beside the statistics counters
-([runs/wasaga_iqc_eco.png](runs/wasaga_iqc_eco.png)).
+([runs/wasaga_iqc_eco.png](runs/wasaga_iqc_eco.png)); release 1.3 adds 94
+clusters of spare cells over it:
+
+![spare cells](runs/wasaga_iqc_spares.png)
 
 ## State
 
-Release 1.2 is commit 6e52c66. It makes EST_UPDATES and EST_DISCARDS
-clearable by a write and raises the ID revision to 0x02 (Interface, Clearing
-the statistics), as an ECO on the routed database of release 1.1: 101 gates
-inserted at 66 register inputs, found by name and proven equal to the
-patched RTL, legalized next to their loads with every start cell locked,
-two repair buffers on the new nets, and 189 nets routed again. Ports, pins,
-pin order, outline, clock tree, scan chains and the place of every start
-cell are those of release 1.1. The RTL and test changes are patches in
-[eco/](eco/), applied by make to copies in the build folder.
+Release 1.3 is commit e393df1. It adds spare cells to the routed database of
+release 1.2, so that a fix found after the base layers are made can be made
+in the metal and via layers alone (Specification, Release 1.3). The function
+and the ID revision 0x02 are those of release 1.2. 94 clusters of LVT cells
+(54 on a grid over the open standard-cell area, 18 just outside the SRAM
+halos on the band edges, 12 on the centre lines of the six channels between
+SRAM columns, 10 mask clusters in the register file and the estimation
+control) hold 1,514 cells (149.2 um2). Every spare input is on its cluster's
+tie-low net and no spare output has a load. The clusters were legalized
+with every start cell locked and kept clear of the routed wires, and the 94
+tie nets were routed alone while every other net was held as special
+wiring, so no other wire moved. Ports, pins, pin order, outline, clock tree,
+scan chains and the place of every start cell are those of release 1.2.
 
-`make release` from a clean checkout of it ended in **SIGNOFF PASS** in both
-configurations: the release 1.1 database with its own, and the ECO database
-with [signoff/wasaga_iqc_eco.toml](signoff/wasaga_iqc_eco.toml), whose frozen
-table (ports, pins, pin order, outline, clock tree, placement) showed no
-change and whose goals from the patch were met (103 cells added, none
-removed, moved or resized, 190 nets rerouted). The release bars passed in
-both with nothing pending, and every script of `make signoff` passed on the
-ECO layout ([runs/release_1_2.rst](runs/release_1_2.rst)). The figures below
-come from that run.
+`make release` from a clean checkout of it ended in **SIGNOFF PASS** in all
+three configurations: the release 1.1 database with its own, the release
+1.2 ECO with [signoff/wasaga_iqc_eco.toml](signoff/wasaga_iqc_eco.toml), and
+the spare layout with
+[signoff/wasaga_iqc_spares.toml](signoff/wasaga_iqc_spares.toml), whose frozen
+table (ports, pins, pin order, outline, clock tree, placement against the
+release 1.2 database) showed no change and whose goals from the plan were met
+(1,430 connected cells added, 56,426 placed, none removed, moved or resized,
+94 nets rerouted, all of them tie nets). The release bars passed in all
+three with nothing pending, and every script of `make signoff` passed on the
+spare layout ([runs/release_1_3.rst](runs/release_1_3.rst)), in 119 minutes
+after the layouts (release 1.1 in 215 s, the ECO in 31 s, the spare stage in
+60 s). CI passed on a clean clone of the same commit (29 steps, 915 s). The
+figures below come from that run.
 
-Release 1.1 is commit 19739c0 ([runs/release_1_1.rst](runs/release_1_1.rst)),
-at 54,809 placed cells in a die of 216.162 x 146.88 um; release 1.0 is
+Release 1.2 is commit 6e52c66 ([runs/release_1_2.rst](runs/release_1_2.rst)),
+release 1.1 is commit 19739c0 ([runs/release_1_1.rst](runs/release_1_1.rst)),
+at 54,809 placed cells in a die of 216.162 x 146.88 um, and release 1.0 is
 commit e327bc3 ([runs/release_1_0.rst](runs/release_1_0.rst)). To rebuild
-and judge one again, check out its commit and run `make release` there.
-Both now fail the sign-off command's lock check, because the locked limits
-have moved on since (the die goal now carries the outline of release 1.1),
-and release 1.0 also fails that die goal (34,121 um2 against 31,750 um2).
-Their other checks are judged as they were; the current commit also
-rebuilds the release 1.1 database, byte for byte, and signs it off with its
-own configuration inside `make signoff`.
+and judge one again, check out its commit, link `build` to an empty folder
+and run `make release` there. The current commit also rebuilds the release
+1.1 database and the release 1.2 ECO, byte for byte, and signs each off with
+its own configuration inside `make signoff`. The commit of release 1.2 holds
+the same locked limits as this one; a rebuild from it was not run for this
+release. Releases 1.1 and 1.0 now fail the sign-off
+command's lock check, because the locked limits have moved on since (the die
+goal now carries the outline of release 1.1), and release 1.0 also fails
+that die goal (34,121 um2 against 31,750 um2).
 
-Closed for this release: the clear of both statistics registers by a write
-(whole register for EST_UPDATES, by byte strobe for EST_DISCARDS) and
-revision 0x02, with no register added (E1 to E5 in
-[doc/design_review.rst](doc/design_review.rst)); the patched top-level
-testbench, the patched control unit bench and a new unit bench of the
-estimation control for a clear in the cycle of each count, all in CI, and the
-patched testbench seen to fail on the release 1.1 RTL; the equivalence of the
-ECO netlist with the patched RTL, and its refusal of the patch with one gate
-left out; the hand-off views from the ECO layout, with its pins equal to
-release 1.1's; and the measurements on the release 1.1 layout that its
-review asked for ([runs/worst_paths.rst](runs/worst_paths.rst),
-[runs/review_1_1.rst](runs/review_1_1.rst)).
+Closed for this release: the spare stage as a scripted, content-keyed stage
+after the ECO (review S1 to S3 in
+[doc/design_review.rst](doc/design_review.rst)); the spare check, which fails
+on a floating spare input and on a layout with a channel's clusters removed;
+the spare list for the hand-off and the reach of a metal-only fix in each
+area (Integration notes, Spare cells); the hand-off views from the spare
+layout with its pins equal to release 1.1's. From the review of release 1.2
+([runs/review_1_2.rst](runs/review_1_2.rst)): the die-area row of the targets
+table; the interface and integration notes on coefficient writes, which are
+refused while run or busy is set, with a unit-bench case that fails on a copy
+refusing only while run is set; the tree stage's comment, with the routed DEF
+of release 1.1 the same byte for byte after the stage ran again; and an
+assertion on the byte strobes at the access edge in the RTL patch, seen to
+fire on a bench that changes a strobe during an access.
 
 Open and weak points:
 
 - The least hold slack is +6.6 ps at FF in both modes, on an AXI write-data
-  input (s_axi_wdata[1]), as in release 1.1. The ECO's new paths have
-  +37.2 ps of hold and +103.9 ps of setup in the router's own extraction.
+  input (s_axi_wdata[1]), as in release 1.1.
 - The worst clock pin slew is 52.0 ps at SS against the 60 ps limit, at the
   solver's gated root net, where one BUFx24 drives six BUFx16f over 86 um
   (Review of the release 1.1 layout).
-- The SLVT share rose to 9.3% in release 1.1 through setup repair by sizing
-  alone; a power recovery pass was not tried.
+- The SLVT share is 9.0% of the placed cells (9.3% before the spares, which
+  are LVT); a power recovery pass was not tried.
 - The core synchronous reset leaves its synchronizer through one inverter
   that reaches 405 pins over a 17-buffer tree; one copy of the synchronizer
   per unit is left for a later release.
+- Three registers of the estimation control (pivot_shift_q[0] and [2],
+  delta_shift_q[3], beside the solver) lie more than 20 um from its mask
+  clusters, the farthest 45.9 um; the uniform grid reaches every register
+  within 18.3 um.
+- The sign-off command's cells_added counts only cells with a signal
+  connection, so the 84 tie-high spares, whose outputs are open, are counted
+  by the placed-cell goal and the spare check, not by cells_added.
+- No spare flip-flop exists, so a fix that needs a register stays an
+  all-layer ECO, as release 1.2 was.
 - The sign-off command's rtl check rests 90 of 30,470 compare points (the
   high slices of the solver's multiplier) on random cycles; the project's own
-  proof of the ECO netlist against the patched RTL is complete.
-- A counter bit's gate left out of the patch is not refuted by the
-  project's equivalence proof, which ends undecided; leaving out the
+  proof of the final netlist against the patched RTL is complete.
+- A counter bit's gate left out of the release 1.2 patch is not refuted by
+  the project's equivalence proof, which ends undecided; leaving out the
   revision's gate is refuted.
 - Power, IR drop and paths through the SRAMs rest on the SRAM's typical-only
   view and are estimates. The SS and FF SPEF are the same, since the kit has
@@ -91,14 +116,15 @@ Open and weak points:
   behind the third.
 - A clear in the cycle of a count cannot be placed from the ports, so at the
   top level it rests on the RTL's assertions; the unit bench of the
-  estimation control places it exactly.
+  estimation control places it exactly. The top-level testbench checks the
+  coefficient refusal only with run set.
 
 ## Targets against measured results
 
-Every figure is from the release run of commit 6e52c66, on the ECO layout of
-release 1.2 ([runs/release_1_2.rst](runs/release_1_2.rst)), unless the row
-says otherwise. The layout of release 1.1 gave the same figures except where
-a row names both.
+Every figure is from the release run of commit e393df1, on the spare layout of
+release 1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)), unless the row
+says otherwise. The layouts of releases 1.1 and 1.2 gave the same figures
+except where a row names them.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
@@ -113,18 +139,20 @@ a row names both.
 | corrector rate | at least 983.04 Msps | 1,124.99 Msps | signoff goals |
 | update, block to live coefficients | under 14,000 cycles | 6,619 cycles (7,618 at T = 6, make bench-taps6) | signoff goals |
 | die area | 31,750 um2 | 31,749.9 um2 (216.162 x 146.88 um) | signoff goals |
-| SLVT share | 28% | 9.3% | make vt-share |
+| SLVT share | 28% | 9.0% of the placed cells (9.3% in release 1.2; the spares are LVT) | make vt-share |
 | static IR drop at SS, 4 mW per SRAM | 3% | 0.80% (estimate) | signoff ir |
-| utilization | 56% of the placed cells at freeze | 55.9% placed, 57.1% routed | make check-floorplan (CI), signoff placement |
-| cells | 55,000 placed (release 1.1 target), 100,000 ceiling | 54,912 placed (54,809 in release 1.1, 103 added by the ECO); 52,567 synthesized from the patched RTL | signoff size, placement |
+| utilization | 56% of the placed cells at freeze | 55.9% placed, 57.6% with the spares (57.1% in release 1.2) | make check-floorplan (CI), signoff placement |
+| cells | 55,000 placed (release 1.1 target), 100,000 ceiling | 56,426 placed: 54,809 of release 1.1, 103 added by the ECO, 1,514 spare and tie cells; 52,567 synthesized from the patched RTL | signoff size, placement |
 | routing layers, DRC, LVS | M1 to M7, clean | M2 to M7, 0 router violations, pass | signoff routing, drc, lvs |
 | coverage, lines / branches | 90% | 100% / 99.3% (patched testbench; 98.6% in release 1.1) | signoff coverage |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% | signoff mutants |
-| scan chains | 13, shift delay equals flop count | 13, pass on the final ECO netlist, chains unchanged | make eco-scan-shift |
-| outputs after reset in four states | none unknown | pass, patched RTL and final ECO netlist | make eco-own-checks |
-| final netlist against the RTL | equivalent | EQUIVALENT (ECO netlist against the patched RTL; release 1.1 against its RTL) | make eco-equivalence equivalence-final |
+| scan chains | 13, shift delay equals flop count | 13, pass on the final netlist of the spare layout, chains unchanged | make spares-scan-shift |
+| outputs after reset in four states | none unknown | pass, patched RTL and the final netlist of the spare layout | make spares-own-checks |
+| final netlist against the RTL | equivalent | EQUIVALENT (spare and ECO netlists against the patched RTL; release 1.1 against its RTL) | make spares-equivalence eco-equivalence equivalence-final |
 | ECO kept to the released layout | ports, pins, pin order, outline, clock tree, placement unchanged | no change; 103 cells added, none removed, moved or resized, 190 nets rerouted | signoff frozen, goals (ECO configuration) |
-| hand-off views | GDS, LEF, SS and FF models, SDC, pin order | written from the ECO layout; views check, SDC per mode and corner against sign-off (0.0000 ps), model arcs (within 4.2 ps), chip grid trial and LEF pins equal to release 1.1 pass | make eco-check-views eco-check-handoff-sdc eco-check-model-arcs eco-grid-trial eco-lef-pins |
+| spares kept to release 1.2 | ports, pins, pin order, outline, clock tree, placement unchanged; only tie nets routed | no change; 1,430 connected cells added (1,514 with the tie-high cells), none removed, moved or resized, 94 nets rerouted, all tie nets | signoff frozen, goals (spare configuration) |
+| spare clusters | every register within about 20 um of a uniform cluster | 94 clusters complete; 18.3 um (uniform); 14.8 um register file and 45.9 um estimation control to their mask clusters | make spare-check |
+| hand-off views | GDS, LEF, SS and FF models, SDC, pin order, spare list | written from the spare layout; views check, SDC per mode and corner against sign-off, model arcs, chip grid trial and LEF pins equal to release 1.1 pass | make spares-check-views spares-check-handoff-sdc spares-check-model-arcs spares-grid-trial spares-lef-pins spare-list |
 
 ## Building and testing
 
@@ -142,8 +170,10 @@ the floorplan and scan check, the equivalence check of the placed netlist
 against the RTL, the sign-off command's early run on the placed DEF, the
 bad inputs of the unit split, and for release 1.2 the patches of eco/
 applied to copies, the patched testbench (and its failure on the release
-1.1 RTL), the patched unit benches and the sign-off command's lock, design
-and bench checks of the ECO's configuration. Other targets:
+1.1 RTL), the patched unit benches with their bad copies (a coefficient
+write while busy, a strobe changed during an access) and the sign-off
+command's lock, design and bench checks of the ECO's configuration, and the
+lock and design checks of the spare configuration. Other targets:
 
 | target | does |
 | --- | --- |
@@ -158,13 +188,18 @@ and bench checks of the ECO's configuration. Other targets:
 | `make equivalence-final equivalence-final-bad` | the final routed netlist against the RTL, and a netlist with one register tied low |
 | `make layout-cells test-layout-cells` | hold and repair buffers of a built layout by class and cause |
 | `make solver-parts solver-parts-compare` | the solver's cells by part at T = 3 and T = 6 |
-| `make signoff` | the release 1.1 layout to GDS with its sign-off, equivalence, scan shift, cells by unit and worst paths; then the ECO of release 1.2 on it, its sign-off with its own configuration, its new paths, the equivalence with the patched RTL and the refusal of a patch with a gate left out, the scan shift, the project's own checks, the hand-off views and their checks, and the pin comparison with release 1.1 |
-| `make release` | `make signoff`, then the sign-off command's release bars in both configurations |
-| `make signoff-record signoff-eco-record` | the whole sign-off of either layout, writing its figures to runs/signoff.csv |
+| `make signoff` | the release 1.1 layout to GDS with its sign-off, equivalence, scan shift, cells by unit and worst paths; then the ECO of release 1.2 on it, its sign-off with its own configuration, its new paths, the equivalence with the patched RTL and the refusal of a patch with a gate left out, and the scan shift; then the spare stage on the ECO, its sign-off with its own configuration, its changes against the goals, the equivalence, the scan shift, the project's own checks, the spare check with its bad layouts, the spare list, the hand-off views and their checks, and the pin comparison with release 1.1 |
+| `make release` | `make signoff`, then the sign-off command's release bars in all three configurations |
+| `make signoff-record signoff-eco-record signoff-spares-record` | the whole sign-off of one layout, writing its figures to runs/signoff.csv |
+| `make spares-plan spares-place spares-route spares-layout spares-final spares-picture` | the spare stage's plan, placement, tie-net routing, splice and stream, each redone only when its inputs change, and a picture of the spares |
+| `make spare-check spare-check-bad spare-list spare-reach spare-reach-bad spares-changes spares-changes-bad spares-changed-nets spares-changed-nets-bad` | the spare layout against its plan, the check on a floating input and on a channel without clusters, the hand-off spare list, the bits a metal-only fix reaches in each area, the stage's changes against its goals, and every net added or changed against release 1.2 (only tie nets may be), each with its bad input |
+| `make spares-equivalence spares-scan-shift spares-own-checks` | the spare layout's netlist against the patched RTL, its chains and the project's own checks |
+| `make spares-views spares-check-views spares-check-handoff-sdc spares-check-model-arcs spares-grid-trial spares-lef-pins` | the hand-off views of the spare layout and their checks, and their bad inputs under `spares-test-*`, `spares-grid-trial-bad` and `spares-lef-pins-bad` |
+| `make unit-control-bad-busy eco-unit-control-bad-strobes` | a copy that refuses coefficient writes only while run is set, and a bench that changes a strobe during an access |
 | `make eco-sources eco-synth eco-patch eco-layout eco-final` | the patched copies, their synthesis, and the ECO's stages on the routed database, each redone only when its inputs change |
 | `make eco-bench eco-bench-base eco-unit-control eco-unit-estimation-control eco-unit-estimator` | the patched testbench on the patched RTL and on the release 1.1 RTL (which must fail), and the patched unit benches with their bad copies |
 | `make eco-equivalence eco-equivalence-bad eco-timing eco-picture` | the ECO netlist against the patched RTL and a patch with a gate left out, the new paths' slack in both modes, and a picture of the patch |
-| `make eco-views eco-check-views eco-check-handoff-sdc eco-check-model-arcs eco-grid-trial eco-lef-pins` | the hand-off views of the ECO layout and their checks |
+| `make eco-views eco-check-views eco-check-handoff-sdc eco-check-model-arcs eco-grid-trial eco-lef-pins eco-own-checks` | the hand-off views of the ECO layout, their checks and the own checks on it (left out of `make signoff` since the views are handed off from the spare layout) |
 | `make eco-test-views eco-test-check-handoff-sdc eco-test-handoff-sdc eco-grid-trial-bad eco-lef-pins-bad` | the bad inputs of those checks |
 | `make review` | the measurements of the release 1.1 layout's review (SLVT cells by stage, worst clock pins, the reset tree) |
 | `make scan-shift scan-shift-final own-checks` | scan chains of the placement and of the final netlist, and the project's own measurements |
@@ -180,8 +215,9 @@ and bench checks of the ECO's configuration. Other targets:
 ## Tools
 
 Sign-off is the machine's `signoff` command (configurations in
-[signoff/wasaga_iqc.toml](signoff/wasaga_iqc.toml) and, for the ECO,
-[signoff/wasaga_iqc_eco.toml](signoff/wasaga_iqc_eco.toml), locked limits in
+[signoff/wasaga_iqc.toml](signoff/wasaga_iqc.toml), for the ECO
+[signoff/wasaga_iqc_eco.toml](signoff/wasaga_iqc_eco.toml) and for the spare
+layout [signoff/wasaga_iqc_spares.toml](signoff/wasaga_iqc_spares.toml), locked limits in
 `signoff/wasaga_iqc.limits.toml`); only its SIGNOFF PASS signs the design
 off. Synthesis, place and route, simulation and equivalence run through the
 team's tools, which are named only in [tools/](tools/README.rst) together with
@@ -195,6 +231,7 @@ the project's own hooks in `flow/`, and the constraints are in
 | --- | --- |
 | rtl/ | the RTL of release 1.1, one module per file |
 | eco/ | the patches of release 1.2 (RTL, testbench, unit benches) and the ECO's scripts on the routed database |
+| spares/ | the spare stage of release 1.3: plan, placement, tie-net routing, the final database and the picture |
 | tb/ | the top-level testbench and simulation models of the kit's clock gate and SRAM |
 | tests/ | unit benches, the scan shift, reset and views tests, the solver's property check, the model's tests; tests/cases holds generated vectors and bad edits |
 | model/ | the bit-exact reference model and the vector generators |
