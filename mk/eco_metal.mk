@@ -4,7 +4,7 @@ METAL_DIR := build/metal
 METAL_SRC := $(METAL_DIR)/src
 
 metal_patches := $(sort $(wildcard eco/metal/*.patch))
-metal_rtl     := $(addprefix $(METAL_SRC)/,$(rtl_sources))
+metal_rtl      = $(addprefix $(METAL_SRC)/,$(rtl_sources))
 
 .PHONY: metal-sources
 
