@@ -34,7 +34,9 @@ def connections(entry):
 parser = argparse.ArgumentParser()
 parser.add_argument("--placed", required=True)
 parser.add_argument("--routed", required=True)
-parser.add_argument("--nets", required=True)
+nets = parser.add_mutually_exclusive_group(required=True)
+nets.add_argument("--nets", help="a pattern of net names")
+nets.add_argument("--net-list", help="a file with one net name a line")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -47,9 +49,17 @@ if placed["COMPONENTS"].group(1) != routed["COMPONENTS"].group(1):
 
 placed_nets, placed_order = entries(placed["NETS"].group(1))
 routed_nets, _ = entries(routed["NETS"].group(1))
-spliced = [name for name in placed_order if fnmatch.fnmatchcase(name, args.nets)]
-if not spliced:
-    sys.exit(f"no net matches {args.nets}")
+if args.nets:
+    spliced = [name for name in placed_order if fnmatch.fnmatchcase(name, args.nets)]
+    if not spliced:
+        sys.exit(f"no net matches {args.nets}")
+else:
+    # the def escapes brackets that the list gives plainly
+    listed = {line.strip() for line in open(args.net_list) if line.strip()}
+    spliced = [name for name in placed_order if name.replace("\\", "") in listed]
+    missing = listed - {name.replace("\\", "") for name in spliced}
+    if missing:
+        sys.exit(f"{len(missing)} listed nets are not in {args.placed}, first {sorted(missing)[0]}")
 
 for name in spliced:
     if name not in routed_nets:
