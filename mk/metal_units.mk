@@ -51,3 +51,56 @@ metal-unit-sequencer-bad: $(METAL_UNIT_PACKAGES)/taps3/wiq_pkg.sv
 	if grep -q '$(METAL_SEQUENCER_REFUSAL_$(bad))' $$log && ! grep -q '^BENCH PASS' $$log; then \
 	  echo "bad copy $(bad) refused in $$(grep -c '^BENCH FAIL' $$log) checks, first: $$(grep -m 1 '$(METAL_SEQUENCER_REFUSAL_$(bad))' $$log)"; \
 	else echo "FAIL: bad copy $(bad) passed or failed for another reason ($$log)"; exit 1; fi;)
+
+# both benches tie each lane's lock level to its ready, as the lane gives them, so a sequencer whose ready
+# cause is left out still passes them and is refused by the sequencer bench alone
+.PHONY: metal-unit-estimation-control metal-unit-estimator
+
+# estimation control bench on the patched copy, with the solver stand-in of the estimator unit bench
+METAL_ESTIMATION_DIR := $(METAL_UNIT_DIR)/estimation_control
+METAL_ESTIMATION_RTL := $(addprefix $(METAL_SRC)/rtl/,wiq_clock_gate.sv wiq_sram.sv wiq_buffer.sv wiq_correlator_product.sv \
+  wiq_correlator_lane.sv wiq_correlator.sv wiq_capture_sequencer.sv wiq_estimator.sv)
+METAL_ESTIMATION_CONTROL := $(METAL_SRC)/rtl/wiq_estimation_control.sv
+METAL_ESTIMATION_BENCH := $(addprefix $(METAL_SRC)/,$(BENCH_MODELS)) $(METAL_SRC)/tests/unit/estimator/estimator_bench_pkg.sv \
+  $(METAL_SRC)/tests/unit/estimator/wiq_solver_standin.sv \
+  $(METAL_SRC)/tests/unit/estimation_control/wiq_estimation_control_tb.sv
+
+# the bad copies of release 1.2, made from the patched copy: the clear wins over a count of its cycle, or the
+# count wins and the clear is lost. The unit's own assertions are taken out, so that only the bench can refuse it
+metal-unit-estimation-control: $(METAL_UNIT_PACKAGES)/taps3/wiq_pkg.sv $(METAL_UNIT_PACKAGES)/taps6/wiq_pkg.sv
+	@mkdir -p $(METAL_ESTIMATION_DIR)
+	@set -e; \
+	for taps in 3 6; do \
+	  $(call eco_unit_run,$(SIM_TOP_FLAG) wiq_estimation_control_tb $(METAL_UNIT_PACKAGES)/taps$$taps/wiq_pkg.sv $(METAL_ESTIMATION_RTL) $(METAL_ESTIMATION_CONTROL) $(METAL_ESTIMATION_BENCH),$(METAL_ESTIMATION_DIR)/taps$$taps.log,BENCH PASS); \
+	done; \
+	for seed in 1 2 3; do \
+	  $(call eco_unit_run,$(SIM_TOP_FLAG) wiq_estimation_control_tb $(SIM_SEED_FLAG) $$seed $(SIM_RANDOM_STATE_FLAG)$$seed $(foreach module,$(ECO_ESTIMATION_MODULES),$(SIM_STATE_MODULE_FLAG) $(module)) $(METAL_UNIT_PACKAGES)/taps3/wiq_pkg.sv $(METAL_ESTIMATION_RTL) $(METAL_ESTIMATION_CONTROL) $(METAL_ESTIMATION_BENCH),$(METAL_ESTIMATION_DIR)/random_start_seed$$seed.log,BENCH PASS); \
+	done
+	$(foreach bad,$(ECO_ESTIMATION_BAD),$(call eco_bad_copy,$(METAL_ESTIMATION_CONTROL),$(METAL_ESTIMATION_DIR)/$(bad)/wiq_estimation_control.sv,$(ECO_ESTIMATION_BAD_$(bad)),5))
+	@for bad in $(ECO_ESTIMATION_BAD); do \
+	  copy=$(METAL_ESTIMATION_DIR)/$$bad/wiq_estimation_control.sv; \
+	  sed '/assert property/,/);/d' $$copy.edited > $$copy; \
+	  if grep -q "assert property" $$copy; then echo "FAIL: $$copy keeps an assertion"; exit 1; fi; \
+	  log=$(METAL_ESTIMATION_DIR)/$$bad/run.log; \
+	  $(SIM_RUN) $(SIM_TIMESCALE_FLAG) 1ns/1ps $(SIM_THREADS_FLAG) $(ECO_UNIT_THREADS) $(SIM_TOP_FLAG) wiq_estimation_control_tb \
+	    $(METAL_UNIT_PACKAGES)/taps3/wiq_pkg.sv $(METAL_ESTIMATION_RTL) $$copy $(METAL_ESTIMATION_BENCH) > $$log 2>&1; \
+	  if grep -q "^BENCH FAIL clear with the count: .* expected 1 " $$log && ! grep -q "^BENCH PASS" $$log; then \
+	    echo "bad copy $$bad refused: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	  else echo "FAIL: bad copy $$bad passed or failed for another reason ($$log)"; exit 1; fi; \
+	done
+
+# the estimator's loop bench on the patched units, with the runs of unit-estimator-loop. The package comes
+# from the patched copy rather than from rtl/, so that the bench sees revision 0x03 whole
+METAL_ESTIMATOR_DIR := $(METAL_UNIT_DIR)/estimator
+METAL_ESTIMATOR_UNIT := $(METAL_SRC)/tests/unit/estimator
+METAL_ESTIMATOR_BENCH := $(addprefix $(METAL_SRC)/,$(ESTIMATOR_RTL)) $(addprefix $(METAL_SRC)/,$(BENCH_MODELS)) \
+  $(METAL_ESTIMATOR_UNIT)/estimator_bench_pkg.sv $(METAL_ESTIMATOR_UNIT)/wiq_solver_standin.sv $(METAL_ESTIMATOR_UNIT)/tb_estimator.sv
+
+metal-unit-estimator: $(METAL_UNIT_PACKAGES)/taps4/wiq_pkg.sv $(METAL_UNIT_PACKAGES)/taps6/wiq_pkg.sv
+	@mkdir -p $(METAL_ESTIMATOR_DIR)
+	@set -e; \
+	for taps in 4 6; do \
+	  for test in $(ESTIMATOR_TESTS); do \
+	    $(call estimator_run,$(METAL_UNIT_PACKAGES)/taps$$taps/wiq_pkg.sv $(METAL_ESTIMATOR_BENCH) $(SIM_TOP_FLAG) tb_estimator +test=$$test,$(METAL_ESTIMATOR_DIR)/taps$${taps}_$$test.log); \
+	  done; \
+	done
