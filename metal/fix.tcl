@@ -155,6 +155,7 @@ proc into_data {name net} {
   set cone [$data getNet]
   $data disconnect
   $data connect $net
+  dict unset ::tapped [$cone getName]
   touch $cone split_nets
 }
 

@@ -20,7 +20,7 @@ $(metal_netlist): $(METAL_DIR)/synth.key
 # the fix in spare cells of the release 1.3 layout, chosen from its spare list
 metal_final_dir := $(METAL_DIR)/final
 metal_layout    := $(metal_final_dir)/$(FLOW_TOP)
-metal_start     := $(spares_layout)
+metal_start      = $(spares_layout)
 
 # the router's layers for the touched nets. M1 is a base layer and must stay
 # as it is, so the nets start on M2; M7 is the flow's top signal layer, which
@@ -32,7 +32,9 @@ METAL_MAX_LAYER := M7
 
 metal-fix: $(METAL_DIR)/fix.odb
 
-$(METAL_DIR)/fix.key: $(spares_layout).gds $(spare_list) FORCE
+# the spare layout and its list are named by includes read after this one
+$(METAL_DIR)/fix.key: FORCE
+	@$(MAKE) --no-print-directory $(spares_layout).gds $(spare_list)
 	$(call settings_key,$(spares_layout).odb $(spare_list) metal/fix.tcl,fix)
 
 $(METAL_DIR)/fix.odb: $(METAL_DIR)/fix.key
@@ -40,7 +42,7 @@ $(METAL_DIR)/fix.odb: $(METAL_DIR)/fix.key
 	  USED_OUT=$(METAL_DIR)/used.csv TOUCHED_OUT=$(METAL_DIR)/touched.txt FIGURES_OUT=$(METAL_DIR)/fix.csv \
 	  $(PNR_RUN) metal/fix.tcl > $(METAL_DIR)/fix.log 2>&1 || { tail -20 $(METAL_DIR)/fix.log; exit 1; }
 	mv $@.new $@
-	@grep "FIX-001[57]" $(METAL_DIR)/fix.log
+	@grep "core reset taken\|spares used" $(METAL_DIR)/fix.log
 
 # the touched nets alone, every other net held as special wiring in a scratch session
 metal-route: $(METAL_DIR)/route.def
@@ -84,3 +86,70 @@ $(metal_layout).gds: $(METAL_DIR)/layout.odb
 	mv $@.new $@
 
 $(metal_layout).odb $(metal_layout).def $(metal_layout).v: $(metal_layout).gds ;
+
+# the new paths and nets in both modes at the slow and the fast corner
+.PHONY: metal-timing
+
+metal_timing_runs := func_SS func_FF shift_SS shift_FF
+
+metal-timing: $(foreach run,$(metal_timing_runs),$(METAL_DIR)/timing_$(run).rpt)
+	@for run in $(metal_timing_runs); do \
+	  echo "$$run: $$(head -2 $(METAL_DIR)/timing_$$run.rpt | tr '\n' ' ')"; \
+	  awk -F, 'NR > 1 && $$6 != "unconstrained" && $$6 + 0 < setup { setup = $$6 + 0 } \
+	           NR > 1 && $$7 != "unconstrained" && $$7 + 0 < hold { hold = $$7 + 0 } \
+	           NR > 1 && $$5 + 0 > slew { slew = $$5 + 0; net = $$1 } \
+	           BEGIN { setup = 1e9; hold = 1e9 } \
+	           END { printf "  new nets: worst setup %.1f ps, worst hold %.1f ps, largest slew %.1f ps (%s)\n", setup, hold, slew, net }' \
+	    $(METAL_DIR)/timing_$$run.csv; \
+	done
+
+$(METAL_DIR)/timing_%.rpt: $(metal_layout).gds metal/timing.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(FLOW_THREADS) CORNER=$(lastword $(subst _, ,$*)) \
+	  TIMING_SDC=constraints/$(FLOW_TOP)_$(firstword $(subst _, ,$*)).sdc DB_IN=$(metal_layout).odb \
+	  REPORT_OUT=$@.new SUMMARY_OUT=$(METAL_DIR)/timing_$*.csv EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
+	  $(PNR_RUN) metal/timing.tcl > $(METAL_DIR)/timing_$*.log 2>&1 || { tail -30 $(METAL_DIR)/timing_$*.log; exit 1; }
+	mv $@.new $@
+
+# the fix's changes against the goals of its configuration, and a copy that
+# claims one touched net fewer, which must be refused
+.PHONY: metal-changes metal-changes-bad
+
+metal_changes = $(PYTHON_EXE) scripts/metal_changes.py --used $(METAL_DIR)/used.csv --touched $(METAL_DIR)/touched.txt \
+  --spare-list $(spare_list) --config signoff/$(FLOW_TOP)_metal.toml
+
+metal-changes: $(METAL_DIR)/fix.odb
+	$(metal_changes) --figures $(METAL_DIR)/fix.csv --out $(METAL_DIR)/changes.txt
+
+metal-changes-bad: $(METAL_DIR)/fix.odb
+	@mkdir -p $(METAL_DIR)/changes_bad
+	awk -F, 'BEGIN { OFS = "," } $$1 == "touched_nets" || $$1 == "tapped" { $$2 -= 1 } { print }' $(METAL_DIR)/fix.csv \
+	  > $(METAL_DIR)/changes_bad/fix.csv
+	@if $(metal_changes) --figures $(METAL_DIR)/changes_bad/fix.csv --out $(METAL_DIR)/changes_bad/changes.txt \
+	     > $(METAL_DIR)/changes_bad/run.log 2>&1; then \
+	  echo "FAIL: a fix with one touched net fewer passed"; exit 1; fi
+	grep -m 1 "^FAIL: .* touched nets listed, the fix counts" $(METAL_DIR)/changes_bad/run.log
+
+# every net that the fix added or whose wires changed, against the release
+# 1.3 def: exactly the touched nets. A clock trunk moved by 36 nm must fail.
+.PHONY: metal-changed-nets metal-changed-nets-bad
+
+metal-changed-nets: $(metal_layout).def
+	$(PYTHON_EXE) scripts/changed_nets.py --start $(metal_start).def --final $(metal_layout).def \
+	  --allowed-list $(METAL_DIR)/touched.txt
+
+metal-changed-nets-bad: $(metal_layout).def tests/cases/spares/move_clock_wire.awk
+	@mkdir -p $(METAL_DIR)/changed_nets_bad
+	awk -f tests/cases/spares/move_clock_wire.awk $(metal_layout).def > $(METAL_DIR)/changed_nets_bad/$(FLOW_TOP).def
+	@if $(PYTHON_EXE) scripts/changed_nets.py --start $(metal_start).def --final $(METAL_DIR)/changed_nets_bad/$(FLOW_TOP).def \
+	     --allowed-list $(METAL_DIR)/touched.txt > $(METAL_DIR)/changed_nets_bad/run.log 2>&1; then \
+	  echo "FAIL: a moved clock wire passed"; exit 1; fi
+	grep -m 1 "^FAIL: clknet_0__010604_ was changed" $(METAL_DIR)/changed_nets_bad/run.log
+
+# the die with the used spares and the new nets highlighted
+.PHONY: metal-picture
+
+metal-picture: $(metal_layout).def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(metal_layout).def) USED_IN=$(abspath $(METAL_DIR)/used.csv) \
+	  IMAGE_OUT=$(abspath runs/wasaga_iqc_metal.png) \
+	  openroad -gui -no_init -no_splash -exit metal/picture.tcl > $(METAL_DIR)/picture.log 2>&1
+	@test -s runs/wasaga_iqc_metal.png

@@ -22,6 +22,17 @@ sdc = ["constraints/wasaga_iqc_func.sdc"]
 name = "shift"
 sdc = ["constraints/wasaga_iqc_shift.sdc"]
 
+# targets of the fix, from its script before the run (make metal-fix): 34
+# spares brought into the logic, every input of each on a signal, so no
+# tie-high cell gains a connection; a spare on a tie net counts as connected
+# already, so none is added. 80 nets touched: 34 new nets between spares, 33
+# nets tapped for a new load, 13 tie nets that lose inputs and 2 register data
+# nets split in front of their register.
+[[goal]]
+figure = "cells_added"
+min = 0
+max = 0
+
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -33,6 +44,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the touched nets alone, with no allowance: every other net is held as
+# special wiring while they are routed
+[[goal]]
+figure = "nets_rerouted"
+min = 80
+max = 80
 
 # the release 1.3 spare layout as the fix starts from it
 [frozen]
