@@ -1,3 +1,5 @@
+source [file dirname [info script]]/spare_used.tcl
+
 proc stop {message} {
   puts "FAIL: $message"
   flush stdout
@@ -29,6 +31,13 @@ foreach path [list $plan_file $layout] {
 }
 if {![string is double -strict $bound] || $bound <= 0} {
   stop "UNIFORM_BOUND must be a distance in um, not '$bound'"
+}
+
+# a fixed layout comes with its list of used spares
+set used {}
+if {[used_list_given]} {
+  set used [read_used $::env(USED_LIST)]
+  puts "used list $::env(USED_LIST): [dict size $used] spares"
 }
 
 # cell sets: function, master, count
@@ -91,6 +100,7 @@ proc centre {inst} {
 set functions [join [lsort -unique [concat [dict keys [dict get $sets uniform]] [dict keys [dict get $sets mask]]]] |]
 set members {}
 set owners {}
+set functions_of {}
 set registers {}
 set flops 0
 set gates 0
@@ -136,23 +146,70 @@ foreach inst [$block getInsts] {
   }
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
   dict lappend members $cluster [list $inst $function]
+  dict set functions_of $name $function
 }
 if {[llength $registers] == 0} {
   stop "the layout has no standard-cell register"
 }
 
-# pins: inputs on the own tie-low net, outputs open
+# each used cell is a spare of the plan, as the list names it
+dict for {name entry} $used {
+  if {![dict exists $functions_of $name]} {
+    problem "used cell $name is no placed spare of the plan in the layout"
+    continue
+  }
+  set cluster [dict get $owners $name]
+  set master [[[$block findInst $name] getMaster] getName]
+  set listed [list master $master cluster $cluster area [dict get $plan $cluster area] function [dict get $functions_of $name]]
+  foreach {field value} $listed {
+    if {[dict get $entry $field] ne $value} {
+      problem "used spare $name has the $field $value, not [dict get $entry $field] as listed"
+    }
+  }
+}
+
+# pins: inputs on the own tie-low net, outputs open; a used cell's inputs
+# may be on any net and its output may have loads, but it must show its use
 set tie_inputs 0
+set used_open 0
 dict for {cluster list} $members {
   set tie spare_${cluster}_tie_lo
   foreach member $list {
     lassign $member inst function
+    set is_used [dict exists $used [$inst getName]]
+    set in_use 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set pin [$inst getName]/[[$iterm getMTerm] getName]
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-      if {[$iterm isInputSignal]} {
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$is_used && [$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          problem "input $pin of a used spare floats"
+        } elseif {$net_name ne $tie} {
+          set in_use 1
+        } else {
+          incr tie_inputs
+        }
+      } elseif {$is_used && $function ne "tielo"} {
+        if {$loads > 0} {
+          set in_use 1
+        } else {
+          incr used_open
+        }
+      } elseif {$is_used} {
+        if {$net_name ne $tie} {
+          problem "tie-low output $pin drives $net_name, not $tie"
+          continue
+        }
+        foreach other [$net getITerms] {
+          set owner [[$other getInst] getName]
+          if {![dict exists $owners $owner] || [dict get $owners $owner] ne $cluster} {
+            set in_use 1
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
         if {$net_name ne $tie} {
           problem "spare input $pin is not on $tie (on $net_name)"
         } else {
@@ -165,6 +222,9 @@ dict for {cluster list} $members {
       } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
         problem "spare output $pin is on $net_name, which has [expr {[llength [$net getITerms]] - 1}] other pins and [llength [$net getBTerms]] ports"
       }
+    }
+    if {$is_used && !$in_use} {
+      problem "used spare [$inst getName] has every input on $tie and no load outside its cluster, as if unused"
     }
   }
 }
@@ -184,9 +244,10 @@ foreach net [$block getNets] {
   }
   incr tie_nets
   set drivers 0
+  set constant [dict exists $used spare_${cluster}_tielo]
   foreach iterm [$net getITerms] {
     set owner [[$iterm getInst] getName]
-    if {![dict exists $owners $owner] || [dict get $owners $owner] ne $cluster} {
+    if {!$constant && (![dict exists $owners $owner] || [dict get $owners $owner] ne $cluster)} {
       problem "tie net $name reaches $owner/[[$iterm getMTerm] getName], outside cluster $cluster"
     }
     if {[$iterm isOutputSignal]} {
@@ -364,6 +425,32 @@ dict for {area prefix} $mask_units {
   lappend distance_lines [format "%-20s %9d %8.2f %6d  %s to %s" $area [llength $unit_registers] $distance $over $register $cluster]
 }
 
+# used and left by area and kind, and used by function
+set use_lines {}
+if {[dict size $used] > 0} {
+  set cells_by {}
+  set used_by {}
+  set used_functions {}
+  dict for {cluster list} $members {
+    set key [list [dict get $plan $cluster area] [dict get $plan $cluster kind]]
+    foreach member $list {
+      dict incr cells_by $key
+      if {[dict exists $used [[lindex $member 0] getName]]} {
+        dict incr used_by $key
+        dict incr used_functions [lindex $member 1]
+      }
+    }
+  }
+  set total_used 0
+  foreach key [lsort -dictionary -index 0 [lsort -dictionary -index 1 [dict keys $cells_by]]] {
+    set count [expr {[dict exists $used_by $key] ? [dict get $used_by $key] : 0}]
+    incr total_used $count
+    lappend use_lines [format "%-20s %-8s %6d %6d %6d" {*}$key [dict get $cells_by $key] $count [expr {[dict get $cells_by $key] - $count}]]
+  }
+  lappend use_lines [format "%-20s %-8s %6d %6d %6d" all all $found_cells $total_used [expr {$found_cells - $total_used}]]
+  set function_line [join [lmap {function count} [lsort -stride 2 $used_functions] {list $function $count}] ", "]
+}
+
 # report
 set verdict [expr {$problems == 0 ? "PASS" : "FAIL"}]
 set channel [open $report_file w]
@@ -379,6 +466,13 @@ puts $channel [format "Manhattan distance from each register to the nearest clus
 puts $channel [format "%-20s %9s %8s %6s  %s" clusters registers largest over "register to cluster"]
 puts $channel [join $distance_lines \n]
 puts $channel ""
+if {[llength $use_lines] > 0} {
+  puts $channel "Spares used by the fix in $::env(USED_LIST), and left, by area and kind:"
+  puts $channel [format "%-20s %-8s %6s %6s %6s" area kind cells used left]
+  puts $channel [join $use_lines \n]
+  puts $channel "Used by function: $function_line. Used spares whose output has no load: $used_open."
+  puts $channel ""
+}
 puts $channel [format "Largest distance of a cell from its planned point: %.2f um (%s)." $worst_offset $worst_offset_cluster]
 puts $channel ""
 puts $channel [format "%-26s %-8s %-20s %5s %8s %8s %8s %8s %7s" cluster kind area cells plan_x plan_y centre_x centre_y offset]
@@ -392,9 +486,18 @@ foreach line $distance_lines {
   puts $line
 }
 puts [format "largest cell distance from its planned point %.2f um (%s)" $worst_offset $worst_offset_cluster]
+if {[llength $use_lines] > 0} {
+  puts [format "%-20s %-8s %6s %6s %6s" area kind cells used left]
+  puts [join $use_lines \n]
+  puts "used by function: $function_line; used with no load on the output: $used_open"
+}
 puts "report $report_file"
 if {$problems > 0} {
   puts "FAIL: spare cells of $layout, problems: $problems"
   exit 1
 }
-puts "PASS: [dict size $plan] clusters, $found_cells spare and tie cells as planned"
+if {[dict size $used] > 0} {
+  puts "PASS: [dict size $plan] clusters, $found_cells spare and tie cells as planned, $total_used of them used by the fix"
+} else {
+  puts "PASS: [dict size $plan] clusters, $found_cells spare and tie cells as planned"
+}

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/spare_used.tcl
+
 proc stop {message} {
   puts "FAIL: $message"
   flush stdout
@@ -22,6 +24,11 @@ foreach path [list $plan_file $layout] {
 }
 if {![string is double -strict $bound] || $bound <= 0} {
   stop "REACH_BOUND must be a distance in um, not '$bound'"
+}
+
+set used {}
+if {[used_list_given]} {
+  set used [read_used $::env(USED_LIST)]
 }
 
 # cluster kinds
@@ -117,6 +124,7 @@ set units {register_file u_regfile. estimation_control u_estimator.u_control.}
 set registers {}
 set outside {}
 set spares {}
+set found_spares {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -127,7 +135,9 @@ foreach inst [$block getInsts] {
     if {![dict exists $kinds $cluster]} {
       stop "spare $name belongs to no cluster of $plan_file"
     }
-    dict lappend spares $cluster [list [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] ""] {*}[centre $inst]]
+    dict lappend spares $cluster [list [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] ""] {*}[centre $inst] \
+      [dict exists $used $name]]
+    dict set found_spares $name 1
     continue
   }
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
@@ -146,6 +156,11 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $spares] == 0} {
   stop "$layout holds no spare cell"
+}
+dict for {name entry} $used {
+  if {![dict exists $found_spares $name]} {
+    stop "used cell $name is no spare in $layout"
+  }
 }
 if {[llength $outside] > 0} {
   stop "[llength $outside] registers lie in no area, the first [lindex $outside 0]"
@@ -169,13 +184,15 @@ dict for {cluster cells} $spares {
   dict set places $cluster [list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]]
 }
 
-# what the clusters give: the decode first, then one and per bit
+# what the clusters give: the decode first, then one and per bit; a cell
+# that the fix used gives nothing
 set masters {AND2x2 NAND2x1 INVx2 NAND3x1 NOR3x1 BUFx4}
 proc tally {clusters} {
   set have [dict create {*}[concat {*}[lmap master $::masters {list $master 0}]]]
   foreach cluster $clusters {
     foreach cell [dict get $::spares $cluster] {
       set master [lindex $cell 0]
+      if {[lindex $cell 3]} continue
       if {[dict exists $have $master]} {
         dict incr have $master
       }
@@ -252,6 +269,9 @@ puts $channel ""
 puts $channel "Units by name: register_file u_regfile.*, estimation_control u_estimator.u_control.*. Uniform areas"
 puts $channel "by place: west of the srams, the band between the sram rows, and the channels between sram columns."
 puts $channel "Clock gates are left out."
+if {[dict size $used] > 0} {
+  puts $channel "The [dict size $used] spares that the fix used, listed in $::env(USED_LIST), are left out of the counts."
+}
 puts $channel ""
 puts $channel [format "%-20s %10s %5s %7s %6s %7s %5s %7s %6s %5s  %-12s %4s %5s" area flip-flops mask uniform \
   {*}$masters decode bits least]
