@@ -44,6 +44,8 @@ $(METAL_DIR)/fix.odb: $(METAL_DIR)/fix.key
 	mv $@.new $@
 	@grep "core reset taken\|spares used" $(METAL_DIR)/fix.log
 
+$(METAL_DIR)/fix.def $(METAL_DIR)/used.csv $(METAL_DIR)/touched.txt $(METAL_DIR)/fix.csv: $(METAL_DIR)/fix.odb ;
+
 # the touched nets alone, every other net held as special wiring in a scratch session
 metal-route: $(METAL_DIR)/route.def
 

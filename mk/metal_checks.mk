@@ -1,6 +1,4 @@
-# names of the fix stage, kept here as defaults until its own include sets them
-metal_final_dir ?= $(METAL_DIR)/final
-metal_layout    ?= $(metal_final_dir)/$(FLOW_TOP)
+# the fix stage writes the list of used cells
 METAL_USED      ?= $(METAL_DIR)/used.csv
 
 # masks: every layer of the fixed stream against the release 1.3 stream
