@@ -4,6 +4,9 @@ METAL_DIR := build/metal
 METAL_SRC := $(METAL_DIR)/src
 
 metal_patches := $(sort $(wildcard eco/metal/*.patch))
+
+# bench runs that the fix adds to the release 1.2 list
+METAL_BENCH_NEW_RUNS := lane_fault pre_arm
 metal_rtl      = $(addprefix $(METAL_SRC)/,$(rtl_sources))
 
 .PHONY: metal-sources
@@ -11,7 +14,7 @@ metal_rtl      = $(addprefix $(METAL_SRC)/,$(rtl_sources))
 metal-sources: $(METAL_SRC)/design.json
 
 $(METAL_DIR)/sources.key: $(ECO_SRC)/design.json FORCE
-	$(call content_key,$(ECO_DIR)/sources.key $(metal_patches))
+	$(call content_key,$(ECO_DIR)/sources.key $(metal_patches) mk/eco_metal.mk)
 
 # the copy of the release 1.2 sources, patched; a patch that needs fuzz or
 # leaves a reject fails the target
@@ -26,6 +29,12 @@ $(METAL_SRC)/design.json: $(METAL_DIR)/sources.key
 	    || { cat $(METAL_DIR)/$$(basename $$patch .patch).apply.log; echo "$$patch does not apply"; exit 1; }; \
 	done
 	@test -z "$$(find $(METAL_SRC) -name '*.rej' -o -name '*.orig')"
-	sed 's#$(ECO_SRC)/#$(METAL_SRC)/#g' $(ECO_SRC)/design.json > $@.new
+	$(PYTHON_EXE) -c 'import json, sys; \
+	  d = json.load(open(sys.argv[1])); old, new = sys.argv[2] + "/", sys.argv[3] + "/"; \
+	  d["files"] = [f.replace(old, new, 1) for f in d["files"]]; \
+	  d["bench"]["files"] = [f.replace(old, new, 1) for f in d["bench"]["files"]]; \
+	  d["bench"]["plusargs"] += ["+test=" + run for run in sys.argv[4:]]; \
+	  json.dump(d, open(sys.argv[1].replace(old, new, 1) + ".new", "w"), indent=2)' \
+	  $(ECO_SRC)/design.json $(ECO_SRC) $(METAL_SRC) $(METAL_BENCH_NEW_RUNS)
 	@! grep -q '$(ECO_SRC)/' $@.new
 	mv $@.new $@

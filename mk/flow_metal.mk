@@ -89,8 +89,11 @@ $(metal_layout).gds: $(METAL_DIR)/layout.odb
 
 $(metal_layout).odb $(metal_layout).def $(metal_layout).v: $(metal_layout).gds ;
 
-# the new paths and nets in both modes at the slow and the fast corner
+# the new paths and nets in both modes at the slow and the fast corner, with
+# the parasitics of the sign-off run of the fixed layout
 .PHONY: metal-timing
+
+METAL_SPEF_DIR ?= build/signoff/metal_full/parasitics
 
 metal_timing_runs := func_SS func_FF shift_SS shift_FF
 
@@ -105,10 +108,12 @@ metal-timing: $(foreach run,$(metal_timing_runs),$(METAL_DIR)/timing_$(run).rpt)
 	    $(METAL_DIR)/timing_$$run.csv; \
 	done
 
-$(METAL_DIR)/timing_%.rpt: $(metal_layout).gds metal/timing.tcl
+$(METAL_DIR)/timing_%.rpt: $(metal_layout).gds metal/timing.tcl FORCE
+	@test -s $(METAL_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef || \
+	  { echo "FAIL: $(METAL_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef is missing; the sign-off run of the fixed layout writes it"; exit 1; }
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(FLOW_THREADS) CORNER=$(lastword $(subst _, ,$*)) \
 	  TIMING_SDC=constraints/$(FLOW_TOP)_$(firstword $(subst _, ,$*)).sdc DB_IN=$(metal_layout).odb \
-	  REPORT_OUT=$@.new SUMMARY_OUT=$(METAL_DIR)/timing_$*.csv EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
+	  REPORT_OUT=$@.new SUMMARY_OUT=$(METAL_DIR)/timing_$*.csv SPEF_IN=$(METAL_SPEF_DIR)/$(lastword $(subst _, ,$*)).spef \
 	  $(PNR_RUN) metal/timing.tcl > $(METAL_DIR)/timing_$*.log 2>&1 || { tail -30 $(METAL_DIR)/timing_$*.log; exit 1; }
 	mv $@.new $@
 

@@ -2,23 +2,10 @@ METAL_BENCH_DIR := $(METAL_DIR)/bench
 
 METAL_BENCH_TB := $(METAL_SRC)/tb/$(BENCH_TOP).sv
 
-# runs of the fix, added to the patched copy's run list
-METAL_BENCH_NEW_RUNS := lane_fault pre_arm
+# every run of the patched copy's list, the runs of the fix included
 METAL_BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace('+test=', '') for a in json.load(open('$(METAL_SRC)/design.json'))['bench']['plusargs']))")
 
-.PHONY: metal-bench metal-bench-base metal-bench-runs
-
-# the run list of the patched copy is written by the sources stage from the release 1.2 list, so the runs of the
-# fix are added to it here, after every rebuild of the copy
-$(METAL_DIR)/bench_runs.stamp: $(METAL_SRC)/design.json
-	$(PYTHON) -c 'import json, sys; \
-	  path = sys.argv[1]; d = json.load(open(path)); runs = d["bench"]["plusargs"]; \
-	  runs += ["+test=" + name for name in sys.argv[2:] if "+test=" + name not in runs]; \
-	  json.dump(d, open(path + ".new", "w"), indent=2)' $< $(METAL_BENCH_NEW_RUNS)
-	mv $<.new $<
-	touch $@
-
-metal-bench-runs: $(METAL_DIR)/bench_runs.stamp
+.PHONY: metal-bench metal-bench-base
 
 # the patched bench built as the sign-off command builds it, into folder $(1) from the rtl list $(2)
 define metal_bench_build
@@ -47,7 +34,7 @@ define metal_bench_runs
 	echo "runs took $$total ms"
 endef
 
-$(METAL_BENCH_DIR)/patched/obj/$(BENCH_TOP): $(METAL_DIR)/bench_runs.stamp
+$(METAL_BENCH_DIR)/patched/obj/$(BENCH_TOP): $(METAL_SRC)/design.json
 	$(call metal_bench_build,$(METAL_BENCH_DIR)/patched,$(metal_rtl))
 
 metal-bench: $(METAL_BENCH_DIR)/patched/obj/$(BENCH_TOP)
@@ -57,7 +44,7 @@ metal-bench: $(METAL_BENCH_DIR)/patched/obj/$(BENCH_TOP)
 
 # the release 1.2 rtl must be refused in every run on the revision, in the lane fault run on its discards, and
 # in the run of faults before an arm on the blocks that it misses
-$(METAL_BENCH_DIR)/base/obj/$(BENCH_TOP): $(METAL_DIR)/bench_runs.stamp $(ECO_SRC)/design.json
+$(METAL_BENCH_DIR)/base/obj/$(BENCH_TOP): $(METAL_SRC)/design.json $(ECO_SRC)/design.json
 	$(call metal_bench_build,$(METAL_BENCH_DIR)/base,$(addprefix $(ECO_SRC)/,$(BENCH_RTL)))
 
 metal-bench-base: $(METAL_BENCH_DIR)/base/obj/$(BENCH_TOP)
