@@ -15,7 +15,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(SPEF_IN)
 
 # every new net: its load, its slew and the worst paths through it
 set summary [open $::env(SUMMARY_OUT) w]
