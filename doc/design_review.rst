@@ -6,8 +6,10 @@ work started. Each finding below has a failing case worked through the plan,
 and the fix now in the Specification, or the reason for none. A second review
 of the plan followed, and its cases are in the second table. The plan's area
 recovery for release 1.1 was reviewed in the same way, and its cases are in
-the third table, as was the functional ECO of release 1.2 in the fourth. The last column names the test or run that covers the case. Bench runs are named by their
-plusargs.
+the third table, as were the functional ECO of release 1.2, the spare cells
+of release 1.3 and the metal-only fix of release 1.4 in the tables after it.
+The last column names the test or run that covers the case. Bench runs are
+named by their plusargs.
 
 First review
 ------------
@@ -420,3 +422,92 @@ and the lanes are not affected by cells that drive nothing.
        how many bits a metal-only fix can reach in each area.
      - * make spare-list (spare list and its count by kind and area)
        * Integration notes, Spare cells
+
+Release 1.4: a metal-only fix
+-----------------------------
+
+A fault of the lane under capture (an overflow or frame-error event, or the
+lock level low) discards the block with the lane cause, and the ID revision
+becomes 0x03, by a fix in the metal and via layers of the release 1.3 spare
+layout (Specification, Release 1.4). The review read the plan of that
+change against the released design, the release 1.2 ECO scripts and the
+spare stage. The events are one-cycle pulses gated by the lane's ready, and
+lane a serves antenna a. A lane discard takes priority over the end of the
+capture and is cleared before the next capture, and the end of the window
+is safe, because a gap holds up the raw buffer and the residual trails the
+raw samples. No clock crossing is added and the scan multiplexers are not
+touched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - M1
+     - high
+     - An overflow drops a sample behind the samples already queued in the
+       lanes, so its gap reaches the reader well after its event. At
+       tx_offset 0 the raw capture opens a few cycles after the arm, so an
+       overflow seen shortly before an arm puts its gap among the first raw
+       samples with its event outside the window, and the block commits. A
+       frame error seen shortly before an arm makes x[0] late in the same
+       way. The lane window also opens in the cycle after the arm, not at
+       the arm.
+     - The lane's synchronized lock level, low from a frame error until the
+       lane has locked again, joins the term. The pre-arm overflow needs a
+       register per lane and no spare flip-flop exists, so the fix does not
+       claim it. Its bound was measured at T = 3 and tx_offset 0 with every
+       FIFO backed up: blocks commit with a gap for an overflow 9 to 32, 34
+       and 35 cycles before the arm. The lock level leaves one frame-error
+       offset open, at 17 cycles. Both are stated as a known limit with
+       what software can do, and the register is listed for the next
+       all-layer change.
+     - * bench run test=pre_arm (make metal-bench), each fault 0 to 40
+         cycles before an arm at tx_offset 0, which fails on a committed
+         block with a gap outside the listed offsets
+       * bench run test=lane_fault (make metal-bench), and the release 1.2
+         RTL refused in every run (make metal-bench-base)
+       * capture sequencer unit bench, a fault at the window's first and
+         last cycle, at the arm and after the window (make
+         metal-unit-sequencer, metal-unit-sequencer-bad)
+       * Interface, Lane faults during a capture, and Integration notes,
+         Release 1.4, Known limit
+   * - M2
+     - medium
+     - The discard register is a scan flop without a reset pin, so the core
+       reset is folded into its next-state cone. A term ORed in front of its
+       data pin without the reset gives a next state of 1 where the RTL
+       gives 0 while the reset is asserted in CAPTURE with a lane fault
+       pending, and the equivalence check reports a difference or leaves it
+       undecided.
+     - The lane fault is gated by a NAND2x1 with the core reset leaf nearest
+       the discard register (net12218, 3.7 um away, found by query from the
+       reset synchronizer) before the window term and the OR into the data
+       pin (metal/fix.tcl). The tap is one more touched net in the goals.
+     - * sign-off equiv on the release 1.4 layout (wasaga_iqc_metal)
+       * make metal-equivalence, the final netlist of release 1.4 against
+         the patched RTL of revision 0x03
+   * - M3
+     - medium
+     - The plan signed off the release 1.4 layout but ran the project's own
+       scripts only on the release 1.3 layout, although four long wires now
+       cross the lane strip and the release 1.4 layout is handed off. The
+       spare check, run unchanged, fails on every used spare, since it
+       requires every spare input on a tie net and every output open, so
+       the spares left in each area would go unmeasured.
+     - make signoff runs every project script, the views and their checks
+       and the LEF pin comparison on the release 1.4 layout. The spare
+       check, list and reach read the fix's list of used cells and count
+       what is left, and the unchanged spare check still runs on the release
+       1.3 layout.
+     - * make signoff on the release 1.4 layout (equivalence, scan shift,
+         lane skew, clock report, clock slew, SLVT share, reset check,
+         latency, views, make metal-lef-pins)
+       * make metal-spare-check, metal-spare-list and metal-spare-reach
+         with the used-cell list, and make spare-check on the release 1.3
+         layout
+       * Integration notes, Spare cells, Spares after release 1.4

@@ -92,7 +92,8 @@ At power-up both reset ports are asserted with core_clk and ctl_clk running,
 each for at least its minimum length. They may be released in either order.
 After the release, software brings the block up in this order:
 
-#. Read ID and check the code, the tap count and the revision (Release 1.2).
+#. Read ID and check the code, the tap count and the revision (Release 1.2
+   and Release 1.4).
 #. Enable the lanes in LANE_CTRL, with their reset bits at 0, once the DFE
    is sending.
 #. Wait for the ready and locked bits of those lanes in LANE_STATUS, then
@@ -158,6 +159,76 @@ antennas. They can be cleared while the loop runs and the lanes deliver, and
 nothing else changes. A block that is committed or discarded in the cycle
 of the clear is counted after it, so a read just after a clear need not
 return 0 (Interface, Concurrent requests).
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only fix on the spare layout of release 1.3
+(Specification, Release 1.4). Its ports, pins, pin order, outline, clocks,
+resets, port budgets, scan chains, power pins and base layers are those of
+release 1.3. The change is in the function of the estimation loop, which
+software sees through one register field and the revision.
+
+Software
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Releases 1.2 and 1.3
+     - Release 1.4
+   * - ID bits 7:0
+     - revision 0x02
+     - revision 0x03
+   * - Overflow, frame error or loss of lock on the lane of the antenna under
+       capture while its block fills
+     - not seen by the loop, and the block may commit a wrong update
+     - the block is discarded and counted in the lane field of
+       EST_DISCARDS, bits 31:24
+   * - The same on another lane
+     - no effect
+     - no effect
+
+A driver tells the parts apart by the revision in ID. On revision 0x03 the
+lane field of EST_DISCARDS also counts blocks that a fault of their own lane
+spoiled, so the field can rise while every lane stays ready. The loop goes
+on with a fresh block, and the discard counts towards max_iterations as
+every discard does (Interface, Lane faults during a capture).
+
+Known limit
+~~~~~~~~~~~
+
+An overflow of the lane under capture seen shortly before the arm of a
+block can leave its gap among the block's first raw samples with nothing
+in the lane window to catch it, and the block then commits. In the run
+pre_arm of ``make metal-bench`` (T = 3, tx_offset 0, every lane's FIFO backed
+up), blocks committed with a gap for an overflow 9 to 32, 34 and 35 core_clk
+cycles before the arm, and for a frame error at 17 cycles. Every other
+offset from 0 to 40 cycles was discarded or clean. Closing these cases
+needs a register per lane that holds the fault until the FIFO has drained,
+and no spare flip-flop exists, so that register is listed for the next
+all-layer change.
+
+In normal running the FIFOs are nearly empty (Specification, Data flow),
+and an overflow or frame error stays visible in LANE_FAULT until software
+clears it. The driver should clear LANE_FAULT before it sets run and keep
+the live coefficients. After each committed update it reads LANE_FAULT, and
+if the overflow or frame-error bit of the antenna under estimation is set,
+it clears the bit and either runs the estimate of that antenna again or
+restores the kept coefficients (Interface, Lane faults during a capture).
+
+Masks
+~~~~~
+
+A layer-by-layer comparison of the release 1.3 and 1.4 streams (``make
+metal-masks``, merged regions) finds M1 and every front-end layer
+unchanged. These masks change and must be made again: V1, M2, V2, M3, V3,
+M4, V4, M5, V5, M6, V6 and M7. The touched nets were routed on M2 to M7.
+Some new nets climb to M6 and M7, and tapped nets that had wires on those
+layers were drawn again whole. M8 and M9 belong to the chip's grid and
+carry nothing of the block.
 
 Port budgets
 ------------
@@ -499,14 +570,16 @@ whose corner conditions are not its own, a fast model whose clock-to-output
 is not below the slow one's on every arc, a port without parasitics, and an
 SDC that sources a file or has an exception without its reason.
 
-The hand-off views are those of release 1.3, of revision 0x02. They are
-written from the spare layout, the routed database of release 1.2 with the
-spare cells and their tie nets added (Spare cells), not from a new layout,
-and their LEF pins must equal those of release 1.1. The list of spare
-cells and its count go with them. The views of release 1.2 were written from the
-layout of the ECO on the routed database of release 1.1, and those of
-release 1.1 remain those of revision 0x01. A figure in these notes that
-names release 1.1 or 1.2 was measured on that release's layout.
+The hand-off views are those of release 1.4, of revision 0x03. They are
+written from the fixed layout, the spare layout of release 1.3 with the fix
+in its metal and via layers (Release 1.4), not from a new layout, and their
+LEF pins must equal those of release 1.1 (``make metal-lef-pins``). The
+list of spare cells, with the cells that the fix used marked, and its count
+go with them (``make metal-spare-list``). The views of release 1.3 were
+written from the spare layout, those of release 1.2 from the layout of the
+ECO on the routed database of release 1.1, and those of release 1.1 remain
+those of revision 0x01. A figure in these notes that names release 1.1, 1.2
+or 1.3 was measured on that release's layout.
 
 Spare cells
 -----------
@@ -652,6 +725,12 @@ their generator. The list is sorted by area, kind, cluster and function.
 
 The count file has the columns area, kind, clusters, cells, cell_area_um2
 and one count for each function, with a last row for all areas.
+
+The hand-off of release 1.4 carries the same two files written from the
+fixed layout with the fix's list of used cells (``make metal-spare-list``,
+in build/metal/views). The list has two more columns, used and the cell's
+role in the fix, and the count gives the cells used and left in each area
+and kind, and the cells left of each function.
 
 A fix script picks its cells from the list by area, then by cluster, taking
 the cluster whose cells lie nearest the registers or nets that it changes,
@@ -831,8 +910,145 @@ mask or clear fits in the reach of the register file and of the estimation
 control. A fix with more bits than its area reaches, or one that needs more
 than the spares near its registers, remains an all-layer ECO.
 
+Spares after release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of release 1.4 uses 34 spares in 13 clusters and no tie cell
+(Specification, Release 1.4). The tables count them from the spare list of
+release 1.3 (``make spare-list``) and the fix's list of used cells
+(build/metal/used.csv, ``make metal-fix``). A used spare keeps its place and
+master, its inputs are on signal nets and its output drives a load, so it
+is no longer free for a later fix.
+
+.. list-table:: Spare and tie cells by area after release 1.4
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Area
+     - Release 1.3
+     - Used
+     - Left
+   * - west
+     - 576
+     - 17
+     - 559
+   * - band
+     - 576
+     - 9
+     - 567
+   * - channel_south_0 to 2, channel_north_0 to 2
+     - 32 each
+     - 0
+     - 32 each
+   * - register_file
+     - 85
+     - 8
+     - 77
+   * - estimation_control
+     - 85
+     - 0
+     - 85
+   * - all
+     - 1,514
+     - 34
+     - 1,480
+
+.. list-table:: Spare and tie cells by master after release 1.4
+   :header-rows: 1
+   :widths: 22 16 14 14 34
+
+   * - Master
+     - Release 1.3
+     - Used
+     - Left
+     - Used in
+   * - INVx2
+     - 208
+     - 4
+     - 204
+     - band 1, register_file 3
+   * - BUFx4
+     - 84
+     - 4
+     - 80
+     - west 4
+   * - NAND2x1
+     - 208
+     - 7
+     - 201
+     - west 1, band 1, register_file 5
+   * - NOR2x1
+     - 168
+     - 0
+     - 168
+     -
+   * - AND2x2
+     - 164
+     - 0
+     - 164
+     -
+   * - OR2x2
+     - 84
+     - 2
+     - 82
+     - band 2
+   * - NAND3x1
+     - 84
+     - 1
+     - 83
+     - band 1
+   * - NOR3x1
+     - 84
+     - 6
+     - 78
+     - west 4, band 2
+   * - AOI22x1
+     - 84
+     - 0
+     - 84
+     -
+   * - OAI22x1
+     - 84
+     - 2
+     - 82
+     - band 2
+   * - XOR2x1
+     - 84
+     - 8
+     - 76
+     - west 8
+   * - TIELOx1
+     - 94
+     - 0
+     - 94
+     -
+   * - TIEHIx1
+     - 84
+     - 0
+     - 84
+     -
+
+The used cells stand in the clusters west_2_3, west_2_4, west_3_3 and
+west_3_4 (three each), west_2_5, west_3_2, west_3_5, west_3_6 and west_3_8
+(one each), band_0_2 (six), band_0_3 (three), register_file_1 (six) and
+register_file_4 (two). Every AND2x2 is left, and the register file's mask
+clusters hold 3 INVx2 and 5 NAND2x1 fewer. The reach
+table above is that of the release 1.3 layout. ``make metal-spare-reach``
+counts the reach of the fixed layout again with the used cells left out,
+and ``make metal-spare-check`` holds every used cell to the fix's list.
+
 Sign-off state
 --------------
+
+The fixed layout of release 1.4 is the one handed off. Its stage met the
+goals of its own configuration (``make metal-changes``: 34 spares used and
+no tie-high cell connected, so no cell added, and 80 touched nets against
+80 rerouted), and its final netlist is
+equivalent to the patched RTL of revision 0x03 (``make
+metal-equivalence``). The sign-off of the fixed layout with its own
+configuration, and the project's own scripts and the checks of the views
+on it, are not yet recorded, so release 1.4 is not signed off until that
+record stands.
 
 The spare layout of release 1.3, on the routed database of release 1.2 and
 the outline of release 1.1 (Specification, RTL freeze), passes the whole

@@ -5,9 +5,10 @@ Wasaga-IQC takes four source-synchronous receive lanes on the west edge and a
 transmit reference on the south edge, and gives the corrected stream with its
 antenna tag on the east edge. Software reaches the configuration, status and
 coefficients through an AXI4-Lite slave on the north edge. This document gives
-what is seen at the ports and in the registers of revision 0x02 (release 1.2),
-fully enough to verify from. Revision 0x01 differs only in two registers and
-its ID, as listed under Revision 0x01.
+what is seen at the ports and in the registers of revision 0x03 (release 1.4),
+fully enough to verify from. Revision 0x02 differs only in the lane cause of
+a discard and its ID, and revision 0x01 also in two registers, as listed
+under Revision 0x02 and Revision 0x01.
 
 Ports
 -----
@@ -371,7 +372,7 @@ are set, whatever the data.
    * - 0x000
      - ID
      - RO
-     - 0x5749_TT02
+     - 0x5749_TT03
      - identity, tap count and revision
    * - 0x004
      - LANE_CTRL
@@ -473,7 +474,7 @@ ID (0x000)
      - tap count
    * - 7:0
      - revision
-     - 0x02
+     - 0x03
      - revision of the register interface
 
 LANE_CTRL (0x004)
@@ -544,7 +545,8 @@ LANE_FAULT (0x00C)
      - lane N saw a frame error while locked
 
 Each bit is set by its event and stays set until a write with a 1 in that bit
-clears it.
+clears it. The events of the lane of the antenna under capture also discard
+its block (Lane faults during a capture).
 
 EST_CTRL (0x010)
 ~~~~~~~~~~~~~~~~
@@ -725,7 +727,8 @@ Estimation results
      - blocks discarded for a small pivot
    * -
      - 31:24
-     - blocks discarded because the lane was not ready or silent
+     - blocks discarded for the lane: not ready, silent, or faulty during
+       the capture (Lane faults during a capture)
    * - EST_CYCLES
      - 15:0
      - cycles from the end of the last committed block's capture to its
@@ -763,7 +766,7 @@ data is ignored, and every such write gives OKAY, with or without strobes.
      - bits 23:16, small pivot
    * -
      - s_axi_wstrb[3]
-     - bits 31:24, lane not ready or silent
+     - bits 31:24, the lane cause
    * - either
      - none
      - nothing
@@ -778,6 +781,77 @@ the same edge, counts after the clear, so the counter or field reads 1, also
 a field that stood at 255 (Concurrent requests). That cycle cannot be chosen
 from the ports, because the time from an accepted address to its response is
 not fixed.
+
+Lane faults during a capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block is captured for the antenna under estimation a (EST_STATUS) from
+the lane of the same number. The lane window of the capture is open from the
+cycle after the arm until the transmit reference, raw and residual buffers
+hold the whole block. Besides a lane that is not ready or silent
+(Specification, Discards), the block is discarded with the lane cause,
+counted in bits 31:24 of EST_DISCARDS, with no solve and no commit, when
+during the window the lane of antenna a:
+
+* drops a sample because its FIFO is full (an overflow event),
+* sees a frame error (a frame-error event),
+* is not locked. The lock stays low from a frame error until the lane has
+  locked again, so a frame error seen shortly before the window opens
+  discards the block as well.
+
+An event in the cycle of the arm, or after the buffers are full, changes
+nothing.
+
+The overflow and frame-error events are those that set the bits of
+LANE_FAULT, after the lane's synchronizers. A fault of another lane changes
+nothing. A fault whose missing samples have been read before the capture
+opens changes nothing either, and the block is committed as usual, since it
+holds no gap.
+
+An overflow is seen at the lane when it drops its sample, but the gap
+reaches the corrector only after the samples queued ahead of it. An
+overflow seen in the last cycles before an arm can therefore leave its gap
+among the first raw samples of a block whose window sees no event and no
+low lock, and a frame error can do the same at one offset. That block is
+committed and its update rests on misaligned samples. The testbench measured the cases at T = 3 and tx_offset 0, where
+the raw capture opens soonest after the arm, with every lane's FIFO backed
+up (run pre_arm of ``make metal-bench``). The cycles are counted on core_clk
+from the lost sample at the lane to the cycle in which the block's first
+transmit beat is at tx_valid.
+
+.. list-table:: Faults of the lane under capture before the arm
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Fault
+     - Cycles before the arm at which the block commits with a gap
+     - Cycles at which it is discarded
+   * - overflow
+     - 9 to 32, 34 and 35
+     - 0 to 8
+   * - frame error
+     - 17
+     - 0 to 16
+
+At every other offset from 0 to 40 the gap is read before the capture
+opens and the block is sound. The overflow bit, or at 17 cycles the
+frame-error bit, of the antenna's lane in LANE_FAULT is set in each of these
+cases, and software can use it:
+
+#. Clear LANE_FAULT (write 0x0000_00FF) before setting run, and keep the
+   coefficients that are live at that time.
+#. After each committed update (EST_UPDATES counts it), read LANE_FAULT.
+   If the overflow or frame-error bit of the antenna under estimation is
+   set, the update may rest on a block with a gap.
+#. Then clear the bit and run the estimate of that antenna again, or clear
+   run, wait for busy to read 0 and write back the kept coefficients
+   (COEF a,k).
+
+A set bit does not prove a bad update, because a fault inside the window,
+whose block was discarded, or long before the arm sets it too. A register
+per lane that holds a fault until its FIFO has drained would close these
+cases. It needs a flip-flop, which a metal-only change cannot add, and is
+listed for the next all-layer change.
 
 COEF a,k (0x100 + 0x20 a + 4 k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,11 +880,33 @@ requests), so software that changes a coefficient clears run and waits for
 busy to read 0 before it writes. A write made after run reads 0 but while
 busy is still set gives SLVERR and leaves the coefficient unchanged.
 
+Revision 0x02
+~~~~~~~~~~~~~
+
+Releases 1.2 and 1.3 read revision 0x02 in ID. Their ports, register map
+and registers are those given here, except in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Revision 0x02
+     - Revision 0x03
+   * - ID bits 7:0
+     - 0x02
+     - 0x03
+   * - Overflow event, frame-error event or lock low of the lane of the
+       antenna under capture while the lane window is open
+     - no effect on the block, which may commit
+     - the block is discarded with the lane cause (Lane faults during a
+       capture)
+
 Revision 0x01
 ~~~~~~~~~~~~~
 
 Releases 1.0 and 1.1 read revision 0x01 in ID. Their ports, register map and
-registers are those given here, except in these cases:
+registers are those of revision 0x02, except in these cases:
 
 .. list-table::
    :header-rows: 1

@@ -590,7 +590,9 @@ register of its cause, and counted as an iteration, when:
    * - lane
      - the lane of antenna a is not ready at any time during the capture, or
        no sample of antenna a is read for lane_timeout cycles during the
-       capture (counted from the arm and from each sample of antenna a)
+       capture (counted from the arm and from each sample of antenna a), or,
+       from revision 0x03, the lane of antenna a overflows, sees a frame
+       error or is unlocked during the capture (Release 1.4)
 
 The first two checks are made before the solve and the lane check during the
 capture. Along the directions that a subband uplink does not excite, the
@@ -766,11 +768,13 @@ Revision
 ~~~~~~~~
 
 ID gives the code 0x5749, the tap count and the revision of the register
-interface (Interface, ID). Release 1.2 is revision 0x02. Releases 1.0 and
-1.1 are revision 0x01, which differs only in its revision and in
+interface (Interface, ID). Release 1.4 is revision 0x03. Releases 1.2 and
+1.3 are revision 0x02, which differs only in its revision and in the lane
+cause of a discard (Interface, Revision 0x02). Releases 1.0 and 1.1 are
+revision 0x01, which differs from 0x02 only in its revision and in
 EST_UPDATES and EST_DISCARDS (Interface, Revision 0x01). The revision is a
-constant of the package, and the step from 0x01 to 0x02 changes read-data
-bits 1:0 alone.
+constant of the package. The step from 0x01 to 0x02 changes read-data bits
+1:0 alone, and the step from 0x02 to 0x03 bit 0 alone.
 
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
@@ -1509,3 +1513,322 @@ nearest uniform cluster against 20 um. ``make spare-list`` writes the list
 of spare cells for the hand-off, and ``make spare-reach`` counts the bits
 that a metal-only fix can reach. Their figures are given in Integration
 notes, Spare cells.
+
+Release 1.4
+-----------
+
+Release 1.3 holds spare cells so that a fix found after the base layers are
+made can be made in the metal and via layers alone. Release 1.4 is the
+first such fix. It is made on the spare layout of release 1.3 (commit
+e393df1) and keeps its base layers: the same cells in the same places, fill
+included, and no cell added, removed, moved or resized. Only spare cells are
+brought into the logic, and only wires and vias change. The RTL,
+constraints and scripts of releases 1.1 to 1.3 stay as they are, and make
+still builds and signs off all three layouts. The stage is in metal/ and
+starts from the final database of the spare stage.
+
+The RTL change and its test changes are patches in eco/metal/. ``make
+metal-sources`` applies them, sorted by name, after the patches of release
+1.2 to a copy of the sources, so the release 1.2 ECO and the release 1.3
+spare layout still rebuild byte for byte from the same commit.
+
+Lane faults during a capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane FIFO that overflows drops a sample, and a frame error drops the
+partly framed sample and the lock (Interface, Frame errors and Overflow).
+When either happens to the antenna under capture while its block fills,
+the transmit reference, raw and residual buffers no longer hold aligned
+samples, so the block's correlations are wrong and the loop commits a
+wrong update. Up to revision 0x02 the lane cause of a discard covers only a
+lane that is not ready or silent (Discards). Each lane already brings its
+overflow and frame-error events to core_clk through its own synchronizers,
+as one-cycle pulses that set the sticky bits of LANE_FAULT, and its lock
+level with them.
+
+In revision 0x03 the lane window of a capture is open from the cycle after
+the arm until the three buffers are full. While it is open, an overflow or
+frame-error event of the lane of antenna a, or that lane's lock level at 0,
+discards the block with the lane cause, as a lane that is not ready does.
+The block is counted in the lane field of EST_DISCARDS and commits nothing.
+The lock level stays low from a frame error until the lane has locked
+again, so it also catches a frame error seen shortly before the window
+opens whose relock gap falls inside the window (Design review, Release 1.4,
+M1). A fault of another lane changes nothing, and so does a fault whose gap
+has been read before the window opens. ID reads revision 0x03 (Revision).
+
+The function is held by the capture sequencer's unit bench on the patched
+copy (``make metal-unit-sequencer``), which puts each fault of the lane
+under capture in the window's first and last cycle, in the cycle of the
+arm and after the window has closed, and faults of the other lanes, at T =
+3 and 6 and from random start states. ``make metal-unit-sequencer-bad``
+refuses copies whose term ignores the antenna, leaves out the frame errors
+or is missing. The top-level testbench adds two runs (``make metal-bench``):
+lane_fault, in which an overflow and a frame error of the lane under
+capture discard a block of the workload and faults of other lanes or
+outside the window let blocks commit as the model does, and pre_arm below.
+``make metal-bench-base`` shows that the release 1.2 RTL fails every run.
+
+Faults before the arm
+~~~~~~~~~~~~~~~~~~~~~
+
+An overflow drops its sample at the FIFO's write side, but the gap reaches
+the reader only after the samples queued ahead of it. An overflow seen
+shortly before an arm can therefore put its gap among the first raw samples
+of the block after its event has passed, while the lock level stays high,
+so nothing in the window catches it. Catching it needs a register per lane
+that holds the overflow until the FIFO has drained. No spare flip-flop
+exists (Release 1.3), so the register waits for the next all-layer change.
+The case is handed off as a known limit, with the one frame-error offset
+that the lock level leaves open and with what software can do (Interface,
+Lane faults during a capture).
+
+The run pre_arm of ``make metal-bench`` measures the limit at T = 3. It puts
+each fault 0 to 40 cycles before an arm at tx_offset 0, where the raw
+capture opens soonest after the arm. For the overflow the lane under
+capture fills its FIFO and every other lane six entries of its own, so the
+gap sits behind eight samples of its own lane and seven or eight of every
+other lane. The cycles are counted on core_clk from the dropped sample, or
+the start of the misframed one, at the lane to the cycle in which the
+block's first transmit beat is at the port.
+
+.. list-table:: Faults before the arm, run pre_arm (cycles before the arm)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Fault
+     - Block discarded
+     - Block committed with the gap among its samples
+     - Gap read before the capture opens
+   * - overflow
+     - 0 to 8
+     - 9 to 32, 34 and 35
+     - 33, 36 to 40
+   * - frame error
+     - 0 to 16
+     - 17
+     - 18 to 40
+
+The frame-error case is closed but for one offset. At 17 cycles the relock
+gap has ended before the window opens, while the last of the three missing
+samples would have been read one cycle after the capture opens. The run
+lists both ranges and fails on a committed block with a gap outside them,
+and on a block discarded although its gap was read before the capture.
+
+Logic in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The change is combinational and adds no register. The registered lane
+discard of the capture sequencer (discard_lane) gets one more term in its
+next state: for each lane, the OR of its two events and its inverted lock
+level, selected by the antenna under capture and gated by the lane window.
+The netlist change is found as in release 1.2: the patched RTL is
+synthesized, the changed register cones are compared with the base
+netlist, and the difference is mapped by hand onto spares in a script that
+finds every register by its RTL name (``make metal-fix``).
+
+.. list-table:: The fix in spare cells (``make metal-fix``)
+   :header-rows: 1
+   :widths: 18 26 20 36
+
+   * - Group
+     - Cells
+     - Clusters
+     - Function
+   * - lane terms, for each lane
+     - 2 XOR2x1, NOR3x1, BUFx4
+     - west
+     - each of the overflow and frame-error toggles against its last seen
+       value, NORed with the inverted lock level, and a buffer for the wire
+       east
+   * - antenna select
+     - 2 INVx2, 4 NAND2x1
+     - register_file_1
+     - the four selects of antenna_q, active low
+   * - lane fault
+     - 2 OAI22x1, OR2x2
+     - band_0_2, band_0_3
+     - a pair of lanes is faulty where a selected lane is not quiet
+   * - lane window
+     - INVx2, NAND3x1, NOR3x1
+     - band_0_2
+     - not CAPTURE, from the control state, and all three buffers full
+   * - reset and data
+     - NAND2x1, NOR3x1, OR2x2
+     - band_0_2, band_0_3
+     - the fault gated by the core reset, the window term, and the OR into
+       the data of discard_lane
+   * - revision
+     - 2 NAND2x1, INVx2
+     - west_3_8, register_file_4
+     - bit 0 of ack_rdata set on a read of ID
+   * - all
+     - 34
+     - 13
+     -
+
+In the RTL the events and the lock level are gated by the lane's ready. The
+lane terms leave the ready out, because a lane that is not ready discards
+through the ready cause already, and the equivalence check proves the
+netlist equal to the RTL that gates them. The lane terms are made in the west clusters next to the lanes, and
+one wire per lane runs east to the band, driven by a BUFx4, since a spare
+gate has a fixed size that a metal fix cannot change.
+
+The discard register is a scan flop without a reset pin, so synthesis
+folded the core reset into its next-state cone. A term ORed in at its data
+pin without the reset would give a next state of 1 where the RTL gives 0
+while the reset is asserted in CAPTURE with a lane fault pending, and the
+equivalence check would fail (Design review, Release 1.4, M2). The fault is
+therefore gated by a NAND2x1 with the leaf of the core reset tree nearest
+the discard register, which the script finds by query from the reset
+synchronizer through its inverter and buffers. That leaf is net12218, 3.7
+um from the register and one of 19 nets that carry the reset (``make
+metal-fix``, fix.log). The tap is one more touched net.
+
+Bit 1 of revision 0x02 is set by gates that release 1.2 added from the
+access and ID select terms (Release 1.2). Bit 0 of revision 0x03 takes a
+NAND2x1 of the same two nets and a NAND2x1 with the inverted data of
+ack_rdata[0], which ORs a 1 into bit 0 at an access to ID alone, so only a
+read of ID sees it.
+
+The script takes every spare from the spare list of release 1.3, nearest
+first to the registers that it connects, from the west area for the lane
+terms and from any area for the rest. An input of a used spare is taken off
+its tie net only onto a signal net, and every input of every used spare is
+given one, so no tie-high cell is used. It writes the used cells with their
+role to build/metal/used.csv and the touched nets to build/metal/touched.txt.
+
+Routing
+~~~~~~~
+
+The touched nets are the spare inputs taken off their tie nets, the tie
+nets that lose those inputs, the nets tapped for a new load, the nets split
+in front of a register input, and the new nets between spares.
+
+.. list-table:: Touched nets (``make metal-fix``, fix.csv)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Nets
+     - Count
+   * - new nets between spares
+     - 34
+   * - nets tapped for a new load
+     - 31
+   * - tie nets that lose inputs
+     - 13
+   * - register data nets split in front of their register
+     - 2
+   * - touched
+     - 80
+
+Every touched net loses its wires and is routed again whole, alone, in a
+scratch session read from the fix's DEF, in which every other net is
+special wiring with its routed shapes. Their wires are then spliced into
+the fix's DEF, which keeps every other wire, as in the spare stage (Release
+1.3, Routing). The router's layers for the touched nets are M2 to M7, set
+in the stage's make include before the run. M1 is a base layer and must not
+change, so the nets start on M2. The lowest layers suffice for a local
+connection, but the four lane wires cross the lane strip and the corrector,
+and a tapped net is drawn again whole on the layers that its length needs.
+M7 is the flow's top signal layer (Routing and pins). The router left no
+violation on the touched nets (``make metal-route``).
+
+The lane wires (metal_lane0_quiet_east to metal_lane3_quiet_east) are 25.40
+to 75.11 um long, and the reset leaf net12218, drawn again with its 23 pins,
+is 119.91 um long and reaches M7 (``make metal-layout``, new_nets.csv).
+``make metal-changed-nets`` compares every net of the release 1.4 DEF with
+the release 1.3 DEF and fails on a changed net that is not touched.
+
+A layer-by-layer comparison of the release 1.3 and 1.4 streams (``make
+metal-masks``, merged regions) finds M1 and every front-end layer
+unchanged. Twelve masks change: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6
+and M7. V1 changes because the touched nets take new vias onto the cell
+pins, whose M1 shapes stay as they are. M6 and M7 change because some new
+nets climb to them and because tapped nets with wires on those layers are
+drawn again whole.
+
+Timing
+~~~~~~
+
+The new paths run from the lane synchronizer flops, the antenna, state and
+count registers and the core reset leaf through the spares to discard_lane,
+and from the access and ID select terms to ack_rdata[0], all on core_clk.
+They have the same uncertainty and variation as every other path. ``make
+metal-timing`` reports every new net in both modes at SS and FF, one corner
+a session, with its load, its slew and the worst paths through it.
+
+.. list-table:: New nets of release 1.4 (``make metal-timing``)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode, corner
+     - Worst setup slack
+     - Worst hold slack
+     - Largest slew
+   * - func, SS
+     - 165.4 ps (metal_discard_lane_next)
+     - 104.3 ps (metal_ack_rdata0_n)
+     - 111.1 ps (metal_lane2_frame_error)
+   * - func, FF
+     - 490.4 ps
+     - 47.6 ps
+     - 53.9 ps
+   * - shift, SS
+     - 9,276.5 ps
+     - 104.3 ps
+     - 111.1 ps
+   * - shift, FF
+     - 9,601.5 ps
+     - 47.6 ps
+     - 53.9 ps
+
+The worst setup path through a new net starts at the lane timeout counter
+and passes the new OR2x2 at the data pin of discard_lane. The BUFx4 of the
+lane wires drive 5.76 to 11.37 fF at 26.7 to 45.2 ps of slew at SS. The slew
+and capacitance of every new net are also judged by the sign-off's
+electrical check. In shift the new logic sits ahead of the scan
+multiplexers of its two registers, so the chains are unchanged and ``make
+metal-scan-shift`` runs a pattern through every chain of the fixed layout.
+
+Goals and checks
+~~~~~~~~~~~~~~~~
+
+The fix has its own sign-off configuration. It includes the same locked
+limits and a frozen table against the release 1.3 spare layout that make
+builds: ports, pins, pin order, outline, clock tree and base layers kept.
+Its goals are derived from the fix before the run:
+
+* no cell added, removed, moved or resized. A used spare had every input on
+  its tie net in release 1.3, so the sign-off command counts it as
+  connected already and not as added, and no tie-high cell gains a
+  connection,
+* nets rerouted equal to the 80 touched nets, with no allowance, because
+  every other net is held as special wiring while they are routed.
+
+``make metal-changes`` holds the fix's own figures to these goals and
+refuses a copy that claims one touched net fewer. The final netlist is
+checked for equivalence with the patched RTL of revision 0x03, by the
+sign-off command and by ``make metal-equivalence`` (Design review, Release
+1.4, M2).
+
+Hand-off
+~~~~~~~~
+
+The views of release 1.4 are written from the fixed layout, and their LEF
+pins must equal those of release 1.1 (``make metal-lef-pins``). The spare
+check, list and reach read the fix's list of used cells, so a used spare is
+judged as used and what is left is counted (``make metal-spare-check``,
+``make metal-spare-list``, ``make metal-spare-reach``). The unchanged spare
+check still runs on the release 1.3 layout (``make spare-check``).
+
+``make signoff`` builds release 1.1, the release 1.2 ECO, the release 1.3
+spare layout and the release 1.4 fix in turn, and signs each off with its
+own configuration. The project's own scripts run on the release 1.4 layout,
+since it is the one handed off: equivalence, the scan shift simulation
+through every chain, lane skew, the clock report, clock slew, SLVT share,
+the four-state reset check, latency, the views and their checks, and the
+LEF pin comparison (Design review, Release 1.4, M3). The earlier layouts
+keep their sign-off, equivalence and scan shift. The change for software,
+the known limit and the masks are given in Integration notes, Release 1.4,
+and the spares left in Integration notes, Spare cells.
