@@ -25,7 +25,7 @@ sdc = ["constraints/wasaga_iqc_shift.sdc"]
 # targets of the fix, from its script before the run (make metal-fix): 34
 # spares brought into the logic, every input of each on a signal, so no
 # tie-high cell gains a connection; a spare on a tie net counts as connected
-# already, so none is added. 80 nets touched: 34 new nets between spares, 33
+# already, so none is added. 80 nets touched: 34 new nets between spares, 31
 # nets tapped for a new load, 13 tie nets that lose inputs and 2 register data
 # nets split in front of their register.
 [[goal]]
