@@ -1598,7 +1598,7 @@ block's first transmit beat is at the port.
 
    * - Fault
      - Block discarded
-     - Block committed with the gap among its samples
+     - Block kept with the gap among its samples (missed)
      - Gap read before the capture opens
    * - overflow
      - 0 to 8
@@ -1609,11 +1609,14 @@ block's first transmit beat is at the port.
      - 17
      - 18 to 40
 
-The frame-error case is closed but for one offset. At 17 cycles the relock
-gap has ended before the window opens, while the last of the three missing
-samples would have been read one cycle after the capture opens. The run
-lists both ranges and fails on a committed block with a gap outside them,
-and on a block discarded although its gap was read before the capture.
+No block of the run commits, since each ends in a transmit gap unless the
+lane cause discards it first, so a block that is kept with a gap among its
+raw samples is counted as missed. The frame-error case is closed but for
+one offset. At 17 cycles the relock gap has ended before the window opens,
+while the last of the three missing samples would have been read one cycle
+after the capture opens. The run lists both ranges and fails on a kept
+block with a gap outside them, and on a block discarded although its gap
+was read before the capture.
 
 Logic in spare cells
 ~~~~~~~~~~~~~~~~~~~~
