@@ -29,6 +29,21 @@ wasaga_iqc_eco,setup_slack_ns,0.036344
 wasaga_iqc_eco,synth_cells,52567
 wasaga_iqc_eco,timed_endpoints,41161
 wasaga_iqc_eco,wire_length_um,342592
+wasaga_iqc_metal,bench_corrector_msps,1124.99
+wasaga_iqc_metal,bench_update_cycles,6619
+wasaga_iqc_metal,cell_area_um2,8809.47
+wasaga_iqc_metal,core_area_um2,30200.2
+wasaga_iqc_metal,die_area_um2,31749.9
+wasaga_iqc_metal,excepted_endpoints,728
+wasaga_iqc_metal,exceptions,14
+wasaga_iqc_metal,hold_slack_ns,0.006631
+wasaga_iqc_metal,max_delays_ns,0.8889
+wasaga_iqc_metal,period_ns,0.8889
+wasaga_iqc_metal,power_mw,103.586
+wasaga_iqc_metal,setup_slack_ns,0.036344
+wasaga_iqc_metal,synth_cells,52531
+wasaga_iqc_metal,timed_endpoints,41161
+wasaga_iqc_metal,wire_length_um,344439
 wasaga_iqc_spares,bench_corrector_msps,1124.99
 wasaga_iqc_spares,bench_update_cycles,6619
 wasaga_iqc_spares,cell_area_um2,8809.47
