@@ -3,7 +3,7 @@ CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-sol
             solver-pivot-widths solver-pivot-proof bench-taps6 bench-four-state bench-four-state-bad \
             signoff-function place check-floorplan scan-shift equivalence early test-unit-cells \
             eco-sources eco-bench eco-bench-base eco-unit-control eco-unit-control-bad-strobes eco-unit-estimation-control \
-            eco-unit-estimator signoff-eco-function signoff-spares-function
+            eco-unit-estimator signoff-eco-function signoff-spares-function signoff-metal-function
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function
@@ -32,17 +32,23 @@ ci:
 # before it gave. The release 1.1 layout is built to GDS and judged by the
 # sign-off command with its own configuration, and the functional ECO of
 # release 1.2 is made on that database and judged by its own. The spare cells
-# of release 1.3 are then added to the ECO database, which is judged by a
-# third configuration, and the project's scripts and the hand-off views run
-# on the spare layout. The earlier layouts keep their sign-off, equivalence
-# and scan shift, and of their views only release 1.1's abstract is written,
-# for the pin comparison.
+# of release 1.3 are added to the ECO database, and the metal-only fix of
+# release 1.4 is made on the spare layout, each judged by a configuration of
+# its own. The project's scripts and the hand-off views run on the fixed
+# layout, which is the one handed off. The earlier layouts keep their
+# sign-off, equivalence and scan shift, the spare layout its changes and the
+# unchanged spare check, and of their views only release 1.1's abstract is
+# written, for the pin comparison.
 SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final unit-cells worst-paths \
                  signoff-eco-full eco-timing eco-equivalence eco-equivalence-bad eco-scan-shift \
                  signoff-spares-full spares-changes spares-changes-bad spares-changed-nets spares-changed-nets-bad \
-                 spares-equivalence spares-scan-shift spares-own-checks spare-check spare-check-bad spare-list spare-reach \
-                 spares-views spares-check-views spares-check-handoff-sdc spares-check-model-arcs spares-grid-trial \
-                 spares-lef-pins
+                 spares-equivalence spares-scan-shift spare-check spare-check-bad \
+                 signoff-metal-full metal-timing metal-changes metal-changed-nets metal-changed-nets-bad \
+                 metal-equivalence metal-scan-shift metal-own-checks metal-masks metal-masks-bad \
+                 metal-spare-check metal-spare-check-bad metal-spare-list metal-spare-reach \
+                 metal-views metal-check-views metal-check-handoff-sdc metal-check-model-arcs metal-grid-trial \
+                 metal-lef-pins metal-bench metal-unit-sequencer
+
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -52,7 +58,7 @@ signoff:
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# a release: the whole sign-off, then the release bars of the three
+# a release: the whole sign-off, then the release bars of the four
 # configurations on the same build
 .PHONY: release
 release:
@@ -61,5 +67,6 @@ release:
 	$(MAKE) --no-print-directory signoff-release || failed="$$failed signoff-release"; \
 	$(MAKE) --no-print-directory signoff-eco-release || failed="$$failed signoff-eco-release"; \
 	$(MAKE) --no-print-directory signoff-spares-release || failed="$$failed signoff-spares-release"; \
+	$(MAKE) --no-print-directory signoff-metal-release || failed="$$failed signoff-metal-release"; \
 	echo "make release failed:$${failed:- none}"; \
 	test -z "$$failed"

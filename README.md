@@ -173,7 +173,8 @@ applied to copies, the patched testbench (and its failure on the release
 1.1 RTL), the patched unit benches with their bad copies (a coefficient
 write while busy, a strobe changed during an access) and the sign-off
 command's lock, design and bench checks of the ECO's configuration, and the
-lock and design checks of the spare configuration. Other targets:
+lock and design checks of the spare configuration and of the metal-only
+fix's configuration. Other targets:
 
 | target | does |
 | --- | --- |
@@ -188,13 +189,15 @@ lock and design checks of the spare configuration. Other targets:
 | `make equivalence-final equivalence-final-bad` | the final routed netlist against the RTL, and a netlist with one register tied low |
 | `make layout-cells test-layout-cells` | hold and repair buffers of a built layout by class and cause |
 | `make solver-parts solver-parts-compare` | the solver's cells by part at T = 3 and T = 6 |
-| `make signoff` | the release 1.1 layout to GDS with its sign-off, equivalence, scan shift, cells by unit and worst paths; then the ECO of release 1.2 on it, its sign-off with its own configuration, its new paths, the equivalence with the patched RTL and the refusal of a patch with a gate left out, and the scan shift; then the spare stage on the ECO, its sign-off with its own configuration, its changes against the goals, the equivalence, the scan shift, the project's own checks, the spare check with its bad layouts, the spare list, the hand-off views and their checks, and the pin comparison with release 1.1 |
-| `make release` | `make signoff`, then the sign-off command's release bars in all three configurations |
-| `make signoff-record signoff-eco-record signoff-spares-record` | the whole sign-off of one layout, writing its figures to runs/signoff.csv |
+| `make signoff` | the four layouts in turn: release 1.1 to GDS, the ECO of release 1.2 on it, the spare stage of release 1.3 on the ECO and the metal-only fix of release 1.4 on the spare layout; each signed off with its own configuration; then release 1.1's equivalence, scan shift, cells by unit and worst paths; the ECO's new paths, equivalence with the patched RTL, the refusal of a patch with a gate left out, and scan shift; the spare stage's changes against its goals, its changed nets, equivalence, scan shift and the spare check with its bad layouts; and on the fixed layout its new paths, changes and changed nets, the equivalence with the RTL of revision 0x03, the scan shift, the project's own checks, the changed masks, the spare check, list and reach with the cells that the fix used, the hand-off views and their checks, the pin comparison with release 1.1 and the patched benches |
+| `make release` | `make signoff`, then the sign-off command's release bars in all four configurations |
+| `make signoff-record signoff-eco-record signoff-spares-record signoff-metal-record` | the whole sign-off of one layout, writing its figures to runs/signoff.csv |
 | `make spares-plan spares-place spares-route spares-layout spares-final spares-picture` | the spare stage's plan, placement, tie-net routing, splice and stream, each redone only when its inputs change, and a picture of the spares |
 | `make spare-check spare-check-bad spare-list spare-reach spare-reach-bad spares-changes spares-changes-bad spares-changed-nets spares-changed-nets-bad` | the spare layout against its plan, the check on a floating input and on a channel without clusters, the hand-off spare list, the bits a metal-only fix reaches in each area, the stage's changes against its goals, and every net added or changed against release 1.2 (only tie nets may be), each with its bad input |
-| `make spares-equivalence spares-scan-shift spares-own-checks` | the spare layout's netlist against the patched RTL, its chains and the project's own checks |
-| `make spares-views spares-check-views spares-check-handoff-sdc spares-check-model-arcs spares-grid-trial spares-lef-pins` | the hand-off views of the spare layout and their checks, and their bad inputs under `spares-test-*`, `spares-grid-trial-bad` and `spares-lef-pins-bad` |
+| `make spares-equivalence spares-scan-shift` | the spare layout's netlist against the patched RTL, and its chains |
+| `make spares-own-checks spares-views spares-check-views spares-check-handoff-sdc spares-check-model-arcs spares-grid-trial spares-lef-pins` | the project's own checks, the hand-off views and their checks on the spare layout, with their bad inputs under `spares-test-*`, `spares-grid-trial-bad` and `spares-lef-pins-bad` (left out of `make signoff` since the fixed layout is handed off) |
+| `make metal-equivalence metal-scan-shift metal-own-checks` | the fixed layout's netlist against the patched RTL of revision 0x03, its chains and the project's own checks |
+| `make metal-views metal-check-views metal-check-handoff-sdc metal-check-model-arcs metal-grid-trial metal-lef-pins` | the hand-off views of the fixed layout and their checks, and their bad inputs under `metal-test-*`, `metal-grid-trial-bad` and `metal-lef-pins-bad` |
 | `make unit-control-bad-busy eco-unit-control-bad-strobes` | a copy that refuses coefficient writes only while run is set, and a bench that changes a strobe during an access |
 | `make eco-sources eco-synth eco-patch eco-layout eco-final` | the patched copies, their synthesis, and the ECO's stages on the routed database, each redone only when its inputs change |
 | `make eco-bench eco-bench-base eco-unit-control eco-unit-estimation-control eco-unit-estimator` | the patched testbench on the patched RTL and on the release 1.1 RTL (which must fail), and the patched unit benches with their bad copies |
@@ -216,8 +219,9 @@ lock and design checks of the spare configuration. Other targets:
 
 Sign-off is the machine's `signoff` command (configurations in
 [signoff/wasaga_iqc.toml](signoff/wasaga_iqc.toml), for the ECO
-[signoff/wasaga_iqc_eco.toml](signoff/wasaga_iqc_eco.toml) and for the spare
-layout [signoff/wasaga_iqc_spares.toml](signoff/wasaga_iqc_spares.toml), locked limits in
+[signoff/wasaga_iqc_eco.toml](signoff/wasaga_iqc_eco.toml), for the spare
+layout [signoff/wasaga_iqc_spares.toml](signoff/wasaga_iqc_spares.toml) and for
+the metal-only fix [signoff/wasaga_iqc_metal.toml](signoff/wasaga_iqc_metal.toml), locked limits in
 `signoff/wasaga_iqc.limits.toml`); only its SIGNOFF PASS signs the design
 off. Synthesis, place and route, simulation and equivalence run through the
 team's tools, which are named only in [tools/](tools/README.rst) together with
