@@ -178,7 +178,7 @@ signoff-slack: handoff
 # the record check compares the figures with runs/signoff.csv; after a change
 # that moves them, signoff-record writes the file anew, to be committed
 signoff-full: handoff
-	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --out build/signoff/full -j $(FLOW_THREADS)
+	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --out build/signoff/full -j $(FLOW_THREADS) $(SIGNOFF_BARS)
 
 signoff-record: handoff
 	signoff run signoff/$(FLOW_TOP).toml -D flow_dir=$(FLOW_DIR) --out build/signoff/full -j $(FLOW_THREADS) --record

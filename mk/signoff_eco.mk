@@ -8,7 +8,7 @@ eco_signoff     := signoff run signoff/$(FLOW_TOP)_eco.toml -D flow_dir=$(FLOW_D
 
 # sign-off of the ECO with its own configuration
 signoff-eco-full: $(eco_layout).gds $(eco_netlist)
-	$(eco_signoff) --out $(eco_signoff_dir)
+	$(eco_signoff) --out $(eco_signoff_dir) $(SIGNOFF_BARS)
 
 signoff-eco-record: $(eco_layout).gds $(eco_netlist)
 	$(eco_signoff) --out $(eco_signoff_dir) --record

@@ -7,7 +7,7 @@ spares_signoff     := signoff run signoff/$(FLOW_TOP)_spares.toml -D eco_dir=$(E
 
 # sign-off of the spare layout with its own configuration
 signoff-spares-full: $(spares_layout).gds $(eco_netlist)
-	$(spares_signoff) --out $(spares_signoff_dir)
+	$(spares_signoff) --out $(spares_signoff_dir) $(SIGNOFF_BARS)
 
 signoff-spares-record: $(spares_layout).gds $(eco_netlist)
 	$(spares_signoff) --out $(spares_signoff_dir) --record

@@ -189,9 +189,10 @@ fix's configuration. Other targets:
 | `make equivalence-final equivalence-final-bad` | the final routed netlist against the RTL, and a netlist with one register tied low |
 | `make layout-cells test-layout-cells` | hold and repair buffers of a built layout by class and cause |
 | `make solver-parts solver-parts-compare` | the solver's cells by part at T = 3 and T = 6 |
-| `make signoff` | the four layouts in turn: release 1.1 to GDS, the ECO of release 1.2 on it, the spare stage of release 1.3 on the ECO and the metal-only fix of release 1.4 on the spare layout; each signed off with its own configuration; then release 1.1's equivalence, scan shift, cells by unit and worst paths; the ECO's new paths, equivalence with the patched RTL, the refusal of a patch with a gate left out, and scan shift; the spare stage's changes against its goals, its changed nets, equivalence, scan shift and the spare check with its bad layouts; and on the fixed layout its new paths, changes and changed nets, the equivalence with the RTL of revision 0x03, the scan shift, the project's own checks, the changed masks, the spare check, list and reach with the cells that the fix used, the hand-off views and their checks, the pin comparison with release 1.1 and the patched benches |
-| `make release` | `make signoff`, then the sign-off command's release bars in all four configurations |
+| `make signoff` | the four layouts in turn: release 1.1 to GDS, the ECO of release 1.2 on it, the spare stage of release 1.3 on the ECO and the metal-only fix of release 1.4 on the spare layout; then their four sign-off runs side by side, each with its own configuration; then release 1.1's equivalence, scan shift, cells by unit and worst paths; the ECO's new paths, equivalence with the patched RTL, the refusal of a patch with a gate left out, and scan shift; the spare stage's changes against its goals, its changed nets, equivalence, scan shift and the spare check with its bad layouts; and on the fixed layout its new paths, changes and changed nets, the equivalence with the RTL of revision 0x03, the scan shift, the project's own checks, the changed masks, the spare check, list and reach with the cells that the fix used, the hand-off views and their checks, the pin comparison with release 1.1 and the patched benches |
+| `make release` | `make signoff` with the sign-off command's release bars in each of the four runs, which then stand in for the plain runs |
 | `make signoff-record signoff-eco-record signoff-spares-record signoff-metal-record` | the whole sign-off of one layout, writing its figures to runs/signoff.csv |
+| `make signoff-release signoff-eco-release signoff-spares-release signoff-metal-release` | the release bars of one layout, in a folder of their own |
 | `make spares-plan spares-place spares-route spares-layout spares-final spares-picture` | the spare stage's plan, placement, tie-net routing, splice and stream, each redone only when its inputs change, and a picture of the spares |
 | `make spare-check spare-check-bad spare-list spare-reach spare-reach-bad spares-changes spares-changes-bad spares-changed-nets spares-changed-nets-bad` | the spare layout against its plan, the check on a floating input and on a channel without clusters, the hand-off spare list, the bits a metal-only fix reaches in each area, the stage's changes against its goals, and every net added or changed against release 1.2 (only tie nets may be), each with its bad input |
 | `make spares-equivalence spares-scan-shift` | the spare layout's netlist against the patched RTL, and its chains |
