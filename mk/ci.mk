@@ -3,7 +3,9 @@ CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-sol
             solver-pivot-widths solver-pivot-proof bench-taps6 bench-four-state bench-four-state-bad \
             signoff-function place check-floorplan scan-shift equivalence early test-unit-cells \
             eco-sources eco-bench eco-bench-base eco-unit-control eco-unit-control-bad-strobes eco-unit-estimation-control \
-            eco-unit-estimator signoff-eco-function signoff-spares-function signoff-metal-function
+            eco-unit-estimator signoff-eco-function signoff-spares-function \
+            metal-sources metal-unit-sequencer metal-unit-sequencer-bad metal-unit-estimation-control \
+            metal-unit-estimator metal-bench signoff-metal-function
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function
@@ -43,11 +45,11 @@ SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final unit-cells wors
                  signoff-eco-full eco-timing eco-equivalence eco-equivalence-bad eco-scan-shift \
                  signoff-spares-full spares-changes spares-changes-bad spares-changed-nets spares-changed-nets-bad \
                  spares-equivalence spares-scan-shift spare-check spare-check-bad \
-                 signoff-metal-full metal-timing metal-changes metal-changed-nets metal-changed-nets-bad \
+                 signoff-metal-full metal-timing metal-changes metal-changes-bad metal-changed-nets metal-changed-nets-bad \
                  metal-equivalence metal-scan-shift metal-own-checks metal-masks metal-masks-bad \
                  metal-spare-check metal-spare-check-bad metal-spare-list metal-spare-reach \
                  metal-views metal-check-views metal-check-handoff-sdc metal-check-model-arcs metal-grid-trial \
-                 metal-lef-pins metal-bench metal-unit-sequencer
+                 metal-lef-pins metal-bench metal-bench-base metal-unit-sequencer metal-unit-sequencer-bad
 
 # the layouts are built one after the other first, since each starts from the
 # one before it
