@@ -204,8 +204,10 @@ An overflow of the lane under capture seen shortly before the arm of a
 block can leave its gap among the block's first raw samples with nothing
 in the lane window to catch it, and the block then commits. In the run
 pre_arm of ``make metal-bench`` (T = 3, tx_offset 0, every lane's FIFO backed
-up), blocks committed with a gap for an overflow 9 to 32, 34 and 35 core_clk
-cycles before the arm, and for a frame error at 17 cycles. Every other
+up), the lane cause let blocks through with a gap among their raw samples
+for an overflow 9 to 32, 34 and 35 core_clk cycles before the arm, and for
+a frame error at 17 cycles. The run ends each block with a transmit gap, so
+none commits there; in normal running such a block commits. Every other
 offset from 0 to 40 cycles was discarded or clean. Closing these cases
 needs a register per lane that holds the fault until the FIFO has drained,
 and no spare flip-flop exists, so that register is listed for the next

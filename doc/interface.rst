@@ -813,8 +813,9 @@ reaches the corrector only after the samples queued ahead of it. An
 overflow seen in the last cycles before an arm can therefore leave its gap
 among the first raw samples of a block whose window sees no event and no
 low lock, and a frame error can do the same at one offset. That block is
-committed and its update rests on misaligned samples. The testbench measured the cases at T = 3 and tx_offset 0, where
-the raw capture opens soonest after the arm, with every lane's FIFO backed
+committed and its update rests on misaligned samples. The testbench
+measured the cases at T = 3 and tx_offset 0, where the raw capture opens
+soonest after the arm, with every lane's FIFO backed
 up (run pre_arm of ``make metal-bench``). The cycles are counted on core_clk
 from the lost sample at the lane to the cycle in which the block's first
 transmit beat is at tx_valid.
@@ -824,7 +825,7 @@ transmit beat is at tx_valid.
    :widths: 20 40 40
 
    * - Fault
-     - Cycles before the arm at which the block commits with a gap
+     - Cycles before the arm at which the block is kept with a gap
      - Cycles at which it is discarded
    * - overflow
      - 9 to 32, 34 and 35
