@@ -461,14 +461,14 @@ touched.
        lane has locked again, joins the term. The pre-arm overflow needs a
        register per lane and no spare flip-flop exists, so the fix does not
        claim it. Its bound was measured at T = 3 and tx_offset 0 with every
-       FIFO backed up: blocks commit with a gap for an overflow 9 to 32, 34
-       and 35 cycles before the arm. The lock level leaves one frame-error
+       FIFO backed up: the lane cause lets blocks through with a gap for an
+       overflow 9 to 32, 34 and 35 cycles before the arm. The lock level leaves one frame-error
        offset open, at 17 cycles. Both are stated as a known limit with
        what software can do, and the register is listed for the next
        all-layer change.
      - * bench run test=pre_arm (make metal-bench), each fault 0 to 40
-         cycles before an arm at tx_offset 0, which fails on a committed
-         block with a gap outside the listed offsets
+         cycles before an arm at tx_offset 0, which fails on a kept block
+         with a gap outside the listed offsets
        * bench run test=lane_fault (make metal-bench), and the release 1.2
          RTL refused in every run (make metal-bench-base)
        * capture sequencer unit bench, a fault at the window's first and
