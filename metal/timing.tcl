@@ -48,3 +48,10 @@ report_checks -path_delay max -through [get_nets metal_*] -group_path_count 20 -
   -fields {slew cap} -digits 1 >> $report
 report_checks -path_delay min -through [get_nets metal_*] -group_path_count 20 -endpoint_path_count 10 \
   -fields {slew cap} -digits 1 >> $report
+
+# the worst path from a lane through its long wire
+set channel [open $report a]
+puts $channel "lane paths"
+close $channel
+report_checks -path_delay max -through [get_nets metal_lane*_quiet_east] -fields {slew cap} -digits 1 >> $report
+report_checks -path_delay min -through [get_nets metal_lane*_quiet_east] -fields {slew cap} -digits 1 >> $report
