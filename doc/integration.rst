@@ -1034,23 +1034,54 @@ The used cells stand in the clusters west_2_3, west_2_4, west_3_3 and
 west_3_4 (three each), west_2_5, west_3_2, west_3_5, west_3_6 and west_3_8
 (one each), band_0_2 (six), band_0_3 (three), register_file_1 (six) and
 register_file_4 (two). Every AND2x2 is left, and the register file's mask
-clusters hold 3 INVx2 and 5 NAND2x1 fewer. The reach
-table above is that of the release 1.3 layout. ``make metal-spare-reach``
-counts the reach of the fixed layout again with the used cells left out,
-and ``make metal-spare-check`` holds every used cell to the fix's list.
+clusters hold 3 INVx2 and 5 NAND2x1 fewer. The reach table above is that
+of the release 1.3 layout. ``make metal-spare-reach`` counts the reach of
+the fixed layout again with the used cells left out, and ``make
+metal-spare-check`` holds every used cell to the fix's list. The bits that
+a later per-bit mask or clear can still reach (release 1.4, run record):
+
+.. list-table:: Bits within reach after release 1.4 (``make metal-spare-reach``)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Area
+     - Bits
+     - Least
+     - Release 1.3
+   * - register_file
+     - 143
+     - 13
+     - 150
+   * - estimation_control
+     - 173
+     - 6
+     - 180
+   * - west
+     - 221
+     - 3
+     - 228
+   * - band
+     - 232
+     - 3
+     - 237
+   * - each channel
+     - 12 to 15
+     - 3 to 6
+     - unchanged
 
 Sign-off state
 --------------
 
-The fixed layout of release 1.4 is the one handed off. Its stage met the
-goals of its own configuration (``make metal-changes``: 34 spares used and
-no tie-high cell connected, so no cell added, and 80 touched nets against
-80 rerouted), and its final netlist is
+The fixed layout of release 1.4 is the one handed off. It passes the whole
+sign-off with its own configuration in both modes at SS, TT and FF, and the
+release bars: its frozen table against the release 1.3 spare layout (ports,
+pins, pin order, outline, clock tree and base layers) shows no change, and
+its goals from the fix are met (no cell added, removed, moved or resized,
+80 nets rerouted, exactly the touched nets). Its final netlist is
 equivalent to the patched RTL of revision 0x03 (``make
-metal-equivalence``). The sign-off of the fixed layout with its own
-configuration, and the project's own scripts and the checks of the views
-on it, are not yet recorded, so release 1.4 is not signed off until that
-record stands.
+metal-equivalence``), and the scan shift simulation, the project's own
+measurements, the mask comparison, the spare check with the used cells and
+the checks of the hand-off views pass with it (Release 1.4, run record).
 
 The spare layout of release 1.3, on the routed database of release 1.2 and
 the outline of release 1.1 (Specification, RTL freeze), passes the whole

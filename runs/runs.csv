@@ -54,3 +54,4 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-26,2b9c29c with fix figures uncommitted,metal fix stage on the release 1.3 database,,,,0,0,,56426,first fix in spares: 34 spares and 80 touched nets routed alone on M2 to M7 with 0 violations; equivalence with the patched RTL of revision 0x03 EQUIVALENT
 2026-12-26,3433f64 (bench patch not yet merged),signoff (metal configuration),0.036,0.000,0.007,0,0,8809,56426,SIGNOFF FAIL on bench coverage power ir: the bench of revision 0x02 read ID revision 03; every layout check passed (frozen base layers kept; goals; equiv)
 2026-12-26,aedb21b,signoff --record (metal configuration),0.036,0.000,0.007,0,0,8809,56426,SIGNOFF PASS 29 checks; goals 10 of 10; frozen base layers kept; 80 nets rerouted
+2026-12-26,06cbaa9 clean clone,make release,0.036,0.000,0.007,0,0,8809,56426,SIGNOFF PASS in all four configurations with the release bars (29 30 30 30 checks); every script on the fixed layout passes; 5335 s; see release_1_4.rst
