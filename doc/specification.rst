@@ -1759,7 +1759,8 @@ count registers and the core reset leaf through the spares to discard_lane,
 and from the access and ID select terms to ack_rdata[0], all on core_clk.
 They have the same uncertainty and variation as every other path. ``make
 metal-timing`` reports every new net in both modes at SS and FF, one corner
-a session, with its load, its slew and the worst paths through it.
+a session with the parasitics of the fixed layout's sign-off run, with its
+load, its slew and the worst paths through it (Release 1.4, run record).
 
 .. list-table:: New nets of release 1.4 (``make metal-timing``)
    :header-rows: 1
@@ -1770,25 +1771,25 @@ a session, with its load, its slew and the worst paths through it.
      - Worst hold slack
      - Largest slew
    * - func, SS
-     - 165.4 ps (metal_discard_lane_next)
-     - 104.3 ps (metal_ack_rdata0_n)
-     - 111.1 ps (metal_lane2_frame_error)
+     - 175.1 ps (metal_discard_lane_next)
+     - 101.7 ps (metal_ack_rdata0_n)
+     - 106.1 ps (metal_lane2_frame_error)
    * - func, FF
-     - 490.4 ps
-     - 47.6 ps
-     - 53.9 ps
+     - 494.5 ps
+     - 46.5 ps
+     - 51.8 ps
    * - shift, SS
-     - 9,276.5 ps
-     - 104.3 ps
-     - 111.1 ps
+     - 9,286.2 ps
+     - 101.7 ps
+     - 106.1 ps
    * - shift, FF
-     - 9,601.5 ps
-     - 47.6 ps
-     - 53.9 ps
+     - 9,605.6 ps
+     - 46.5 ps
+     - 51.8 ps
 
 The worst setup path through a new net starts at the lane timeout counter
 and passes the new OR2x2 at the data pin of discard_lane. The BUFx4 of the
-lane wires drive 5.76 to 11.37 fF at 26.7 to 45.2 ps of slew at SS. The slew
+lane wires drive 5.49 to 11.01 fF at 26.1 to 44.5 ps of slew at SS. The slew
 and capacitance of every new net are also judged by the sign-off's
 electrical check. In shift the new logic sits ahead of the scan
 multiplexers of its two registers, so the chains are unchanged and ``make
