@@ -36,8 +36,9 @@ simulator's wall time, so the release runs stand in for the plain ones. The
 DEFs and netlists of releases 1.1, 1.2 and 1.3 that this build made are byte
 for byte those that a build of commit e393df1 made on the same machine
 (release 1.3 DEF sha256 6b8f4a05..., release 1.2 d0bf4327..., release 1.1
-bee755c9...), and their streams differ only in the time stamp of the
-header (``scripts/compare_streams.py``: no layer changed). CI passed on a
+bee755c9...). The two release 1.3 streams differ only in the time stamp of
+the header (``scripts/compare_streams.py``: no layer changed); the release
+1.1 and 1.2 streams were not compared. CI passed on a
 clean clone of the same commit: 36 steps, 0 failed, in 1106 s on four
 cores.
 
