@@ -68,8 +68,8 @@ and judge one again, check out its commit, link `build` to an empty folder
 and run `make release` there. The current commit also rebuilds the release
 1.1 database, the release 1.2 ECO and the release 1.3 spare layout and signs
 each off with its own configuration inside `make signoff`; their DEFs and
-netlists are byte for byte those that commit e393df1 builds (the streams
-differ only in their time stamps). The commits of releases 1.2 and 1.3 hold
+netlists are byte for byte those that commit e393df1 builds, and the
+release 1.3 stream differs only in its time stamp. The commits of releases 1.2 and 1.3 hold
 the same locked limits as this one; a rebuild from the commit of release
 1.2 was not run for this release. Releases 1.1 and 1.0 now fail the sign-off
 command's lock check, because the locked limits have moved on since (the die
