@@ -5,7 +5,7 @@ CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-sol
             eco-sources eco-bench eco-bench-base eco-unit-control eco-unit-control-bad-strobes eco-unit-estimation-control \
             eco-unit-estimator signoff-eco-function signoff-spares-function \
             metal-sources metal-unit-sequencer metal-unit-sequencer-bad metal-unit-estimation-control \
-            metal-unit-estimator metal-bench signoff-metal-function
+            metal-unit-estimator metal-survivors metal-bench signoff-metal-function
 CI_LOG   := build/ci
 
 .PHONY: ci signoff-function

@@ -574,6 +574,13 @@ What was not run
 
 * The frame-error mutant without the event term survives at the top level,
   as described above; the unit bench refuses it.
+* A second draw of mutants (``--seed 2``) on the metal configuration, run
+  outside the release, left survivors 1, 22, 93, 95, 102, 106 and 109 in the
+  estimation control, the AXI slave and the clock gates, none in the fix.
+  ``make metal-survivors``, added after the release commit, refuses 1, 22,
+  102, 106 and 109 by unit-bench checks; 93 and 95 change nothing that the
+  loop can reach and stay listed. The check on 102 holds the solver's
+  settings fixed through a solve, which is stronger than the Interface.
 * A tap that keeps a tapped net's old wire and adds only a branch was not
   tried, so every tapped net was redrawn whole and masks up to M7 change.
 * The fix was not tried at another thread count; its routing repeats exactly

@@ -150,7 +150,14 @@ Open and weak points:
   one set of extraction rules.
 - Three mutants survive the sign-off command's run; the solver's unit bench
   refuses two of them and the pivot property check proves the invariant
-  behind the third.
+  behind the third. A second draw (seed 2) on the release 1.4 configuration
+  left seven more, in the estimation control, the AXI slave and the clock
+  gates; `make metal-survivors` (in CI) refuses five of them by unit-bench
+  checks, and two (93, a capture that ends in its first cycle, and 95, the
+  pass bit flipped on a transmit-gap discard) change nothing that the loop
+  can reach. The check that refuses 102 requires the solver's settings to
+  stay fixed through a solve, which the design does but the Interface
+  leaves open.
 - A clear in the cycle of a count cannot be placed from the ports, so at the
   top level it rests on the RTL's assertions; the unit bench of the
   estimation control places it exactly. The top-level testbench checks the
