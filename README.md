@@ -229,9 +229,9 @@ command's lock, design and bench checks of the ECO's configuration, and the
 lock and design checks of the spare configuration, and for release 1.4 the
 patches of eco/metal/ applied after those of release 1.2, the capture
 sequencer's unit bench with its bad copies, the estimation control and
-estimator unit benches on the patched copy, the testbench patched for
-revision 0x03 and the lock and design checks of the metal-only fix's
-configuration. Other targets:
+estimator unit benches on the patched copy, the copies of the survivors of
+a second mutant draw, the testbench patched for revision 0x03 and the lock
+and design checks of the metal-only fix's configuration. Other targets:
 
 | target | does |
 | --- | --- |
@@ -257,7 +257,7 @@ configuration. Other targets:
 | `make metal-sources metal-synth metal-fix metal-route metal-layout metal-final metal-picture` | the patched copy of revision 0x03, its synthesis, and the fix's stages on the spare layout (spares, touched nets routed alone, splice, stream), each redone only when its inputs change, and a picture of the fix |
 | `make metal-timing metal-changes metal-changes-bad metal-changed-nets metal-changed-nets-bad metal-masks metal-masks-bad` | the new paths and nets in both modes at SS and FF, the fix's changes against its goals, every net added or changed against release 1.3 (exactly the touched nets), and the layer-by-layer comparison of the release 1.3 and 1.4 streams, each with its bad input |
 | `make metal-spare-check metal-spare-check-bad metal-spare-list metal-spare-reach` | the spare checks on the fixed layout with the fix's list of used cells |
-| `make metal-bench metal-bench-base metal-unit-sequencer metal-unit-sequencer-bad metal-unit-estimation-control metal-unit-estimator` | the testbench patched for revision 0x03 on the patched RTL and on the release 1.2 RTL (which must fail), and the patched unit benches with their bad copies |
+| `make metal-bench metal-bench-base metal-unit-sequencer metal-unit-sequencer-bad metal-unit-estimation-control metal-unit-estimator metal-survivors` | the testbench patched for revision 0x03 on the patched RTL and on the release 1.2 RTL (which must fail), the patched unit benches with their bad copies, and copies of the survivors of a second mutant draw |
 | `make metal-equivalence metal-scan-shift metal-own-checks` | the fixed layout's netlist against the patched RTL of revision 0x03, its chains and the project's own checks |
 | `make metal-views metal-check-views metal-check-handoff-sdc metal-check-model-arcs metal-grid-trial metal-lef-pins` | the hand-off views of the fixed layout and their checks, and their bad inputs under `metal-test-*`, `metal-grid-trial-bad` and `metal-lef-pins-bad` |
 | `make unit-control-bad-busy eco-unit-control-bad-strobes` | a copy that refuses coefficient writes only while run is set, and a bench that changes a strobe during an access |
