@@ -162,10 +162,10 @@ Open and weak points:
   top level it rests on the RTL's assertions; the unit bench of the
   estimation control places it exactly. The top-level testbench checks the
   coefficient refusal only with run set.
-- CI took 1,040 to 1,342 s on four pinned cores in three runs of this
-  release's commits, one of them over its 20-minute aim; the sign-off
+- CI took 1,040 to 1,342 s on four pinned cores in four runs of this
+  release's commits, two of them over its 20-minute aim; the sign-off
   command's coverage and mutant run and the early run vary most, and the
-  steps of release 1.4 add about 90 s.
+  steps of release 1.4 add about 100 s.
 - The estimation control and estimator unit benches drive the lock level
   from their own ready, so only the capture sequencer's unit bench tells
   the lock term from the ready term.
