@@ -96,7 +96,9 @@
       "+test=lanereset",
       "+test=discards",
       "+test=subband",
-      "+test=review"
+      "+test=review",
+      "+test=lane_fault",
+      "+test=pre_arm"
     ]
   },
   "spec": "doc/specification.rst",

@@ -181,6 +181,8 @@ module wasaga_iqc (
   // estimation loop
   est_config_t est_config;
   est_status_t est_status;
+  logic        clear_updates;
+  logic [3:0]  clear_discards;
 
   wiq_estimator u_estimator (
     .clk            (core_clk),
@@ -188,7 +190,12 @@ module wasaga_iqc (
     .scan_en        (scan_en),
     .est_config     (est_config),
     .est_status     (est_status),
+    .clear_updates  (clear_updates),
+    .clear_discards (clear_discards),
     .lane_ready     (lane_ready),
+    .lane_locked    (lane_locked),
+    .lane_overflow_event    (lane_overflow_event),
+    .lane_frame_error_event (lane_frame_error_event),
     .x_valid        (issue_valid),
     .x_antenna      (issue_antenna),
     .x_data         (issue_data),
@@ -265,6 +272,8 @@ module wasaga_iqc (
     .lane_frame_error_event (lane_frame_error_event),
     .est_config             (est_config),
     .est_status             (est_status),
+    .clear_updates          (clear_updates),
+    .clear_discards         (clear_discards),
     .cfg_we                 (cfg_we),
     .cfg_antenna            (cfg_antenna),
     .cfg_tap                (cfg_tap),

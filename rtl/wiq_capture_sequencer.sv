@@ -12,6 +12,9 @@ module wiq_capture_sequencer
   input  logic [11:0] tx_gap_max,
   input  logic [11:0] lane_timeout,
   input  logic [3:0]  lane_ready,
+  input  logic [3:0]  lane_locked,
+  input  logic [3:0]  lane_overflow_event,
+  input  logic [3:0]  lane_frame_error_event,
 
   input  logic        x_valid,
   input  logic [1:0]  x_antenna,
@@ -153,11 +156,16 @@ module wiq_capture_sequencer
   logic        lane_window;
   logic        lane_timed_out;
   logic        lane_lost;
+  logic        lane_fault;
 
   assign idle_next      = idle_count_q + 13'd1;
   assign lane_window    = active & ~all_full;
   assign lane_timed_out = active & ~raw_count_q[11] & ~antenna_sample & (idle_next >= {1'b0, lane_timeout});
   assign lane_lost      = lane_window & ~lane_ready[antenna];
+
+  // a dropped or misframed sample puts the three buffers out of step
+  assign lane_fault     = lane_window & (lane_overflow_event[antenna] | lane_frame_error_event[antenna]
+                                         | ~lane_locked[antenna]);
 
   always_ff @(posedge clk) begin
     if (!srst_n || arm || antenna_sample) begin
@@ -172,7 +180,7 @@ module wiq_capture_sequencer
       discard_lane   <= 1'b0;
       discard_tx_gap <= 1'b0;
     end else begin
-      discard_lane   <= lane_lost | lane_timed_out;
+      discard_lane   <= lane_lost | lane_timed_out | lane_fault;
       discard_tx_gap <= gap_over;
     end
   end

@@ -17,6 +17,8 @@ module wiq_estimation_control
   input  logic [4:0]               pivot_shift,
   input  logic [31:0]              metric_level,
   output est_status_t              est_status,
+  input  logic                     clear_updates,
+  input  logic [3:0]               clear_discards,
 
   // capture
   output logic                     arm,
@@ -390,6 +392,18 @@ module wiq_estimation_control
   logic [7:0]  discard_lane_q;
   logic [15:0] update_cycles_q;
 
+  // count events; a clear in the cycle of an event takes the event as the
+  // first count
+  logic ctt_event;
+  logic tx_gap_event;
+  logic pivot_event;
+  logic lane_event;
+
+  assign ctt_event    = (state_q == DECIDE) && (outcome_q == OUTCOME_CTT);
+  assign tx_gap_event = (state_q == DECIDE) && (outcome_q == OUTCOME_TX_GAP);
+  assign pivot_event  = (state_q == DECIDE) && (outcome_q == OUTCOME_PIVOT);
+  assign lane_event   = (state_q == DECIDE) && (outcome_q == OUTCOME_LANE);
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       metric_q         <= '0;
@@ -403,35 +417,39 @@ module wiq_estimation_control
       if (state_q == SOLVE_WAIT && solver_done) begin
         metric_q <= solver_metric;
       end
+
       if (commit_we_q) begin
-        updates_q       <= updates_q + 32'd1;
         update_cycles_q <= cycle_count_q;
       end
-      if (state_q == DECIDE) begin
-        case (outcome_q)
-          OUTCOME_PIVOT: begin
-            if (discard_pivot_q != 8'hff) begin
-              discard_pivot_q <= discard_pivot_q + 8'd1;
-            end
-          end
-          OUTCOME_CTT: begin
-            if (discard_ctt_q != 8'hff) begin
-              discard_ctt_q <= discard_ctt_q + 8'd1;
-            end
-          end
-          OUTCOME_TX_GAP: begin
-            if (discard_tx_gap_q != 8'hff) begin
-              discard_tx_gap_q <= discard_tx_gap_q + 8'd1;
-            end
-          end
-          OUTCOME_LANE: begin
-            if (discard_lane_q != 8'hff) begin
-              discard_lane_q <= discard_lane_q + 8'd1;
-            end
-          end
-          default: begin
-          end
-        endcase
+
+      if (clear_updates) begin
+        updates_q <= 32'(commit_we_q);
+      end else if (commit_we_q) begin
+        updates_q <= updates_q + 32'd1;
+      end
+
+      if (clear_discards[0]) begin
+        discard_ctt_q <= 8'(ctt_event);
+      end else if (ctt_event && discard_ctt_q != 8'hff) begin
+        discard_ctt_q <= discard_ctt_q + 8'd1;
+      end
+
+      if (clear_discards[1]) begin
+        discard_tx_gap_q <= 8'(tx_gap_event);
+      end else if (tx_gap_event && discard_tx_gap_q != 8'hff) begin
+        discard_tx_gap_q <= discard_tx_gap_q + 8'd1;
+      end
+
+      if (clear_discards[2]) begin
+        discard_pivot_q <= 8'(pivot_event);
+      end else if (pivot_event && discard_pivot_q != 8'hff) begin
+        discard_pivot_q <= discard_pivot_q + 8'd1;
+      end
+
+      if (clear_discards[3]) begin
+        discard_lane_q <= 8'(lane_event);
+      end else if (lane_event && discard_lane_q != 8'hff) begin
+        discard_lane_q <= discard_lane_q + 8'd1;
       end
     end
   end
@@ -468,5 +486,56 @@ module wiq_estimation_control
   assign buffer_clock_enable     = ~srst_n | (state_q == CAPTURE) | (state_q == CORRELATE) | entry_mode;
   assign correlator_clock_enable = ~srst_n | (state_q == CORRELATE);
   assign solver_clock_enable     = ~srst_n | (state_q == SOLVE_START) | (state_q == SOLVE_WAIT);
+
+  // a clear alone gives 0, and with an event of its counter gives 1
+  updates_clear_alone: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_updates & ~commit_we_q) |=> (updates_q == 32'd0)
+  );
+
+  updates_clear_with_commit: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_updates & commit_we_q) |=> (updates_q == 32'd1)
+  );
+
+  ctt_clear_alone: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[0] & ~ctt_event) |=> (discard_ctt_q == 8'd0)
+  );
+
+  ctt_clear_with_event: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[0] & ctt_event) |=> (discard_ctt_q == 8'd1)
+  );
+
+  tx_gap_clear_alone: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[1] & ~tx_gap_event) |=> (discard_tx_gap_q == 8'd0)
+  );
+
+  tx_gap_clear_with_event: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[1] & tx_gap_event) |=> (discard_tx_gap_q == 8'd1)
+  );
+
+  pivot_clear_alone: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[2] & ~pivot_event) |=> (discard_pivot_q == 8'd0)
+  );
+
+  pivot_clear_with_event: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[2] & pivot_event) |=> (discard_pivot_q == 8'd1)
+  );
+
+  lane_clear_alone: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[3] & ~lane_event) |=> (discard_lane_q == 8'd0)
+  );
+
+  lane_clear_with_event: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    (clear_discards[3] & lane_event) |=> (discard_lane_q == 8'd1)
+  );
 
 endmodule

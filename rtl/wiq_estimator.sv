@@ -7,7 +7,12 @@ module wiq_estimator
 
   input  est_config_t              est_config,
   output est_status_t              est_status,
+  input  logic                     clear_updates,
+  input  logic [3:0]               clear_discards,
   input  logic [3:0]               lane_ready,
+  input  logic [3:0]               lane_locked,
+  input  logic [3:0]               lane_overflow_event,
+  input  logic [3:0]               lane_frame_error_event,
 
   // corrector input, as issued
   input  logic                     x_valid,
@@ -86,6 +91,9 @@ module wiq_estimator
     .tx_gap_max      (est_config.tx_gap_max),
     .lane_timeout    (est_config.lane_timeout),
     .lane_ready      (lane_ready),
+    .lane_locked     (lane_locked),
+    .lane_overflow_event    (lane_overflow_event),
+    .lane_frame_error_event (lane_frame_error_event),
     .x_valid         (x_valid),
     .x_antenna       (x_antenna),
     .x_data          (x_data),
@@ -292,6 +300,8 @@ module wiq_estimator
     .pivot_shift             (est_config.pivot_shift),
     .metric_level            (est_config.metric_level),
     .est_status              (est_status),
+    .clear_updates           (clear_updates),
+    .clear_discards          (clear_discards),
     .arm                     (arm),
     .capture_active          (capture_active),
     .antenna                 (antenna),

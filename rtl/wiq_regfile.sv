@@ -25,6 +25,8 @@ module wiq_regfile
   // estimation loop
   output est_config_t              est_config,
   input  est_status_t              est_status,
+  output logic                     clear_updates,
+  output logic [3:0]               clear_discards,
 
   // coefficients
   output logic                     cfg_we,
@@ -61,6 +63,13 @@ module wiq_regfile
     | (1 << SEL_EST_UPDATES)
     | (1 << SEL_EST_DISCARDS)
     | (1 << SEL_EST_CYCLES));
+
+  // the statistics take a write as a clear but hold no written data
+  localparam logic [SELECTS-1:0] CLEARED = SELECTS'(
+      (1 << SEL_EST_UPDATES)
+    | (1 << SEL_EST_DISCARDS));
+
+  localparam logic [SELECTS-1:0] WRITE_REFUSED = READ_ONLY & ~CLEARED;
 
   // registers
   logic [3:0]  lane_enable_q;
@@ -142,7 +151,7 @@ module wiq_regfile
   always_ff @(posedge clk) begin
     select_q       <= select_d;
     write_select_q <= req_write ? (select_d & ~READ_ONLY & ~(SELECTS'(coef_locked) << SEL_COEF)) : '0;
-    error_q        <= ~|select_d | (req_write & (|(select_d & READ_ONLY) | coef_locked));
+    error_q        <= ~|select_d | (req_write & (|(select_d & WRITE_REFUSED) | coef_locked));
     coef_read_q    <= coef_word;
   end
 
@@ -209,6 +218,15 @@ module wiq_regfile
       ack_error <= error_q;
     end
   end
+
+  // statistics clear, decoded at the access edge. Neither register has a
+  // write select, since READ_ONLY keeps theirs at zero, so the clear is taken
+  // from the registered decode and the held request
+  logic clear_write;
+
+  assign clear_write    = access & req_write;
+  assign clear_updates  = clear_write & select_q[SEL_EST_UPDATES] & (|req_wstrb);
+  assign clear_discards = {4{clear_write & select_q[SEL_EST_DISCARDS]}} & req_wstrb;
 
   // lane control and faults
   logic [7:0] fault_clear;
@@ -328,6 +346,13 @@ module wiq_regfile
   access_address_settled: assert property (
     @(posedge clk) disable iff (!srst_n)
     access |-> ($stable(req_addr) & $stable(req_write))
+  );
+
+  // the statistics clear and the written bytes take the strobes at the
+  // access edge itself
+  access_strobes_settled: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    access |-> $stable(req_wstrb)
   );
 
   request_held: assert property (

@@ -47,7 +47,13 @@ module tb_estimator;
     .scan_en        (1'b0),
     .est_config     (settings),
     .est_status     (status),
+    .clear_updates  (1'b0),
+    .clear_discards (4'b0),
     .lane_ready     (lane_ready),
+    // a lane reads locked only while it is ready, and a healthy lane raises no events
+    .lane_locked            (lane_ready),
+    .lane_overflow_event    (4'b0),
+    .lane_frame_error_event (4'b0),
     .x_valid        (x_valid),
     .x_antenna      (x_antenna),
     .x_data         (x_data),
