@@ -37,7 +37,7 @@ module wasaga_iqc_tb;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
-  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic [7:0] REVISION = 8'h04;
 
   // outcome codes of the vector files
   localparam int OUTCOME_COMMIT = 0;
@@ -212,6 +212,7 @@ module wasaga_iqc_tb;
   bit          lane_paused [4] = '{default: 1'b0};
   bit          lane_live [4] = '{default: 1'b0};
   bit          lane_corrupt [4] = '{default: 1'b0};
+  int          lane_misframe [4] = '{default: 0};
   // script entries: idle cycle, sample not expected at the output, pause after, sample
   logic [34:0] lane_script [4][$];
   logic [31:0] lane_seed [4] = '{32'h1f2e3d4c, 32'h5a6b7c8d, 32'h9e0f1a2b, 32'h3c4d5e6f};
@@ -301,8 +302,11 @@ module wasaga_iqc_tb;
       end
       value = entry[31:0];
       pause_after = entry[32];
-      corrupt = lane_corrupt[l];
+      corrupt = lane_corrupt[l] || lane_misframe[l] > 0;
       lane_corrupt[l] = 1'b0;
+      if (lane_misframe[l] > 0) begin
+        lane_misframe[l]--;
+      end
       if (lane_live[l] && !corrupt && !entry[33]) begin
         sent_q[l].push_back('{value: value, epoch: lane_epoch[l]});
       end
@@ -681,7 +685,7 @@ module wasaga_iqc_tb;
   function automatic void purge(input int a);
     unjudged[a] = 1'b0;
     track_count[a] = 0;
-    sent_q[a].delete();
+    sent_q[a] = sent_q[a].find(entry) with (lane_live[a] && entry.epoch == lane_epoch[a]);
     history[a] = '0;
     synced[a] = 1'b0;
     purge_due[a] = 1'b0;
@@ -881,9 +885,10 @@ module wasaga_iqc_tb;
   endtask
 
   // lane control with the bench's view of which samples can appear
-  task automatic lane_control(input logic [3:0] enable, input logic [3:0] reset_bits);
+  task automatic lane_control(input logic [3:0] enable, input logic [3:0] reset_bits, input bit at_once = 1'b0);
     logic [3:0] old_hold;
     logic [3:0] new_hold;
+    logic [1:0] resp;
     old_hold = ~lane_enable_now | lane_reset_now;
     new_hold = ~enable | reset_bits;
     for (int l = 0; l < 4; l++) begin
@@ -893,13 +898,18 @@ module wasaga_iqc_tb;
         lane_live[l] = 1'b0;
         unjudged[l] = 1'b1;
       end
+      // a hold shorter than the corrector pipeline keeps its purge, which then spares the samples sent since
+      // the release
       if (old_hold[l] && !new_hold[l]) begin
         lane_epoch[l]++;
-        purge(l);
         lane_live[l] = 1'b1;
+        if (!purge_due[l] || cycle >= purge_cycle[l]) begin
+          purge(l);
+        end
       end
     end
-    reg_write(REG_LANE_CTRL, {24'h0, reset_bits, enable});
+    axi_write(REG_LANE_CTRL, {24'h0, reset_bits, enable}, 4'hF, resp, at_once);
+    expect_response(resp, OKAY, "LANE_CTRL write");
     for (int l = 0; l < 4; l++) begin
       if (!old_hold[l] && new_hold[l]) begin
         purge_due[l] = 1'b1;
@@ -2511,6 +2521,39 @@ module wasaga_iqc_tb;
     start_traffic(4'hF);
     core_wait(800);
 
+    // each lane hold alone in mid-traffic, as short as two writes to LANE_CTRL make it, with an access in the
+    // first cycle after the write that ends it
+    random_coefficients(5000);
+    reg_write(REG_EST_CONFIG, 32'h0008_1235);
+    for (int l = 0; l < 4; l++) begin
+      longint held;
+      core_wait(300);
+      lane_control(4'hF, 4'(1 << l));
+      held = cycle;
+      lane_control(4'hF, 4'h0, 1'b1);
+      held = cycle - held;
+      fork
+        axi_read(REG_EST_CONFIG, data, resp, 1'b1);
+        axi_write(REG_METRIC_LEVEL, 32'(l + 1), 4'hF, resp_after, 1'b1);
+      join
+      expect_response(resp, OKAY, $sformatf("read in the first cycle after the hold of lane %0d", l));
+      expect_response(resp_after, OKAY, $sformatf("write in the first cycle after the hold of lane %0d", l));
+      if (data !== 32'h0008_1235) begin
+        fail($sformatf("EST_CONFIG reads %08h after the hold of lane %0d", data, l));
+      end
+      $display("lane %0d held for %0d core_clk cycles between the responses of its two writes", l, held);
+      if (held < 4) begin
+        fail($sformatf("lane %0d held for %0d core_clk cycles, under the minimum of 4", l, held));
+      end
+      wait_lanes_ready(4'hF);
+      core_wait(400);
+      reg_expect(REG_METRIC_LEVEL, 32'(l + 1), $sformatf("after the hold of lane %0d", l));
+    end
+    reg_expect(REG_LANE_FAULT, 32'h0, "after the lane holds");
+    check_coefficients("after the lane holds");
+    reg_write(REG_EST_CONFIG, 32'h0010_0C34);
+    reg_write(REG_METRIC_LEVEL, 32'h0);
+
     // both resets together, each at its minimum length
     random_coefficients(3000);
     core_wait(300);
@@ -2771,6 +2814,81 @@ module wasaga_iqc_tb;
     end
   endtask
 
+  // a lane that loses lock sends nothing, so the block of its antenna goes on until lane_timeout discards it, or
+  // until the lane relocks and the marked sample that follows is taken
+  task automatic lock_loss(input int a, input bit by_timeout);
+    logic [31:0] discards;
+    logic [31:0] updates;
+    logic [31:0] data;
+    status_t     s;
+    string       what;
+    int          timeout;
+    what = $sformatf("lane %0d unlocked until it relocks", a);
+    timeout = 4095;
+    if (by_timeout) begin
+      what = $sformatf("lane %0d unlocked past lane_timeout", a);
+      timeout = 512;
+    end
+    reg_write(REG_EST_CONFIG, 32'h0001_0C34);
+    reg_write(REG_EST_LIMITS, 32'(64 << 12));
+    reg_write(REG_LANE_TIMEOUT, 32'(timeout));
+    loop_rest();
+    reg_read(REG_EST_DISCARDS, discards);
+    reg_read(REG_EST_UPDATES, updates);
+    tx_nominal = 1'b0;
+    reg_write(REG_EST_CTRL, run_control(a));
+    for (int n = 0; n < BLOCK; n++) begin
+      tx_script.push_back(next_fill(a));
+    end
+    core_wait(600);
+    read_status(s);
+    if (!s.busy || s.phase != 3'd2) begin
+      fail($sformatf("%s: no capture before the lock is lost (busy %b phase %0d)", what, s.busy, s.phase));
+    end
+
+    skip_allow[a] = 8;
+    lane_misframe[a] = by_timeout ? 400 : 120;
+    if (by_timeout) begin
+      core_wait(timeout + 200);
+      if (lane_misframe[a] == 0) begin
+        fail($sformatf("%s: the lane was sent good frames before lane_timeout had passed", what));
+      end
+      statistic_expect(REG_EST_DISCARDS, discards + 32'h0100_0000, {what, ", before the relock"});
+    end else begin
+      // both reads end well before the last misframed sample
+      while (lane_misframe[a] > 30) begin
+        core_wait(60);
+        read_status(s);
+        reg_read(REG_EST_DISCARDS, data);
+        if (lane_misframe[a] == 0) begin
+          fail($sformatf("%s: the lane was sent good frames before the reads had ended", what));
+        end
+        if (data != discards || !s.busy || s.phase != 3'd2) begin
+          fail($sformatf("%s: EST_DISCARDS %08h, busy %b, phase %0d while the lane is unlocked, expected %08h in the capture",
+                         what, data, s.busy, s.phase, discards));
+          break;
+        end
+      end
+    end
+    while (lane_misframe[a] > 0) begin
+      @(posedge core_clk);
+    end
+    core_wait(300);
+    statistic_expect(REG_EST_DISCARDS, discards + 32'h0100_0000, what);
+    statistic_expect(REG_EST_UPDATES, updates, what);
+    reg_expect(REG_LANE_FAULT, 32'h10 << a, what);
+    reg_write(REG_LANE_FAULT, 32'h0000_00FF);
+    while (tx_script.size() > 0) begin
+      @(posedge core_clk);
+    end
+    read_status(s);
+    if (s.busy) begin
+      fail($sformatf("%s: loop still busy after its one block", what));
+    end
+    skip_allow[a] = 0;
+    loop_rest();
+  endtask
+
   // the workload blocks with an overflow and a frame error of the lane under capture, which discard, and faults
   // of other lanes and outside the window, which leave the blocks to commit as the model does
   task automatic test_lane_fault();
@@ -2789,6 +2907,9 @@ module wasaga_iqc_tb;
     statistic_expect(REG_EST_DISCARDS, 32'h0200_0000, "lane faults");
     statistic_expect(REG_EST_UPDATES, 32'h2, "lane faults");
     check_coefficients("after the lane faults");
+    lock_loss(1, 1'b1);
+    lock_loss(3, 1'b0);
+    check_coefficients("after the lock losses");
   endtask
 
   // faults 0 to 40 cycles before an arm at tx_offset 0. The offset counts from the fault's first cycle (the
@@ -2797,15 +2918,6 @@ module wasaga_iqc_tb;
   localparam int PRE_ARM_ANTENNA = 0;
   localparam int PRE_ARM_OFFSETS = 41;
   localparam int PRE_ARM_BEATS = 140;
-
-  // offsets at which a block with the lane's gap among its samples is still kept, as measured on revision
-  // 0x03. An overflow whose event comes before the window is missed up to the bound. The frame error is missed
-  // at one offset, where the synchronized lock level rises a cycle before the last sample that the lane locked
-  // on would have been read
-  localparam int OVERFLOW_MISS_FIRST = 9;
-  localparam int OVERFLOW_MISS_BOUND = 35;
-  localparam int FRAME_ERROR_MISS_FIRST = 17;
-  localparam int FRAME_ERROR_MISS_BOUND = 17;
 
   int arm_lag = -1;
 
@@ -2900,11 +3012,12 @@ module wasaga_iqc_tb;
     end
   endtask
 
-  // the samples of the watched lane that never reached the output, and the cycle in which the last of them
-  // would have been read: after its arrival by the latency that the sample after it saw, and no earlier than
-  // the next visit of the scheduler after the sample before it, which comes within four cycles while every
-  // lane holds samples (a read is 10 cycles before its output)
-  task automatic watched_gap(output int missing, output longint would_read);
+  // the samples of the watched lane that never reached the output, the cycle in which the first sample after
+  // them was read, which is the one that the lane marks, and the cycle in which the last of them would have been
+  // read: after its arrival by the latency that the marked sample saw, and no earlier than the next visit of the
+  // scheduler after the sample before it, which comes within four cycles while every lane holds samples (a read
+  // is 11 cycles before its output)
+  task automatic watched_gap(output int missing, output longint would_read, output longint marked_read);
     int     seen;
     int     found;
     int     last;
@@ -2913,6 +3026,7 @@ module wasaga_iqc_tb;
     longint visit;
     missing = 0;
     would_read = -1;
+    marked_read = -1;
     seen = 0;
     last = -1;
     read_before = -1;
@@ -2928,6 +3042,7 @@ module wasaga_iqc_tb;
         seen = found + 1;
         read_after = watch_seen[found].at - 11;
         if (last >= 0) begin
+          marked_read = read_after;
           would_read = read_after - (watch_sent[i].at - watch_sent[last].at);
           if (read_before >= 0) begin
             visit = (read_before + 4 < read_after) ? read_before + 4 : read_after;
@@ -2945,20 +3060,26 @@ module wasaga_iqc_tb;
     end
   endtask
 
-  task automatic pre_arm_case(input int kind, input int offset, output bit kept, output bit gapped,
-                              output longint gap);
+  // gap and marked are the cycles, counted from the opening of the raw capture, in which the last missing sample
+  // would have been read and in which the marked sample was read
+  task automatic pre_arm_case(input int kind, input int offset, output bit kept, output longint gap,
+                              output longint marked);
     int          a;
     int          missing;
     longint      start;
     longint      arm;
     longint      fault;
     longint      would_read;
+    longint      marked_read;
     logic [31:0] discards_before;
     logic [31:0] discards_after;
     logic [31:0] updates_before;
     string       what;
     a = PRE_ARM_ANTENNA;
-    what = $sformatf("%s %0d cycles before the arm", (kind == FAULT_OVERFLOW) ? "overflow" : "frame error", offset);
+    what = $sformatf("frame error %0d cycles before the arm", offset);
+    if (kind == FAULT_OVERFLOW) begin
+      what = $sformatf("overflow %0d cycles before the arm", offset);
+    end
     reg_read(REG_EST_DISCARDS, discards_before);
     reg_read(REG_EST_UPDATES, updates_before);
 
@@ -2997,59 +3118,89 @@ module wasaga_iqc_tb;
                      what, discards_before, discards_after));
     end
     // a frame error loses the misframed sample and the two that the lane locks on
-    watched_gap(missing, would_read);
+    watched_gap(missing, would_read, marked_read);
     if ((kind == FAULT_OVERFLOW) ? (missing < 1 || missing > 2) : (missing != 3) || would_read < 0) begin
       fail($sformatf("%s: %0d samples of lane %0d missing", what, missing, a));
     end
-    // the block takes samples read from two cycles after t[0] is on the port, since the port is registered
+    // the raw capture takes the samples read from two cycles after t[0] is on the port, since the port is
+    // registered
     gap = would_read - (arm + 2);
-    gapped = gap >= 0;
+    marked = marked_read - (arm + 2);
   endtask
 
-  task automatic pre_arm_sweep(input int kind, input int first, input int bound, output int measured_first,
-                               output int measured);
-    bit     kept;
-    bit     gapped;
-    longint gap;
-    string  name;
-    string  verdict;
-    name = (kind == FAULT_OVERFLOW) ? "overflow   " : "frame error";
-    measured_first = -1;
-    measured = -1;
-    for (int offset = 0; offset < PRE_ARM_OFFSETS; offset++) begin
-      pre_arm_case(kind, offset, kept, gapped, gap);
-      if (!kept && gapped) begin
-        verdict = "caught";
-      end else if (kept && !gapped) begin
-        verdict = "clean";
-      end else if (kept) begin
-        verdict = (offset >= first && offset <= bound) ? "missed, listed" : "missed, not listed";
-        measured = offset;
-        if (measured_first < 0) begin
-          measured_first = offset;
+  // offsets as ranges, such as "18 to 21, 24"
+  function automatic string offset_list(input int offsets [$]);
+    string text;
+    int    first;
+    text = "";
+    for (int i = 0; i < offsets.size(); i++) begin
+      if (i == 0 || offsets[i] != offsets[i-1] + 1) begin
+        first = offsets[i];
+      end
+      if (i == offsets.size() - 1 || offsets[i+1] != offsets[i] + 1) begin
+        if (text != "") begin
+          text = {text, ", "};
         end
-      end else begin
-        verdict = "discarded after its gap";
-      end
-      $display("pre_arm %s %2d cycles before the arm: %s, last missing sample read %3d cycles after the capture opens, %s",
-               name, offset, kept ? "kept     " : "discarded", gap, verdict);
-      if (kept && gapped && (offset < first || offset > bound)) begin
-        fail($sformatf("pre_arm %s %0d cycles before the arm: block kept with the gap among its samples, outside the listed %0d to %0d",
-                       name, offset, first, bound));
-      end
-      if (!kept && !gapped) begin
-        fail($sformatf("pre_arm %s %0d cycles before the arm: block discarded although its gap was read before it",
-                       name, offset));
+        text = {text, (first == offsets[i]) ? $sformatf("%0d", first) : $sformatf("%0d to %0d", first, offsets[i])};
       end
     end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // a block holds a gap when the slot of its last missing sample falls at or after the opening. The marked
+  // sample follows that slot, so it is taken whenever the block holds a gap, and the block must then be
+  // discarded. A block that starts right after the gap holds none, but its first raw sample is marked, so it is
+  // discarded too and counted as a sound block lost
+  task automatic pre_arm_sweep(input int kind, output string sound);
+    bit     kept;
+    longint gap;
+    longint marked;
+    string  name;
+    string  verdict;
+    int     offsets [$];
+    name = "frame error";
+    if (kind == FAULT_OVERFLOW) begin
+      name = "overflow";
+    end
+    for (int offset = 0; offset < PRE_ARM_OFFSETS; offset++) begin
+      pre_arm_case(kind, offset, kept, gap, marked);
+      if (kept && gap >= 0) begin
+        verdict = "kept with a gap";
+      end else if (kept && marked >= 0) begin
+        verdict = "kept with its marked sample taken";
+      end else if (kept) begin
+        verdict = "clean";
+      end else if (marked < 0) begin
+        verdict = "discarded with its marked sample read before";
+      end else if (gap >= 0) begin
+        verdict = "caught";
+      end else begin
+        verdict = "sound block discarded";
+      end
+      $display("pre_arm %-11s %2d cycles before the arm: %s, last missing sample due %3d and marked sample read %3d cycles after the capture opens, %s",
+               name, offset, kept ? "kept     " : "discarded", gap, marked, verdict);
+      if (kept && gap >= 0) begin
+        fail($sformatf("pre_arm %s %0d cycles before the arm: block kept with a gap among its samples, the last missing sample due %0d cycles after the capture opens",
+                       name, offset, gap));
+      end else if (kept && marked >= 0) begin
+        fail($sformatf("pre_arm %s %0d cycles before the arm: block kept although its marked sample was read %0d cycles after the capture opens",
+                       name, offset, marked));
+      end
+      if (!kept && marked < 0) begin
+        fail($sformatf("pre_arm %s %0d cycles before the arm: block discarded although its marked sample was read %0d cycles before the capture opens",
+                       name, offset, -marked));
+      end
+      if (!kept && marked >= 0 && gap < 0) begin
+        offsets.push_back(offset);
+      end
+    end
+    sound = offset_list(offsets);
   endtask
 
   task automatic test_pre_arm();
-    bit taken;
-    int overflow_first;
-    int overflow_bound;
-    int frame_error_first;
-    int frame_error_bound;
+    bit    taken;
+    string overflow_sound;
+    string frame_error_sound;
     watchdog_ns = $realtime + 120000.0;
     start_traffic(4'hF);
     tx_nominal = 1'b0;
@@ -3071,13 +3222,10 @@ module wasaga_iqc_tb;
     end
     $display("pre_arm: the first beat that a block takes is %0d cycles after its run write", arm_lag);
 
-    pre_arm_sweep(FAULT_FRAME_ERROR, FRAME_ERROR_MISS_FIRST, FRAME_ERROR_MISS_BOUND, frame_error_first,
-                  frame_error_bound);
-    pre_arm_sweep(FAULT_OVERFLOW, OVERFLOW_MISS_FIRST, OVERFLOW_MISS_BOUND, overflow_first, overflow_bound);
-    $display("pre_arm bound frame error: blocks missed from %0d to %0d cycles before the arm (listed %0d to %0d)",
-             frame_error_first, frame_error_bound, FRAME_ERROR_MISS_FIRST, FRAME_ERROR_MISS_BOUND);
-    $display("pre_arm bound overflow: blocks missed from %0d to %0d cycles before the arm (listed %0d to %0d)",
-             overflow_first, overflow_bound, OVERFLOW_MISS_FIRST, OVERFLOW_MISS_BOUND);
+    pre_arm_sweep(FAULT_FRAME_ERROR, frame_error_sound);
+    pre_arm_sweep(FAULT_OVERFLOW, overflow_sound);
+    $display("pre_arm sound blocks discarded: frame error at offsets %s", frame_error_sound);
+    $display("pre_arm sound blocks discarded: overflow at offsets %s", overflow_sound);
 
     // the arm has not moved against the run write
     arm_probe(PRE_ARM_ANTENNA, arm_lag - 1, taken);
