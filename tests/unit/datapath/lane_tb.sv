@@ -14,6 +14,7 @@ module lane_tb;
   logic        rd_avail;
   logic        rd_en = 1'b0;
   logic [31:0] rd_data;
+  logic        rd_mark;
   logic        ready;
   logic        locked;
   logic        overflow_event;
@@ -40,6 +41,7 @@ module lane_tb;
     .rd_avail          (rd_avail),
     .rd_en             (rd_en),
     .rd_data           (rd_data),
+    .rd_mark           (rd_mark),
     .ready             (ready),
     .locked            (locked),
     .overflow_event    (overflow_event),
@@ -57,6 +59,7 @@ module lane_tb;
   int     send_seq = 0;
   int     frame_fault = 0;
   int     errors = 0;
+  bit     misframed [int];
 
   function automatic logic [31:0] sample_of(int seq);
     return {16'(seq), 16'(seq) ^ 16'h5a3c};
@@ -89,6 +92,9 @@ module lane_tb;
         lane_cycle(8'h00, 1'b0, 8'h00, 1'b0);
       end else begin
         word = sample_of(send_seq);
+        if (frame_fault != 0) begin
+          misframed[send_seq] = 1'b1;
+        end
         send_seq++;
         // frame_fault: 1 breaks a pair, 2 repeats the I pair, 3 inserts an idle cycle
         if (frame_fault == 1) begin
@@ -115,12 +121,46 @@ module lane_tb;
   int  missing = 0;
   int  overflows = 0;
   int  frame_errors = 0;
+  int  marks = 0;
   logic gap_allowed = 1'b1;
   logic realigning = 1'b0;
 
   always @(negedge core_clk) begin
     rd_en <= rd_avail && ($urandom_range(1, 100) <= read_percent);
   end
+
+  // the first word written after a dropped or misframed sample carries the mark, and no other does. A frame
+  // error is told from an overflow by the samples that the source broke
+  function automatic void check_mark(int seq);
+    bit framed;
+    framed = 1'b0;
+    for (int missing_seq = last_seq + 1; missing_seq < seq; missing_seq++) begin
+      if (misframed.exists(missing_seq)) begin
+        framed = 1'b1;
+      end
+    end
+    if (rd_mark !== 1'b0 && rd_mark !== 1'b1) begin
+      errors++;
+      $display("%t mark unknown on word %0d", $time, seq);
+    end else if (gap_allowed) begin
+      if (rd_mark) begin
+        errors++;
+        $display("%t mark on word %0d, the first read after a reset", $time, seq);
+      end
+    end else if (seq != last_seq + 1 && !rd_mark && framed) begin
+      errors++;
+      $display("%t no mark on word %0d after a frame error", $time, seq);
+    end else if (seq != last_seq + 1 && !rd_mark) begin
+      errors++;
+      $display("%t no mark on word %0d after an overflow", $time, seq);
+    end else if (seq == last_seq + 1 && rd_mark) begin
+      errors++;
+      $display("%t mark on word %0d, which follows word %0d with no gap", $time, seq, last_seq);
+    end
+    if (rd_mark === 1'b1) begin
+      marks++;
+    end
+  endfunction
 
   always @(posedge core_clk) begin
     int seq;
@@ -139,8 +179,11 @@ module lane_tb;
       end else if (seq <= last_seq) begin
         errors++;
         $display("%t sample %0d out of order after %0d", $time, seq, last_seq);
-      end else if (seq != last_seq + 1 && !gap_allowed && !realigning) begin
-        missing = missing + seq - last_seq - 1;
+      end else begin
+        check_mark(seq);
+        if (seq != last_seq + 1 && !gap_allowed && !realigning) begin
+          missing = missing + seq - last_seq - 1;
+        end
       end
       if (seq > last_seq) begin
         last_seq = seq;
@@ -178,8 +221,10 @@ module lane_tb;
       errors++;
       $display("%s: %0d samples received, expected at least %0d", phase, received, received_minimum);
     end
-    $display("%s: received %0d, frame errors %0d, overflows %0d", phase, received, frame_errors, overflows);
+    $display("%s: received %0d, frame errors %0d, overflows %0d, marks %0d", phase, received, frame_errors, overflows,
+             marks);
     received = 0;
+    marks = 0;
     missing = 0;
     overflows = 0;
     frame_errors = 0;
@@ -200,9 +245,42 @@ module lane_tb;
 
   // a held lane is cleared at once, without its clock
   task automatic expect_cleared(string phase);
-    if (dut.u_fifo.write_pointer_q !== '0 || dut.u_fifo.write_gray_q !== '0 || dut.u_capture.locked_q !== 1'b0 || dut.reset_done_q !== 1'b0) begin
+    if (dut.u_fifo.write_pointer_q !== '0 || dut.u_fifo.write_gray_q !== '0 || dut.u_capture.locked_q !== 1'b0 || dut.reset_done_q !== 1'b0
+        || dut.u_capture.mark_pending_q !== 1'b0) begin
       errors++;
-      $display("%s: write pointer %h, Gray %h, locked %b, reset done %b", phase, dut.u_fifo.write_pointer_q, dut.u_fifo.write_gray_q, dut.u_capture.locked_q, dut.reset_done_q);
+      $display("%s: write pointer %h, Gray %h, locked %b, reset done %b, mark pending %b", phase, dut.u_fifo.write_pointer_q,
+               dut.u_fifo.write_gray_q, dut.u_capture.locked_q, dut.reset_done_q, dut.u_capture.mark_pending_q);
+    end
+  endtask
+
+  // words between the pointers, and whether one of them carries the mark
+  function automatic int queued_words();
+    return int'(4'(dut.u_fifo.write_pointer_q - dut.u_fifo.read_pointer_q));
+  endfunction
+
+  function automatic bit marked_word_queued();
+    for (int i = 0; i < queued_words(); i++) begin
+      if (dut.u_fifo.memory_q[3'(dut.u_fifo.read_pointer_q + 4'(i))][32] === 1'b1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a run that cannot reach the state it needs fails
+  task automatic wait_mark(string phase, bit queued);
+    int waited;
+    waited = 0;
+    while (!(queued ? marked_word_queued() : dut.u_capture.mark_pending_q === 1'b1) && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 400 && queued) begin
+      errors++;
+      $display("%s: no marked word queued after %0d cycles", phase, waited);
+    end else if (waited >= 400) begin
+      errors++;
+      $display("%s: no mark pending after %0d cycles", phase, waited);
     end
   endtask
 
@@ -359,6 +437,80 @@ module lane_tb;
     end
     core_cycles(600);
     expect_counts("slow lane resets", 0, 0, 50);
+
+    // a frame error with words queued ahead of the marked one
+    lane_period = 2.0345;
+    core_cycles(100);
+    read_percent = 0;
+    core_cycles(18);
+    realigning = 1'b1;
+    frame_fault = 1;
+    wait_mark("frame error behind queued words", 1'b1);
+    if (queued_words() < 3) begin
+      errors++;
+      $display("frame error behind queued words: %0d words queued with the marked one", queued_words());
+    end
+    read_percent = 100;
+    core_cycles(60);
+    realigning = 1'b0;
+    core_cycles(300);
+    expect_counts("frame error behind queued words", 1, 0, 50);
+
+    // a lane reset and the core reset alone, each with the marked word queued behind others and with the mark
+    // pending in a full FIFO. Neither mark may be read after the reset
+    for (int variant = 0; variant < 4; variant++) begin
+      string phase;
+      phase = "lane reset";
+      if (variant >= 2) begin
+        phase = "core reset alone";
+      end
+      if (variant % 2 == 0) begin
+        phase = {phase, " with a marked word queued"};
+      end else begin
+        phase = {phase, " with the mark pending"};
+      end
+      read_percent = 0;
+      wait_mark(phase, 1'b0);
+      if (variant % 2 == 0) begin
+        read_percent = 100;
+        core_cycles(3);
+        read_percent = 0;
+        wait_mark(phase, 1'b1);
+      end
+      core_cycles(2);
+      if (variant < 2) begin
+        lane_reset = 1'b1;
+        core_cycles(4);
+        expect_cleared(phase);
+        lane_reset = 1'b0;
+      end else begin
+        core_rst_n = 1'b0;
+        core_cycles(16);
+        expect_cleared(phase);
+        core_rst_n = 1'b1;
+      end
+      release_boundary();
+      read_percent = 100;
+      core_cycles(600);
+      overflows = 0;
+      missing = 0;
+      expect_counts(phase, 0, 0, 100);
+    end
+
+    // a frame error while the lane aligns after a reset is not counted and leaves no mark
+    lane_reset = 1'b1;
+    core_cycles(4);
+    lane_reset = 1'b0;
+    release_boundary();
+    wait (dut.reset_done_q === 1'b1);
+    frame_fault = 2;
+    wait (frame_fault == 0);
+    if (dut.u_capture.locked_q !== 1'b0) begin
+      errors++;
+      $display("frame error before the lock: the lane was locked when the broken frame was sent");
+    end
+    core_cycles(600);
+    expect_counts("frame error before the lock", 0, 0, 100);
 
     if (errors == 0) begin
       $display("BENCH PASS");
