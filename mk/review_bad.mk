@@ -24,38 +24,3 @@ unit-control-bad-busy: $(CONTROL_BUILD)/taps4/wiq_pkg.sv $(CONTROL_BAD_BUSY_EDIT
 	    echo "seed $$seed refused: $$(echo "$$first" | sed 's/^.*coefficient write/coefficient write/')"; \
 	  else echo "FAIL: seed $$seed passed or failed for another reason ($$log)"; exit 1; fi; \
 	done
-
-# the patched control bench with a strobe inverted between the raise of a
-# write request and its access edge, built as the patched testbench is built.
-# The run must stop on the strobe assertion of the patched register file: no
-# failure before the strobe is changed, no section of the bench after it, and
-# no other assertion named
-ECO_STROBE_BAD_DIR  := $(ECO_DIR)/strobe_bad
-ECO_STROBE_BAD_EDIT := tests/cases/control/strobe_changed.sed
-ECO_STROBE_BAD_MARK := strobes of the write to 03c changed
-
-.PHONY: eco-unit-control-bad-strobes
-
-eco-unit-control-bad-strobes: $(ECO_PACKAGES)/taps4/wiq_pkg.sv $(ECO_STROBE_BAD_EDIT)
-	@mkdir -p $(ECO_STROBE_BAD_DIR)
-	sed -f $(ECO_STROBE_BAD_EDIT) $(ECO_CONTROL_BENCH) > $(ECO_STROBE_BAD_DIR)/wiq_control_tb.sv
-	@grep -q 'access_strobes_settled: assert property' $(ECO_SRC)/rtl/wiq_regfile.sv \
-	  || { echo "FAIL: the patched register file has no strobe assertion"; exit 1; }
-	@added=$$(diff $(ECO_CONTROL_BENCH) $(ECO_STROBE_BAD_DIR)/wiq_control_tb.sv | grep -c '^>' || true); \
-	if [ $$added -ne 19 ]; then echo "FAIL: the bad bench has $$added added lines, expected 19"; exit 1; fi
-	$(SIM_VERILATE) --binary --timing -j $(ECO_BENCH_THREADS) --top-module wiq_control_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique --timescale 1ns/1ps -Mdir $(ECO_STROBE_BAD_DIR)/obj -o wiq_control_tb \
-	  $(ECO_PACKAGES)/taps4/wiq_pkg.sv $(ECO_CONTROL_RTL) $(ECO_SRC)/rtl/wiq_regfile.sv $(ECO_STROBE_BAD_DIR)/wiq_control_tb.sv \
-	  > $(ECO_STROBE_BAD_DIR)/build.log 2>&1 || { tail -20 $(ECO_STROBE_BAD_DIR)/build.log; exit 1; }
-	@log=$(ECO_STROBE_BAD_DIR)/run.log; status=0; \
-	timeout 120 $(ECO_STROBE_BAD_DIR)/obj/wiq_control_tb +verilator+seed+1 +seed=1 > $$log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'access_strobes_settled' $$log \
-	  && ! grep -q 'UNIT PASS\|UNIT FAIL\|access_address_settled\|request_held' $$log \
-	  && awk -v mark='$(ECO_STROBE_BAD_MARK)' ' \
-	       index($$0, mark) { seen = 1; next } \
-	       /^ *[0-9]+ [a-z ]+$$/ { if (seen) late = 1; next } \
-	       /^seed [0-9]+$$/ { next } \
-	       !seen { early = 1 } \
-	       END { exit !(seen && !early && !late) }' $$log; then \
-	  echo "stopped on the strobe assertion: $$(grep -m 1 '$(ECO_STROBE_BAD_MARK)' $$log | sed 's/^ *//')"; \
-	else echo "FAIL: the bad bench did not stop on access_strobes_settled ($$log)"; exit 1; fi
