@@ -195,7 +195,7 @@ A driver tells the parts apart by the revision in ID. On revision 0x03 the
 lane field of EST_DISCARDS also counts blocks that a fault of their own lane
 spoiled, so the field can rise while every lane stays ready. The loop goes
 on with a fresh block, and the discard counts towards max_iterations as
-every discard does (Interface, Lane faults during a capture).
+every discard does (Interface, Revision 0x03).
 
 Known limit
 ~~~~~~~~~~~
@@ -219,7 +219,8 @@ clears it. The driver should clear LANE_FAULT before it sets run and keep
 the live coefficients. After each committed update it reads LANE_FAULT, and
 if the overflow or frame-error bit of the antenna under estimation is set,
 it clears the bit and either runs the estimate of that antenna again or
-restores the kept coefficients (Interface, Lane faults during a capture).
+restores the kept coefficients (Interface, Revision 0x03). Revision 0x04
+closes this limit (Specification, Release 2.0).
 
 Masks
 ~~~~~

@@ -5,10 +5,10 @@ Wasaga-IQC takes four source-synchronous receive lanes on the west edge and a
 transmit reference on the south edge, and gives the corrected stream with its
 antenna tag on the east edge. Software reaches the configuration, status and
 coefficients through an AXI4-Lite slave on the north edge. This document gives
-what is seen at the ports and in the registers of revision 0x03 (release 1.4),
-fully enough to verify from. Revision 0x02 differs only in the lane cause of
-a discard and its ID, and revision 0x01 also in two registers, as listed
-under Revision 0x02 and Revision 0x01.
+what is seen at the ports and in the registers of revision 0x04 (release 2.0),
+fully enough to verify from. Revisions 0x03 and 0x02 differ only in the lane
+cause of a discard and their ID, and revision 0x01 also in two registers, as
+listed under Revision 0x03, Revision 0x02 and Revision 0x01.
 
 Ports
 -----
@@ -474,7 +474,7 @@ ID (0x000)
      - tap count
    * - 7:0
      - revision
-     - 0x03
+     - 0x04
      - revision of the register interface
 
 LANE_CTRL (0x004)
@@ -545,8 +545,8 @@ LANE_FAULT (0x00C)
      - lane N saw a frame error while locked
 
 Each bit is set by its event and stays set until a write with a 1 in that bit
-clears it. The events of the lane of the antenna under capture also discard
-its block (Lane faults during a capture).
+clears it. The bits take no part in a discard. A block is discarded by the
+gap that a fault leaves among its samples (Lane faults during a capture).
 
 EST_CTRL (0x010)
 ~~~~~~~~~~~~~~~~
@@ -727,8 +727,8 @@ Estimation results
      - blocks discarded for a small pivot
    * -
      - 31:24
-     - blocks discarded for the lane: not ready, silent, or faulty during
-       the capture (Lane faults during a capture)
+     - blocks discarded for the lane: not ready, silent, or with a gap
+       among the raw samples (Lane faults during a capture)
    * - EST_CYCLES
      - 15:0
      - cycles from the end of the last committed block's capture to its
@@ -786,73 +786,57 @@ Lane faults during a capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A block is captured for the antenna under estimation a (EST_STATUS) from
-the lane of the same number. The lane window of the capture is open from the
-cycle after the arm until the transmit reference, raw and residual buffers
-hold the whole block. Besides a lane that is not ready or silent
-(Specification, Discards), the block is discarded with the lane cause,
-counted in bits 31:24 of EST_DISCARDS, with no solve and no commit, when
-during the window the lane of antenna a:
+the lane of the same number. An overflow drops one sample of the lane, and a
+frame error drops the misframed sample and the two samples on which the lane
+locks again (Receive lanes). The first sample that the lane writes into its
+FIFO after such a loss is marked. The mark is seen at no port. It goes with
+its sample, and when the raw capture of a block takes a marked sample, from
+x[0] to x[2047] with x[0] included, the block is discarded with the lane
+cause, counted in bits 31:24 of EST_DISCARDS, with no solve and no commit.
+Besides this, the lane cause covers a lane that is not ready or silent
+(Specification, Discards).
 
-* drops a sample because its FIFO is full (an overflow event),
-* sees a frame error (a frame-error event),
-* is not locked. The lock stays low from a frame error until the lane has
-  locked again, so a frame error seen shortly before the window opens
-  discards the block as well.
+A marked sample takes the place of the first sample that its fault
+removed, so a block whose raw samples hold a gap is never committed,
+whether its fault was seen before the arm or during the capture. A mark
+changes nothing when the raw capture does not take its sample: a sample read
+before the capture opens, a sample of another antenna, and a sample read
+after the raw buffer holds the block or after the block has been discarded.
+A fault of another lane therefore changes nothing, and neither does a fault
+whose missing samples would all have been read before the capture opens,
+unless its marked sample is x[0] (below). Faults with no written sample
+between them give one mark.
 
-An event in the cycle of the arm, or after the buffers are full, changes
-nothing.
+A lane that loses its lock stays ready and sends nothing until it has
+locked again. Its block then ends by the silent cause, when no sample of
+antenna a is read for lane_timeout cycles, or by the mark on the first sample
+written after the relock.
 
-The overflow and frame-error events are those that set the bits of
-LANE_FAULT, after the lane's synchronizers. A fault of another lane changes
-nothing. A fault whose missing samples have been read before the capture
-opens changes nothing either, and the block is committed as usual, since it
-holds no gap.
-
-An overflow is seen at the lane when it drops its sample, but the gap
-reaches the corrector only after the samples queued ahead of it. An
-overflow seen in the last cycles before an arm can therefore leave its gap
-among the first raw samples of a block whose window sees no event and no
-low lock, and a frame error can do the same at one offset. That block is
-committed and its update rests on misaligned samples. The testbench
-measured the cases at T = 3 and tx_offset 0, where the raw capture opens
-soonest after the arm, with every lane's FIFO backed
-up (run pre_arm of ``make metal-bench``). The cycles are counted on core_clk
-from the lost sample at the lane to the cycle in which the block's first
-transmit beat is at tx_valid.
-
-.. list-table:: Faults of the lane under capture before the arm
+.. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 22 78
 
-   * - Fault
-     - Cycles before the arm at which the block is kept with a gap
-     - Cycles at which it is discarded
-   * - overflow
-     - 9 to 32, 34 and 35
-     - 0 to 8
-   * - frame error
-     - 17
-     - 0 to 16
+   * - Reset alone
+     - Effect on a mark
+   * - Lane hold N
+     - a mark of lane N that waits for its sample, or is queued in the FIFO,
+       is cleared with the lane's samples and is never read. The first
+       sample written after the release is unmarked. A capture of antenna N
+       in progress is discarded because the lane is not ready.
+   * - core_rst_n
+     - as a lane hold of every lane, and every capture stops
+   * - ctl_rst_n
+     - none. A mark waiting or queued discards the block that takes its
+       sample, as without the reset.
 
-At every other offset from 0 to 40 the gap is read before the capture
-opens and the block is sound. The overflow bit, or at 17 cycles the
-frame-error bit, of the antenna's lane in LANE_FAULT is set in each of these
-cases, and software can use it:
-
-#. Clear LANE_FAULT (write 0x0000_00FF) before setting run, and keep the
-   coefficients that are live at that time.
-#. After each committed update (EST_UPDATES counts it), read LANE_FAULT.
-   If the overflow or frame-error bit of the antenna under estimation is
-   set, the update may rest on a block with a gap.
-#. Then clear the bit and run the estimate of that antenna again, or clear
-   run, wait for busy to read 0 and write back the kept coefficients
-   (COEF a,k).
-
-A set bit does not prove a bad update, because a fault inside the window,
-whose block was discarded, or long before the arm sets it too. A register
-per lane that holds a fault until its FIFO has drained would close these
-cases. It needs a flip-flop, which a metal-only change cannot add, and is
-listed for the next all-layer change.
+The mark tells that samples are missing before its own sample, but not
+whether they would have been read before the capture opened. A block whose
+x[0] is marked is therefore discarded also when its missing samples belong
+before x[0] and the block holds no gap. Such a block costs one iteration
+and never a wrong update. The cases that arise from a fault shortly before
+an arm are listed in Specification, Release 2.0, Sound blocks discarded
+right after a gap. Revision 0x03 left blocks with a gap to commit in some of
+these cases (Revision 0x03), and revision 0x04 closes that limit.
 
 COEF a,k (0x100 + 0x20 a + 4 k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -881,11 +865,48 @@ requests), so software that changes a coefficient clears run and waits for
 busy to read 0 before it writes. A write made after run reads 0 but while
 busy is still set gives SLVERR and leaves the coefficient unchanged.
 
+Revision 0x03
+~~~~~~~~~~~~~
+
+Release 1.4 reads revision 0x03 in ID. Its ports, register map and
+registers are those given here, except in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Revision 0x03
+     - Revision 0x04
+   * - ID bits 7:0
+     - 0x03
+     - 0x04
+   * - Overflow event, frame-error event or lock low of the lane of the
+       antenna under capture while the lane window is open, from the cycle
+       after the arm until the three buffers hold the block
+     - the block is discarded with the lane cause
+     - the block is discarded only when its raw capture takes the marked
+       sample
+   * - Fault of that lane before the window whose gap falls among the raw
+       samples
+     - the block is kept and may commit at the offsets of Specification,
+       Release 1.4, Faults before the arm
+     - the block is discarded with the lane cause
+   * - Fault of that lane before the window whose marked sample is x[0],
+       with no gap among the raw samples
+     - the block is kept and may commit
+     - the block is discarded with the lane cause
+
+On revision 0x03 software can find the kept blocks with a gap only through
+the overflow and frame-error bits of LANE_FAULT for the antenna under
+estimation, which a fault long before the arm or one inside the window sets
+as well.
+
 Revision 0x02
 ~~~~~~~~~~~~~
 
 Releases 1.2 and 1.3 read revision 0x02 in ID. Their ports, register map
-and registers are those given here, except in these cases:
+and registers are those of revision 0x03, except in these cases:
 
 .. list-table::
    :header-rows: 1
@@ -900,8 +921,7 @@ and registers are those given here, except in these cases:
    * - Overflow event, frame-error event or lock low of the lane of the
        antenna under capture while the lane window is open
      - no effect on the block, which may commit
-     - the block is discarded with the lane cause (Lane faults during a
-       capture)
+     - the block is discarded with the lane cause
 
 Revision 0x01
 ~~~~~~~~~~~~~

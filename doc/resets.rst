@@ -157,8 +157,10 @@ and a mux on their data input for shift:
        edge
    * - Lane write pointers and their Gray copies
      - a lane clock can be stopped while core_rst_n or the hold is asserted
-   * - Lane flags (locked, event toggles, reset-done)
-     - as the write pointers
+   * - Lane flags (locked, event toggles, reset-done) and the pending gap
+       mark
+     - as the write pointers. A stopped lane would otherwise keep a mark and
+       put it on its first sample after the release
 
 A synchronous reset would leave a stopped lane with its old write pointer.
 After the release the read side would see stale samples as valid, and the

@@ -51,7 +51,8 @@ plan's at T = 4; the measured sizes are under Size against the plan.
      - 20 capture flops, 60 flops of assembly
    * - Lane FIFO (x4)
      - rx_fclkN to core_clk
-     - 8 x 32 bits in flops, Gray pointers, two-flop synchronizers
+     - 8 x 32 bits in flops (8 x 33 from revision 0x04), Gray pointers,
+       two-flop synchronizers
      - 300 flops
    * - Scheduler
      - core_clk
@@ -590,9 +591,9 @@ register of its cause, and counted as an iteration, when:
    * - lane
      - the lane of antenna a is not ready at any time during the capture, or
        no sample of antenna a is read for lane_timeout cycles during the
-       capture (counted from the arm and from each sample of antenna a), or,
-       from revision 0x03, the lane of antenna a overflows, sees a frame
-       error or is unlocked during the capture (Release 1.4)
+       capture (counted from the arm and from each sample of antenna a), or
+       the raw capture takes a sample that carries the gap mark (Release
+       2.0, Gap mark)
 
 The first two checks are made before the solve and the lane check during the
 capture. Along the directions that a subband uplink does not excite, the
@@ -729,7 +730,8 @@ through the synchronizer wrapper:
 * the lane hold towards the lane and the reset-done flag back.
 
 The FIFO words cross as qualified data, read only behind the synchronized
-write pointer. Every crossing and both reset ports are bounded by a maximum
+write pointer, and from revision 0x04 the gap mark crosses in each word as
+one more bit (Release 2.0, Gap mark). Every crossing and both reset ports are bounded by a maximum
 delay of one core_clk period (0.8889 ns).
 
 core_rst_n resets the core_clk domain and, through each lane's hold, the lane
@@ -768,13 +770,15 @@ Revision
 ~~~~~~~~
 
 ID gives the code 0x5749, the tap count and the revision of the register
-interface (Interface, ID). Release 1.4 is revision 0x03. Releases 1.2 and
-1.3 are revision 0x02, which differs only in its revision and in the lane
-cause of a discard (Interface, Revision 0x02). Releases 1.0 and 1.1 are
+interface (Interface, ID). Release 2.0 is revision 0x04. Release 1.4 is
+revision 0x03, which differs only in its revision and in the lane cause of a
+discard (Interface, Revision 0x03). Releases 1.2 and 1.3 are revision 0x02,
+which differs from 0x03 in the same two points (Interface, Revision 0x02). Releases 1.0 and 1.1 are
 revision 0x01, which differs from 0x02 only in its revision and in
 EST_UPDATES and EST_DISCARDS (Interface, Revision 0x01). The revision is a
 constant of the package. The step from 0x01 to 0x02 changes read-data bits
-1:0 alone, and the step from 0x02 to 0x03 bit 0 alone.
+1:0 alone, the step from 0x02 to 0x03 bit 0 alone, and the step from 0x03
+to 0x04 bits 2:0.
 
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
@@ -809,7 +813,8 @@ raises their events. The register file reads them with the loop's status.
      - stops at 255
    * - discard_lane
      - 8
-     - a block discarded because its lane was not ready or silent
+     - a block discarded because its lane was not ready or silent, or
+       because its raw samples hold a gap
      - stops at 255
 
 A commit is counted in its own cycle and a discard in the cycle in which the
@@ -1580,8 +1585,8 @@ so nothing in the window catches it. Catching it needs a register per lane
 that holds the overflow until the FIFO has drained. No spare flip-flop
 exists (Release 1.3), so the register waits for the next all-layer change.
 The case is handed off as a known limit, with the one frame-error offset
-that the lock level leaves open and with what software can do (Interface,
-Lane faults during a capture).
+that the lock level leaves open and with what software can do (Integration
+notes, Release 1.4, and Interface, Revision 0x03).
 
 The run pre_arm of ``make metal-bench`` measures the limit at T = 3. It puts
 each fault 0 to 40 cycles before an arm at tx_offset 0, where the raw
@@ -1617,6 +1622,9 @@ while the last of the three missing samples would have been read one cycle
 after the capture opens. The run lists both ranges and fails on a kept
 block with a gap outside them, and on a block discarded although its gap
 was read before the capture.
+
+Revision 0x04 closes this limit with a register per lane, the gap mark of
+Release 2.0.
 
 Logic in spare cells
 ~~~~~~~~~~~~~~~~~~~~
@@ -1836,3 +1844,197 @@ LEF pin comparison (Design review, Release 1.4, M3). The earlier layouts
 keep their sign-off, equivalence and scan shift. The change for software,
 the known limit and the masks are given in Integration notes, Release 1.4,
 and the spares left in Integration notes, Spare cells.
+
+Release 2.0
+-----------
+
+Release 2.0 is an all-layer revision. Its RTL is revision 0x04, which holds
+the statistics clear of revision 0x02 and the lane cause of revision 0x03
+in its sources, and closes the limit on faults before the arm (Release 1.4,
+Faults before the arm). The outline (216.162 x 146.88 um), every port with its pin
+shape, layer and place, and the pin order are those of release 1.4.
+
+Gap mark
+~~~~~~~~
+
+Revision 0x03 judges a lane fault by the time of its event, while the
+sample that the fault removed is missed by the reader only later, behind the
+samples queued ahead of it in the FIFO. Revision 0x04 judges the gap where
+it falls in the stream. The write side of each lane marks the first sample
+that it writes after a dropped or misframed sample, and the mark travels
+with that sample through the FIFO as bit 32 of the word. It crosses to
+core_clk as qualified data behind the synchronized Gray write pointer, like
+the rest of the word, so no crossing is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Rule
+   * - set
+     - mark_pending_q (rx_fclkN) is set by an overflow, a complete sample
+       that finds the FIFO full while the lane is locked, and by a frame
+       error while the lane is locked. A frame error also drops the lock, so
+       the mark waits through the relock and goes with the first sample
+       written after it.
+   * - write
+     - every word written takes mark_pending_q as bit 32 (write_mark), and
+       the write clears mark_pending_q. A written sample is complete, framed
+       and finds room, so a write never shares a cycle with an overflow or a
+       frame error, and no mark is set and written in one cycle.
+   * - FIFO
+     - the words are 33 bits, bit 32 the mark. The pointers and
+       synchronizers are unchanged.
+   * - read
+     - the lane gives the mark (rd_mark) with its sample, and the scheduler
+       registers the mark of the sample that it reads beside the issue data
+       (issue_mark).
+   * - capture
+     - a sample of antenna a that the raw capture takes with issue_mark set
+       raises discard_lane in the next cycle. The block is discarded with
+       the lane cause, counted in the lane field of EST_DISCARDS, and
+       commits nothing. This holds for every raw sample, x[0] included
+       (Design review, Release 2.0, R2-1).
+
+A mark on a sample that the raw capture does not take changes nothing:
+samples read before the capture opens, samples of another antenna, and
+samples read after the raw buffer holds the block or after a discard has
+been raised. Faults that follow one another with no write between them
+give one mark. The mark does not enter the corrector, whose outputs and
+11-cycle latency are unchanged.
+
+When the missing samples of a fault would have been read from x[k] on, for
+any k from 0 to 2,047, the marked sample is read in their place and becomes
+x[k], since the lane's samples keep their order. Every block with a gap
+among its raw samples is therefore discarded, whenever its fault was seen,
+and the known limit of revision 0x03 is closed.
+
+Lane cause
+~~~~~~~~~~
+
+The registered lane discard of the capture sequencer takes three terms in
+revision 0x04: the lane of antenna a not ready in the lane window
+(lane_lost), no sample of antenna a read for lane_timeout cycles
+(lane_timed_out) and a marked sample taken by the raw capture. The lock
+level and the overflow and frame-error event terms of revision 0x03 are
+dropped, and the sequencer no longer has those inputs. The lane's ready has
+no lock term, so a lane that loses its lock stays ready and sends nothing.
+Its block ends by the silent cause when the relock takes lane_timeout cycles
+or more, or else by the mark on the first sample written after the relock
+(Design review, Release 2.0, R2-4). The lock level and the events still set
+LANE_STATUS and LANE_FAULT.
+
+Resets and the mark
+~~~~~~~~~~~~~~~~~~~
+
+mark_pending_q resets asynchronously, as the lane flags do (Resets,
+Asynchronous flops), and also takes the lane's synchronous reset. The issue
+bit has no reset, as the issue data, and is used only with the issue valid
+flag, which is reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset alone
+     - Mark pending or queued in the lane
+     - Mark at the issue register and in the capture
+   * - Lane hold N (lane_reset bit N, or lane_enable bit N at 0)
+     - mark_pending_q of lane N cleared at once, with or without rx_fclkN,
+       and the FIFO pointers reset, so a marked word still queued is never
+       read. In mid-traffic the queued words of lane N are dropped with
+       their marks, and the first sample written after the release is
+       unmarked.
+     - a sample already read keeps its mark for its one cycle in the issue
+       register. A capture of antenna N in progress is discarded because
+       the lane is not ready.
+   * - core_rst_n
+     - every lane held, so every pending mark and every FIFO is cleared as
+       under a lane hold, in mid-traffic too
+     - issue valid and the capture sequencer reset, so no mark is taken
+       until a new capture has been armed
+   * - ctl_rst_n
+     - not affected
+     - not affected. A mark pending or queued in mid-traffic discards the
+       block that takes its sample, as without the reset.
+
+The minimum lengths of Resets are unchanged, since the mark is cleared with
+the write pointer on the lane's asynchronous reset.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Register
+     - Clock
+     - Flops per lane
+     - Flops in all
+   * - FIFO words, 8 x 33 in place of 8 x 32
+     - rx_fclkN
+     - 8
+     - 32
+   * - mark_pending_q
+     - rx_fclkN
+     - 1
+     - 4
+   * - issue_mark
+     - core_clk
+     -
+     - 1
+   * - added
+     -
+     - 9
+     - 37
+
+The lane flops join the chains of their lane clocks, and mark_pending_q
+gets a scan mux as the other asynchronously reset flops (Test).
+
+Sound blocks discarded right after a gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One mark bit tells that samples are missing before its own sample, not
+where the missing samples would have been read. When x[0] carries the mark,
+the missing samples may have belonged before the capture opened, and the
+block is sound, or in the slot of x[0], and x lags t. The rule discards
+both. A frame error of a lane whose FIFO is drained loses three samples,
+and the lane sends nothing until it has relocked, so its marked sample is
+x[0] for a range of fault times on either side of the point at which the
+last missing sample would have been read as x[0]. With every FIFO backed up,
+the marked sample of an overflow follows the sample before it in the next
+slot of its lane, so a mark on x[0] must discard. A sound block discarded
+this way costs one block and counts as an iteration, and no update rests on
+a block with a gap.
+
+The offsets at which a sound block is discarded are measured by the
+top-level testbench's run pre_arm, at T = 3 and tx_offset 0, with the
+faults placed and counted as in Faults before the arm.
+
+.. list-table:: Sound blocks discarded after a fault before the arm, run pre_arm (cycles before the arm)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Fault
+     - Sound block discarded
+   * - overflow
+     - not yet measured
+   * - frame error
+     - not yet measured
+
+Checks
+~~~~~~
+
+Two assertions hold what the ports cannot show: in the lane capture, that a
+write never shares a cycle with an overflow or a frame error, and in the
+capture sequencer, that a marked sample taken by the raw capture is followed
+by discard_lane. The corrector latency assertion is unchanged. The run
+lane_fault of the top-level testbench discards blocks of the workload for
+an overflow and a frame error of the lane under capture and lets faults of
+other lanes and outside the block commit as the reference model does. The
+run pre_arm puts each fault 0 to 40 cycles before an arm. It fails on a
+kept block with a gap among its raw samples at any offset, for both faults,
+and on a discarded block whose marked sample was read before the capture
+opened, and it lists the offsets at which a sound block is discarded.
