@@ -86,6 +86,7 @@ module wasaga_iqc (
   logic [3:0]   lane_avail;
   logic [3:0]   lane_rd_en;
   logic [127:0] lane_rd_data;
+  logic [3:0]   lane_rd_mark;
   logic [3:0]   lane_ready;
   logic [3:0]   lane_locked;
   logic [3:0]   lane_overflow_event;
@@ -109,6 +110,7 @@ module wasaga_iqc (
       .rd_avail          (lane_avail[lane]),
       .rd_en             (lane_rd_en[lane]),
       .rd_data           (lane_rd_data[32*lane +: 32]),
+      .rd_mark           (lane_rd_mark[lane]),
       .ready             (lane_ready[lane]),
       .locked            (lane_locked[lane]),
       .overflow_event    (lane_overflow_event[lane]),
@@ -120,6 +122,7 @@ module wasaga_iqc (
   logic        issue_valid;
   logic [1:0]  issue_antenna;
   logic [31:0] issue_data;
+  logic        issue_mark;
 
   wiq_scheduler u_scheduler (
     .clk           (core_clk),
@@ -127,9 +130,11 @@ module wasaga_iqc (
     .lane_avail    (lane_avail),
     .lane_rd_en    (lane_rd_en),
     .lane_rd_data  (lane_rd_data),
+    .lane_rd_mark  (lane_rd_mark),
     .issue_valid   (issue_valid),
     .issue_antenna (issue_antenna),
-    .issue_data    (issue_data)
+    .issue_data    (issue_data),
+    .issue_mark    (issue_mark)
   );
 
   // corrector

@@ -16,6 +16,7 @@ module wiq_lane (
   output logic        rd_avail,
   input  logic        rd_en,
   output logic [31:0] rd_data,
+  output logic        rd_mark,
 
   // status
   output logic        ready,
@@ -66,6 +67,7 @@ module wiq_lane (
   logic        full;
   logic        write;
   logic [31:0] write_data;
+  logic        write_mark;
   logic        lane_locked;
   logic        overflow_toggle;
   logic        frame_error_toggle;
@@ -79,6 +81,7 @@ module wiq_lane (
     .full               (full),
     .write              (write),
     .write_data         (write_data),
+    .write_mark         (write_mark),
     .locked             (lane_locked),
     .overflow_toggle    (overflow_toggle),
     .frame_error_toggle (frame_error_toggle)
@@ -124,13 +127,13 @@ module wiq_lane (
     .write_clk    (rx_fclk),
     .write_arst_n (lane_arst_n),
     .write        (write),
-    .write_data   (write_data),
+    .write_data   ({write_mark, write_data}),
     .full         (full),
     .read_clk     (core_clk),
     .read_srst_n  (ready),
     .read         (rd_en),
     .empty        (empty),
-    .read_data    (rd_data)
+    .read_data    ({rd_mark, rd_data})
   );
 
   assign rd_avail = ready && !empty;

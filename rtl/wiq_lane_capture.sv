@@ -8,6 +8,7 @@ module wiq_lane_capture (
   input  logic        full,
   output logic        write,
   output logic [31:0] write_data,
+  output logic        write_mark,
 
   output logic        locked,
   output logic        overflow_toggle,
@@ -85,20 +86,49 @@ module wiq_lane_capture (
 
   // events cross to the core as toggles. a framing error counts only while
   // locked, so an idle or starting lane raises none
+  logic dropped;
+  logic misframed;
   logic overflow_q;
   logic frame_error_q;
+
+  assign dropped = finish && locked_q && full;
+  assign misframed = error && locked_q;
 
   always_ff @(posedge rx_fclk or negedge arst_n) begin
     if (!arst_n) begin
       overflow_q <= 1'b0;
       frame_error_q <= 1'b0;
     end else begin
-      overflow_q <= overflow_q ^ (finish && locked_q && full);
-      frame_error_q <= frame_error_q ^ (error && locked_q);
+      overflow_q <= overflow_q ^ dropped;
+      frame_error_q <= frame_error_q ^ misframed;
     end
   end
 
   assign overflow_toggle = overflow_q;
   assign frame_error_toggle = frame_error_q;
+
+  // gap mark for the first sample written after a lost one. a misframed
+  // sample also drops the lock, so the mark waits through the relock
+  logic mark_pending_q;
+
+  always_ff @(posedge rx_fclk or negedge arst_n) begin
+    if (!arst_n) begin
+      mark_pending_q <= 1'b0;
+    end else if (!srst_n) begin
+      mark_pending_q <= 1'b0;
+    end else if (dropped || misframed) begin
+      mark_pending_q <= 1'b1;
+    end else if (write) begin
+      mark_pending_q <= 1'b0;
+    end
+  end
+
+  assign write_mark = mark_pending_q;
+
+  // a written sample is complete, framed and has room, so no mark is set in
+  // the cycle of a write and the pending mark alone marks the word
+  write_apart_from_loss: assert property (
+    @(posedge rx_fclk) disable iff (arst_n !== 1'b1)
+    !(write && (dropped || misframed)));
 
 endmodule

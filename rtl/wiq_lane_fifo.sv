@@ -2,17 +2,18 @@ module wiq_lane_fifo (
   input  logic        write_clk,
   input  logic        write_arst_n,
   input  logic        write,
-  input  logic [31:0] write_data,
+  input  logic [32:0] write_data,
   output logic        full,
 
   input  logic        read_clk,
   input  logic        read_srst_n,
   input  logic        read,
   output logic        empty,
-  output logic [31:0] read_data
+  output logic [32:0] read_data
 );
 
-  logic [31:0] memory_q [8];
+  // bit 32 of a word is the gap mark
+  logic [32:0] memory_q [8];
   logic [3:0]  read_gray_q;
 
   // write side, cleared asynchronously so that a stopped lane clock is cleared too

@@ -5,10 +5,12 @@ module wiq_scheduler (
   input  logic [3:0]   lane_avail,
   output logic [3:0]   lane_rd_en,
   input  logic [127:0] lane_rd_data,
+  input  logic [3:0]   lane_rd_mark,
 
   output logic         issue_valid,
   output logic [1:0]   issue_antenna,
-  output logic [31:0]  issue_data
+  output logic [31:0]  issue_data,
+  output logic         issue_mark
 );
 
   // round robin from the lane after the one served last
@@ -16,6 +18,7 @@ module wiq_scheduler (
   logic [3:0]  grant;
   logic [1:0]  granted;
   logic [31:0] selected;
+  logic        selected_mark;
 
   always_comb begin
     grant = '0;
@@ -29,9 +32,11 @@ module wiq_scheduler (
   always_comb begin
     granted = '0;
     selected = '0;
+    selected_mark = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       granted = granted | (2'(lane) & {2{grant[lane]}});
       selected = selected | (lane_rd_data[32*lane +: 32] & {32{grant[lane]}});
+      selected_mark = selected_mark | (lane_rd_mark[lane] & grant[lane]);
     end
   end
 
@@ -53,6 +58,7 @@ module wiq_scheduler (
   always_ff @(posedge clk) begin
     issue_antenna <= granted;
     issue_data <= selected;
+    issue_mark <= selected_mark;
   end
 
 endmodule
