@@ -12,13 +12,11 @@ module wiq_capture_sequencer
   input  logic [11:0] tx_gap_max,
   input  logic [11:0] lane_timeout,
   input  logic [3:0]  lane_ready,
-  input  logic [3:0]  lane_locked,
-  input  logic [3:0]  lane_overflow_event,
-  input  logic [3:0]  lane_frame_error_event,
 
   input  logic        x_valid,
   input  logic [1:0]  x_antenna,
   input  logic [31:0] x_data,
+  input  logic        x_mark,
   input  logic        e_valid,
   input  logic [1:0]  e_antenna,
   input  logic [31:0] e_data,
@@ -156,16 +154,11 @@ module wiq_capture_sequencer
   logic        lane_window;
   logic        lane_timed_out;
   logic        lane_lost;
-  logic        lane_fault;
 
   assign idle_next      = idle_count_q + 13'd1;
   assign lane_window    = active & ~all_full;
   assign lane_timed_out = active & ~raw_count_q[11] & ~antenna_sample & (idle_next >= {1'b0, lane_timeout});
   assign lane_lost      = lane_window & ~lane_ready[antenna];
-
-  // a dropped or misframed sample puts the three buffers out of step
-  assign lane_fault     = lane_window & (lane_overflow_event[antenna] | lane_frame_error_event[antenna]
-                                         | ~lane_locked[antenna]);
 
   always_ff @(posedge clk) begin
     if (!srst_n || arm || antenna_sample) begin
@@ -180,7 +173,10 @@ module wiq_capture_sequencer
       discard_lane   <= 1'b0;
       discard_tx_gap <= 1'b0;
     end else begin
-      discard_lane   <= lane_lost | lane_timed_out | lane_fault;
+      // a marked sample follows a lost one, so the three buffers are out of
+      // step. a mark on x[0] discards too, since one bit cannot tell whether
+      // the gap fell just before the opening or in the slot of x[0]
+      discard_lane   <= lane_lost | lane_timed_out | (raw_take & x_mark);
       discard_tx_gap <= gap_over;
     end
   end
@@ -190,5 +186,10 @@ module wiq_capture_sequencer
   residual_aligned: assert property (
     @(posedge clk) disable iff (!srst_n)
     residual_take |-> e_valid && e_antenna == antenna);
+
+  // a marked sample that reaches the raw buffer ends the block in the next cycle
+  marked_sample_discards: assert property (
+    @(posedge clk) disable iff (!srst_n)
+    raw_take && x_mark |=> discard_lane);
 
 endmodule

@@ -10,14 +10,12 @@ module wiq_estimator
   input  logic                     clear_updates,
   input  logic [3:0]               clear_discards,
   input  logic [3:0]               lane_ready,
-  input  logic [3:0]               lane_locked,
-  input  logic [3:0]               lane_overflow_event,
-  input  logic [3:0]               lane_frame_error_event,
 
   // corrector input, as issued
   input  logic                     x_valid,
   input  logic [1:0]               x_antenna,
   input  logic [31:0]              x_data,
+  input  logic                     x_mark,
 
   // corrector output, ISSUE_TO_OUT cycles later
   input  logic                     e_valid,
@@ -91,12 +89,10 @@ module wiq_estimator
     .tx_gap_max      (est_config.tx_gap_max),
     .lane_timeout    (est_config.lane_timeout),
     .lane_ready      (lane_ready),
-    .lane_locked     (lane_locked),
-    .lane_overflow_event    (lane_overflow_event),
-    .lane_frame_error_event (lane_frame_error_event),
     .x_valid         (x_valid),
     .x_antenna       (x_antenna),
     .x_data          (x_data),
+    .x_mark          (x_mark),
     .e_valid         (e_valid),
     .e_antenna       (e_antenna),
     .e_data          (e_data),
