@@ -28,7 +28,7 @@ package wiq_pkg;
   localparam logic [11:0] REG_COEF_BASE   = 12'h100;
 
   localparam logic [15:0] ID_CODE = 16'h5749;
-  localparam logic [7:0] ID_REVISION = 8'h03;
+  localparam logic [7:0] ID_REVISION = 8'h04;
 
   // estimation settings, held in the register file
   typedef struct packed {
