@@ -94,6 +94,21 @@ every complete sample that starts on a rising beat. Frame alignment and the
 two samples that a lane needs before it locks are properties of the lane, and
 the model does not apply them.
 
+Gap mark
+--------
+
+From revision 0x04 a lane marks the first sample that it writes after a
+sample that never reached its FIFO, and a block is discarded with the lane
+cause when its raw capture takes a marked sample, x[0] included
+(Specification, Release 2.0, Gap mark). lane_marks() gives the samples that
+a lane writes, each with its mark, from the samples sent and the indices of
+those lost. Which samples a fault loses is a property of the lane: one on an
+overflow, and on a frame error the misframed sample and the two on which the
+lane locks again. gap_discard() is true when any of the first 2,048 marks
+of the samples taken from x[0] on is set. A mark changes no output sample,
+so the corrector, the correlations and every vector are the same as in
+revision 0x03.
+
 Corrector
 ---------
 
@@ -278,6 +293,11 @@ Model functions
      - Returns
    * - lane_beats(samples)
      - list of (byte, frame), four beats a sample
+   * - lane_marks(samples, lost)
+     - list of (sample, mark) as written, lost being the indices that never
+       reach the FIFO
+   * - gap_discard(marks)
+     - true when a mark of x[0] to x[2047] is set
    * - Corrector(taps)
      - issue(antenna, sample), write_tap(antenna, k, coef), commit(antenna,
        coefs), clear(antenna), coefs[antenna]

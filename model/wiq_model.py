@@ -58,6 +58,28 @@ def lane_samples(beats):
     return samples
 
 
+# gap mark
+
+def lane_marks(samples, lost):
+    """The samples that a lane writes, each with its gap mark, when the samples at the indices in lost never reach
+    the FIFO (dropped on an overflow, misframed, or taken for the relock). The first sample written after a lost one
+    carries the mark."""
+    written = []
+    pending = False
+    for index, sample in enumerate(samples):
+        if index in lost:
+            pending = True
+        else:
+            written.append((sample, pending))
+            pending = False
+    return written
+
+
+def gap_discard(marks):
+    """True when the raw capture takes a marked sample: any of the marks of x[0] to x[BLOCK - 1]."""
+    return any(marks[:BLOCK])
+
+
 # corrector
 
 class Corrector:
