@@ -86,6 +86,7 @@ module wasaga_iqc (
   logic [3:0]   lane_avail;
   logic [3:0]   lane_rd_en;
   logic [127:0] lane_rd_data;
+  logic [3:0]   lane_rd_mark;
   logic [3:0]   lane_ready;
   logic [3:0]   lane_locked;
   logic [3:0]   lane_overflow_event;
@@ -109,6 +110,7 @@ module wasaga_iqc (
       .rd_avail          (lane_avail[lane]),
       .rd_en             (lane_rd_en[lane]),
       .rd_data           (lane_rd_data[32*lane +: 32]),
+      .rd_mark           (lane_rd_mark[lane]),
       .ready             (lane_ready[lane]),
       .locked            (lane_locked[lane]),
       .overflow_event    (lane_overflow_event[lane]),
@@ -120,6 +122,7 @@ module wasaga_iqc (
   logic        issue_valid;
   logic [1:0]  issue_antenna;
   logic [31:0] issue_data;
+  logic        issue_mark;
 
   wiq_scheduler u_scheduler (
     .clk           (core_clk),
@@ -127,9 +130,11 @@ module wasaga_iqc (
     .lane_avail    (lane_avail),
     .lane_rd_en    (lane_rd_en),
     .lane_rd_data  (lane_rd_data),
+    .lane_rd_mark  (lane_rd_mark),
     .issue_valid   (issue_valid),
     .issue_antenna (issue_antenna),
-    .issue_data    (issue_data)
+    .issue_data    (issue_data),
+    .issue_mark    (issue_mark)
   );
 
   // corrector
@@ -193,12 +198,10 @@ module wasaga_iqc (
     .clear_updates  (clear_updates),
     .clear_discards (clear_discards),
     .lane_ready     (lane_ready),
-    .lane_locked    (lane_locked),
-    .lane_overflow_event    (lane_overflow_event),
-    .lane_frame_error_event (lane_frame_error_event),
     .x_valid        (issue_valid),
     .x_antenna      (issue_antenna),
     .x_data         (issue_data),
+    .x_mark         (issue_mark),
     .e_valid        (out_valid),
     .e_antenna      (out_antenna),
     .e_data         (out_data),
