@@ -16,12 +16,10 @@ module wiq_capture_sequencer_tb;
   logic [11:0] tx_gap_max = 12'd8;
   logic [11:0] lane_timeout = 12'd16;
   logic [3:0]  lane_ready = 4'hf;
-  logic [3:0]  lane_locked = 4'hf;
-  logic [3:0]  lane_overflow_event = 4'h0;
-  logic [3:0]  lane_frame_error_event = 4'h0;
   logic        x_valid = 1'b0;
   logic [1:0]  x_antenna = 2'd0;
   logic [31:0] x_data = '0;
+  logic        x_mark = 1'b0;
   logic        e_valid = 1'b0;
   logic [1:0]  e_antenna = 2'd0;
   logic [31:0] e_data = '0;
@@ -52,12 +50,10 @@ module wiq_capture_sequencer_tb;
     .tx_gap_max             (tx_gap_max),
     .lane_timeout           (lane_timeout),
     .lane_ready             (lane_ready),
-    .lane_locked            (lane_locked),
-    .lane_overflow_event    (lane_overflow_event),
-    .lane_frame_error_event (lane_frame_error_event),
     .x_valid                (x_valid),
     .x_antenna              (x_antenna),
     .x_data                 (x_data),
+    .x_mark                 (x_mark),
     .e_valid                (e_valid),
     .e_antenna              (e_antenna),
     .e_data                 (e_data),
@@ -85,11 +81,11 @@ module wiq_capture_sequencer_tb;
     $display("BENCH FAIL %s (%0t)", message, $realtime);
   endfunction
 
-  // lane conditions
+  // gap marks on the issued samples, on every sample or only on those of the other antennas, and a lane that
+  // is not ready
   typedef enum int {
-    OVERFLOW,
-    FRAME_ERROR,
-    UNLOCKED,
+    MARK,
+    MARK_OTHER,
     NOT_READY
   } fault_t;
 
@@ -99,15 +95,6 @@ module wiq_capture_sequencer_tb;
     int     first;
     int     last;
   } injection_t;
-
-  function automatic string fault_name(input fault_t kind);
-    case (kind)
-      OVERFLOW:    return "overflow event";
-      FRAME_ERROR: return "frame-error event";
-      UNLOCKED:    return "lock low";
-      default:     return "ready low";
-    endcase
-  endfunction
 
   // cycles are counted from the arm, which is cycle 0
   localparam int LEAD = 8;
@@ -120,12 +107,17 @@ module wiq_capture_sequencer_tb;
   int          tail = TAIL;
   int          pause_first = -1;
   int          pause_last = -1;
+  int          tx_stop = -1;
+  bit          gap_expected = 1'b0;
+  bit          at_stop = 1'b0;
+  int          gap_cycle = -1;
   int          now = 0;
   logic [34:0] e_pipe [ISSUE_TO_OUT];
 
-  // calibrated per antenna from a capture with no fault
+  // calibrated per antenna from a capture with no fault: the cycle whose sample each raw write took
   int          done_cycle [4];
   int          last_write_cycle [4];
+  int          raw_cycle [4][BLOCK_SAMPLES];
 
   // inputs of one cycle
   task automatic drive(input int ant, input int cycle, input bit live);
@@ -137,7 +129,7 @@ module wiq_capture_sequencer_tb;
     active = live && cycle >= 1;
     antenna = 2'(ant);
 
-    tx_valid = 1'b1;
+    tx_valid = tx_stop < 0 || cycle < tx_stop;
     tx_data = {4'h1, 28'(now)};
 
     // antenna a in three cycles of four; a pause takes it out for an exact number of cycles
@@ -157,16 +149,13 @@ module wiq_capture_sequencer_tb;
     e_pipe[0] = {x_valid, x_antenna, x_data ^ CORRECTION};
 
     lane_ready = 4'hf;
-    lane_locked = 4'hf;
-    lane_overflow_event = 4'h0;
-    lane_frame_error_event = 4'h0;
+    x_mark = 1'b0;
     foreach (injections[i]) begin
       if (live && cycle >= injections[i].first && cycle <= injections[i].last) begin
         case (injections[i].kind)
-          OVERFLOW:    lane_overflow_event[injections[i].lane] = 1'b1;
-          FRAME_ERROR: lane_frame_error_event[injections[i].lane] = 1'b1;
-          UNLOCKED:    lane_locked[injections[i].lane] = 1'b0;
-          default:     lane_ready[injections[i].lane] = 1'b0;
+          MARK:       x_mark = 1'b1;
+          MARK_OTHER: x_mark = x_mark | (x_antenna != 2'(ant));
+          default:    lane_ready[injections[i].lane] = 1'b0;
         endcase
       end
     end
@@ -205,8 +194,13 @@ module wiq_capture_sequencer_tb;
     e_before = 1'b0;
     e_data_before = '0;
 
+    // a capture that follows another starts in the cycle in which the one before it stopped driving, so that
+    // with no lead the arm comes in the cycle after the stop
     for (cycle = -lead; cycle <= LIMIT; cycle++) begin
-      @(negedge clk);
+      if (!at_stop) begin
+        @(negedge clk);
+      end
+      at_stop = 1'b0;
 
       // outputs of this cycle; the control reads the outcome from the first cycle of the window on
       if (discard_lane !== 1'b0 && discard_lane !== 1'b1) begin
@@ -235,6 +229,9 @@ module wiq_capture_sequencer_tb;
           fail($sformatf("%s: raw write %0d in cycle %0d", label, writes[1], cycle));
         end
         raw_words.push_back(raw_data);
+        if (calibrating) begin
+          raw_cycle[ant][writes[1]] = cycle - 1;
+        end
         writes[1]++;
         last_write = cycle;
       end
@@ -251,6 +248,7 @@ module wiq_capture_sequencer_tb;
         stop = cycle;
       end
       if (stop >= 0 && cycle >= stop + tail) begin
+        at_stop = 1'b1;
         break;
       end
 
@@ -267,9 +265,21 @@ module wiq_capture_sequencer_tb;
     tail = TAIL;
     pause_first = -1;
     pause_last = -1;
+    tx_stop = -1;
+    gap_cycle = gap_at;
 
     if (stop < 0) begin
       fail($sformatf("%s: the capture did not end in %0d cycles", label, LIMIT));
+    end
+    if (gap_expected) begin
+      gap_expected = 1'b0;
+      if (gap_at < 0) begin
+        fail($sformatf("%s: no discard_tx_gap", label));
+      end
+      if (discard_at >= 0) begin
+        fail($sformatf("%s: lane discard in cycle %0d, expected none", label, discard_at));
+      end
+      return;
     end
     if (gap_at >= 0) begin
       fail($sformatf("%s: discard_tx_gap in cycle %0d", label, gap_at));
@@ -316,64 +326,69 @@ module wiq_capture_sequencer_tb;
     injections.push_back(injection);
   endtask
 
-  // one fault on the lane under capture, for one cycle
-  task automatic single(input int ant, input fault_t kind, input int at, input string place, input int expected);
-    inject(kind, ant, at, at);
-    capture(ant, $sformatf("antenna %0d %s on lane %0d at the %s (cycle %0d)", ant, fault_name(kind), ant, place, at),
-            expected, 1'b0);
+  // a mark on one raw sample, which discards the block in the cycle after it is taken
+  task automatic mark_on(input int ant, input int sample);
+    inject(MARK, ant, raw_cycle[ant][sample], raw_cycle[ant][sample]);
+    capture(ant, $sformatf("antenna %0d mark on raw sample %0d (cycle %0d)", ant, sample, raw_cycle[ant][sample]),
+            raw_cycle[ant][sample] + 1, 1'b0);
   endtask
 
   task automatic test_antenna(input int ant);
-    int last;
+    int first;
     int middle;
-    fault_t kinds [3];
+    int last;
 
     capture(ant, $sformatf("antenna %0d with no fault", ant), -1, 1'b1);
-    last = last_write_cycle[ant] - 1;
-    middle = last / 2;
-    $display("antenna %0d: window from cycle 1 to %0d, capture_done in cycle %0d", ant, last, done_cycle[ant]);
+    first = raw_cycle[ant][0];
+    middle = raw_cycle[ant][BLOCK_SAMPLES/2];
+    last = raw_cycle[ant][BLOCK_SAMPLES-1];
+    $display("antenna %0d: raw samples taken from cycle %0d to %0d, capture_done in cycle %0d", ant, first, last,
+             done_cycle[ant]);
 
-    // each fault of the lane under capture at both ends of the window and just outside it
-    kinds = '{OVERFLOW, FRAME_ERROR, UNLOCKED};
-    foreach (kinds[k]) begin
-      single(ant, kinds[k], 0, "arm cycle", -1);
-      single(ant, kinds[k], 1, "window's first cycle", 2);
-      single(ant, kinds[k], last, "window's last cycle", last + 1);
-      single(ant, kinds[k], last + 1, "first cycle after the window", -1);
+    // marked samples that the raw capture takes, the first and the last included
+    mark_on(ant, 0);
+    mark_on(ant, 1);
+    mark_on(ant, BLOCK_SAMPLES/2);
+    mark_on(ant, BLOCK_SAMPLES-1);
 
-      // the same fault on every other lane, one at a time
-      for (int lane = 0; lane < 4; lane++) begin
-        if (lane != ant) begin
-          inject(kinds[k], lane, 1, 1);
-          inject(kinds[k], lane, middle + lane, middle + lane);
-          inject(kinds[k], lane, last, last);
-        end
-      end
-      capture(ant, $sformatf("antenna %0d %s on the other lanes inside the window", ant, fault_name(kinds[k])), -1, 1'b0);
-    end
+    // marks on samples that it does not take: before it opens, with the arm, on the other antennas and after
+    // the raw buffer is full
+    inject(MARK, ant, -LEAD, first - 1);
+    capture(ant, $sformatf("antenna %0d marks on every sample before the raw capture opens", ant), -1, 1'b0);
+    inject(MARK, ant, 0, 0);
+    capture(ant, $sformatf("antenna %0d mark with the arm", ant), -1, 1'b0);
+    inject(MARK_OTHER, ant, first, last);
+    capture(ant, $sformatf("antenna %0d marks on the other antennas in the raw window", ant), -1, 1'b0);
+    inject(MARK, ant, last + 1, LIMIT);
+    capture(ant, $sformatf("antenna %0d marks after the raw buffer is full", ant), -1, 1'b0);
 
-    // a relock gap that runs into the window, and one that ends at the arm
-    inject(UNLOCKED, ant, -6, 1);
-    capture(ant, $sformatf("antenna %0d lock low from cycle -6 to 1", ant), 2, 1'b0);
-    inject(UNLOCKED, ant, -6, 0);
-    capture(ant, $sformatf("antenna %0d lock low from cycle -6 to 0", ant), -1, 1'b0);
-
-    // the control arms again in the cycle after a discard, here with the lock of the lane still low
-    inject(UNLOCKED, ant, middle, LIMIT);
+    // the control arms again in the cycle after a discard
+    inject(MARK, ant, middle, middle);
     tail = 1;
-    capture(ant, $sformatf("antenna %0d lock low from cycle %0d on", ant, middle), middle + 1, 1'b0);
+    capture(ant, $sformatf("antenna %0d mark on raw sample %0d before a new arm", ant, BLOCK_SAMPLES/2), middle + 1,
+            1'b0);
     lead = 0;
     capture(ant, $sformatf("antenna %0d armed in the cycle after a lane discard", ant), -1, 1'b0);
 
-    // lane causes of release 1.2
-    single(ant, NOT_READY, middle, "window's middle", middle + 1);
+    // a mark in the cycle of a transmit gap discard, which has stopped the capture
+    tx_stop = 200;
+    gap_expected = 1'b1;
+    capture(ant, $sformatf("antenna %0d with a transmit gap", ant), -1, 1'b0);
+    inject(MARK, ant, gap_cycle, LIMIT);
+    tx_stop = 200;
+    gap_expected = 1'b1;
+    capture(ant, $sformatf("antenna %0d marks from the transmit gap discard on", ant), -1, 1'b0);
+
+    // lane causes of revision 0x02
+    inject(NOT_READY, ant, middle, middle);
+    capture(ant, $sformatf("antenna %0d ready low on lane %0d at the window's middle (cycle %0d)", ant, ant, middle),
+            middle + 1, 1'b0);
     for (int lane = 0; lane < 4; lane++) begin
       if (lane != ant) begin
         inject(NOT_READY, lane, -LEAD, LIMIT);
-        inject(UNLOCKED, lane, -LEAD, LIMIT);
       end
     end
-    capture(ant, $sformatf("antenna %0d with the other lanes not ready and unlocked", ant), -1, 1'b0);
+    capture(ant, $sformatf("antenna %0d with the other lanes not ready", ant), -1, 1'b0);
 
     pause_first = middle;
     pause_last = middle + int'(lane_timeout) - 2;

@@ -276,7 +276,7 @@ module wiq_control_tb;
       return coef_shadow[addr[6:5]][addr[4:2]];
     end
     case (addr)
-      REG_ID:           return {16'h5749, 8'(TAPS), 8'h03};
+      REG_ID:           return {16'h5749, 8'(TAPS), 8'h04};
       REG_LANE_STATUS:  return {24'h0, lane_locked, lane_ready};
       REG_LANE_FAULT:   return {24'h0, fault_shadow};
       REG_EST_STATUS:   return {8'h0, est_status.limit_reached, est_status.converged, est_status.iteration,

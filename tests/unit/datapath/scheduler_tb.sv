@@ -7,9 +7,11 @@ module scheduler_tb;
   logic [3:0]   lane_avail;
   logic [3:0]   lane_rd_en;
   logic [127:0] lane_rd_data;
+  logic [3:0]   lane_rd_mark;
   logic         issue_valid;
   logic [1:0]   issue_antenna;
   logic [31:0]  issue_data;
+  logic         issue_mark;
 
   wiq_scheduler dut (
     .clk           (clk),
@@ -17,16 +19,19 @@ module scheduler_tb;
     .lane_avail    (lane_avail),
     .lane_rd_en    (lane_rd_en),
     .lane_rd_data  (lane_rd_data),
+    .lane_rd_mark  (lane_rd_mark),
     .issue_valid   (issue_valid),
     .issue_antenna (issue_antenna),
-    .issue_data    (issue_data)
+    .issue_data    (issue_data),
+    .issue_mark    (issue_mark)
   );
 
   always #0.5 clk = ~clk;
 
-  // lane queues of eight words with programmable arrival rates; 0 stops a lane
+  // lane queues of eight words with programmable arrival rates; 0 stops a lane. Bit 32 of a word is its gap
+  // mark, and a lane with no word shows a mark that must never issue
   int          rate [4];
-  logic [31:0] queue [4][$];
+  logic [32:0] queue [4][$];
   int          pushed [4];
   int          served [4];
   int          waited [4];
@@ -36,20 +41,24 @@ module scheduler_tb;
   logic        expect_valid = 1'b0;
   logic [1:0]  expect_antenna;
   logic [31:0] expect_data;
+  logic        expect_mark;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_avail[lane] = queue[lane].size() != 0;
-      lane_rd_data[32*lane +: 32] = lane_avail[lane] ? queue[lane][0] : 32'hdead_0000 + 32'(lane);
+      lane_rd_data[32*lane +: 32] = lane_avail[lane] ? queue[lane][0][31:0] : 32'hdead_0000 + 32'(lane);
+      lane_rd_mark[lane] = lane_avail[lane] ? queue[lane][0][32] : 1'b1;
     end
   end
 
   always @(posedge clk) begin
     // issue register holds what was read on the edge before
     if (srst_n) begin
-      if (issue_valid !== expect_valid || (expect_valid && (issue_antenna !== expect_antenna || issue_data !== expect_data))) begin
+      if (issue_valid !== expect_valid || (expect_valid && (issue_antenna !== expect_antenna || issue_data !== expect_data
+                                                             || issue_mark !== expect_mark))) begin
         errors++;
-        $display("%t issue %b %0d %h, expected %b %0d %h", $time, issue_valid, issue_antenna, issue_data, expect_valid, expect_antenna, expect_data);
+        $display("%t issue %b %0d %h mark %b, expected %b %0d %h mark %b", $time, issue_valid, issue_antenna, issue_data,
+                 issue_mark, expect_valid, expect_antenna, expect_data, expect_mark);
       end
     end
     expect_valid = 1'b0;
@@ -64,7 +73,8 @@ module scheduler_tb;
       if (lane_rd_en[lane] && lane_avail[lane]) begin
         expect_valid = 1'b1;
         expect_antenna = 2'(lane);
-        expect_data = queue[lane][0];
+        expect_data = queue[lane][0][31:0];
+        expect_mark = queue[lane][0][32];
         popped[lane] = 1'b1;
         served[lane]++;
         for (int other = 0; other < 4; other++) begin
@@ -90,7 +100,7 @@ module scheduler_tb;
         popped[lane] = 1'b0;
       end
       if (rate[lane] != 0 && $urandom_range(1, 100) <= rate[lane] && queue[lane].size() < 8) begin
-        queue[lane].push_back({8'(lane), 24'(pushed[lane])});
+        queue[lane].push_back({$urandom_range(7) == 0, 8'(lane), 24'(pushed[lane])});
         pushed[lane]++;
       end
     end

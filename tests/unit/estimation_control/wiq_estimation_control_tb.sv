@@ -16,6 +16,7 @@ module wiq_estimation_control_tb;
   logic                 x_valid = 1'b0;
   logic [1:0]           x_antenna = 2'd0;
   logic [31:0]          x_data = '0;
+  logic                 x_mark = 1'b0;
   logic                 e_valid = 1'b0;
   logic [1:0]           e_antenna = 2'd0;
   logic [31:0]          e_data = '0;
@@ -38,13 +39,10 @@ module wiq_estimation_control_tb;
     .clear_updates  (clear_updates),
     .clear_discards (clear_discards),
     .lane_ready     (lane_ready),
-    // a lane reads locked only while it is ready, and a healthy lane raises no events
-    .lane_locked            (lane_ready),
-    .lane_overflow_event    (4'b0),
-    .lane_frame_error_event (4'b0),
     .x_valid        (x_valid),
     .x_antenna      (x_antenna),
     .x_data         (x_data),
+    .x_mark         (x_mark),
     .e_valid        (e_valid),
     .e_antenna      (e_antenna),
     .e_data         (e_data),
@@ -121,6 +119,7 @@ module wiq_estimation_control_tb;
     STEER_PIVOT,
     STEER_TX_GAP,
     STEER_LANE,
+    STEER_MARK,
     LANE_DOWN,
     GAPS
   } steer_t;
@@ -184,6 +183,7 @@ module wiq_estimation_control_tb;
     x_valid = 1'b1;
     x_antenna = status.antenna;
     x_data = next_noise();
+    x_mark = steer == STEER_MARK && capture_cycles == 200;
     {e_valid, e_antenna, e_data} = e_pipe[ISSUE_TO_OUT-1];
     for (int i = ISSUE_TO_OUT - 1; i > 0; i--) begin
       e_pipe[i] = e_pipe[i-1];
@@ -210,6 +210,7 @@ module wiq_estimation_control_tb;
     settings.run = 1'b0;
     tx_valid = 1'b0;
     x_valid = 1'b0;
+    x_mark = 1'b0;
     e_valid = 1'b0;
     lane_ready = 4'hf;
     repeat (16) @(negedge clk);
@@ -391,7 +392,7 @@ module wiq_estimation_control_tb;
     end
   endfunction
 
-  // each kind of count three times in turn, on one antenna
+  // each kind of count three times in turn, on one antenna. The second lane count comes from a marked sample
   task automatic test_events();
     est_config_t play_settings;
     steer_t      play_plan [$];
@@ -405,12 +406,12 @@ module wiq_estimation_control_tb;
     play_settings.tx_gap_max = 12'd8;
     play_settings.lane_timeout = 12'd256;
     play_settings.ctt_floor = 32'd1;
-    repeat (3) begin
+    for (int turn = 0; turn < 3; turn++) begin
       play_plan.push_back(STEER_COMMIT);
       play_plan.push_back(STEER_CTT);
       play_plan.push_back(STEER_PIVOT);
       play_plan.push_back(STEER_TX_GAP);
-      play_plan.push_back(STEER_LANE);
+      play_plan.push_back((turn == 1) ? STEER_MARK : STEER_LANE);
     end
     play_settings.max_iterations = 8'(play_plan.size());
 

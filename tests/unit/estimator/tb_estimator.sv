@@ -31,6 +31,7 @@ module tb_estimator;
   logic                 x_valid;
   logic [1:0]           x_antenna;
   logic [31:0]          x_data;
+  logic                 x_mark;
   logic                 e_valid;
   logic [1:0]           e_antenna;
   logic [31:0]          e_data;
@@ -50,13 +51,10 @@ module tb_estimator;
     .clear_updates  (1'b0),
     .clear_discards (4'b0),
     .lane_ready     (lane_ready),
-    // a lane reads locked only while it is ready, and a healthy lane raises no events
-    .lane_locked            (lane_ready),
-    .lane_overflow_event    (4'b0),
-    .lane_frame_error_event (4'b0),
     .x_valid        (x_valid),
     .x_antenna      (x_antenna),
     .x_data         (x_data),
+    .x_mark         (x_mark),
     .e_valid        (e_valid),
     .e_antenna      (e_antenna),
     .e_data         (e_data),
@@ -90,6 +88,8 @@ module tb_estimator;
   bit       x_single = 1'b0;
   logic [3:0] lane_on = 4'hf;
   int       lane_hold [4] = '{0, 0, 0, 0};
+  // the next sample of an antenna carries the gap mark
+  bit       mark_next [4] = '{0, 0, 0, 0};
 
   // capture model
   bit          capture_seen = 1'b0;
@@ -215,11 +215,14 @@ module tb_estimator;
     x_valid = 1'b0;
     x_antenna = 'x;
     x_data = 'x;
+    x_mark = $urandom_range(1);
     pick = x_single ? status.antenna : 2'($urandom_range(3));
     if (lane_on[pick] && lane_hold[pick] == 0 && $urandom_range(99) < x_percent) begin
       x_valid = 1'b1;
       x_antenna = pick;
       x_data = $urandom;
+      x_mark = mark_next[pick];
+      mark_next[pick] = 1'b0;
     end
     for (int a = 0; a < 4; a++) begin
       if (lane_hold[a] > 0) begin
@@ -569,6 +572,26 @@ module tb_estimator;
     wait_idle();
     tx_percent = 90;
     expect_value("saturated discard_tx_gap", status.discard_tx_gap, 255);
+
+    // a marked sample of the antenna under capture discards its block with the lane cause, and one of another
+    // antenna changes nothing; the counters start again from a reset
+    defaults();
+    reset_dut();
+    settings.antenna_mask = 4'b0100;
+    settings.first_antenna = 2'd2;
+    single_block();
+    repeat (500) @(negedge clk);
+    mark_next[2] = 1'b1;
+    wait_idle();
+    expect_value("discard_lane after a mark", status.discard_lane, 1);
+    expect_value("updates after a mark", status.updates, 0);
+    single_block();
+    repeat (500) @(negedge clk);
+    mark_next[1] = 1'b1;
+    mark_next[3] = 1'b1;
+    wait_idle();
+    expect_value("discard_lane after marks of other antennas", status.discard_lane, 1);
+    expect_value("updates after marks of other antennas", status.updates, 1);
   endtask
 
   task automatic test_iteration();
