@@ -685,7 +685,11 @@ module wasaga_iqc_tb;
   function automatic void purge(input int a);
     unjudged[a] = 1'b0;
     track_count[a] = 0;
-    sent_q[a] = sent_q[a].find(entry) with (lane_live[a] && entry.epoch == lane_epoch[a]);
+    for (int i = sent_q[a].size() - 1; i >= 0; i--) begin
+      if (!lane_live[a] || sent_q[a][i].epoch != lane_epoch[a]) begin
+        sent_q[a].delete(i);
+      end
+    end
     history[a] = '0;
     synced[a] = 1'b0;
     purge_due[a] = 1'b0;
