@@ -894,7 +894,8 @@ registers are those given here, except in these cases:
      - the block is discarded with the lane cause
    * - Fault of that lane before the window whose marked sample is x[0],
        with no gap among the raw samples
-     - the block is kept and may commit
+     - the block is kept and may commit, unless the lock is still low when
+       the window opens
      - the block is discarded with the lane cause
 
 On revision 0x03 software can find the kept blocks with a gap only through

@@ -2030,7 +2030,9 @@ Checks
 Two assertions hold what the ports cannot show: in the lane capture, that a
 write never shares a cycle with an overflow or a frame error, and in the
 capture sequencer, that a marked sample taken by the raw capture is followed
-by discard_lane. The corrector latency assertion is unchanged. The run
+by discard_lane. ``make assertions-bad`` shows each of them stopping a copy
+of the RTL with the fault that it guards. The corrector latency assertion
+is unchanged. The run
 lane_fault of the top-level testbench discards blocks of the workload for
 an overflow and a frame error of the lane under capture and lets faults of
 other lanes and outside the block commit as the reference model does. The
