@@ -46,8 +46,8 @@ reason = "the lane hold clears the lane's reset synchronizer asynchronously, and
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane.u_fifo.memory_q"]
-to = ["u_scheduler.issue_data"]
-reason = "FIFO words, read only behind the synchronized write pointer"
+to = ["u_scheduler.issue_data", "u_scheduler.issue_mark"]
+reason = "FIFO words with their gap mark, read only behind the synchronized write pointer"
 
 [[allow]]
 what = "constant_output"
