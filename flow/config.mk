@@ -56,10 +56,10 @@ export GPL_KEEP_OVERFLOW = 0
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 
-# scan chains are stitched by location once the cells have places. The pins are
-# placed with the floorplan, so the flow skips its placement without pins and
-# the first placement is the one with them. Nothing is sourced while the script is absent.
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(PROJECT_DIR)/flow/scan_stitch.tcl)
+# spare cells take their sites and scan chains are stitched by location once
+# the cells have places. The pins are placed with the floorplan, so the flow
+# skips its placement without pins and the first placement is the one with them.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 
 # the constraints again once the tree stands, under a name that outlives the floorplan
 export TIMING_SDC          = $(SDC_FILE)

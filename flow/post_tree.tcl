@@ -1,5 +1,12 @@
 set block [ord::get_db_block]
 
+# spare flops kept from change again, now that they hang on the tree
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # the flops that a port's net reaches through buffers alone
 proc port_flops {net} {
   set flops {}

@@ -57,7 +57,7 @@ orfs         := $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$
                 TREE_ARGS="$(PNR_TREE_ARGS)" SETUP_ARGS="$(PNR_SETUP_ARGS)"
 
 floorplan_inputs := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/grid.tcl
-place_inputs     := flow/config.mk flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+place_inputs     := flow/config.mk flow/place.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 floorplan: $(orfs_results)/2_floorplan.def
 place: $(orfs_results)/3_place.def
