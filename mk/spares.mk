@@ -113,3 +113,29 @@ spares-reach-bad: scripts/spare_def_edit.py
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# pin table of release 1.4: name, layer and rectangle of every pin, written
+# from that release's lef (make pin-table PIN_TABLE_LEF=...) and compared
+# with the lef that make views writes
+PIN_TABLE     := tests/cases/lef_pins/release14_pins.csv
+PIN_TABLE_LEF ?=
+pin_table_dir := $(FLOW_DIR)/pin_table
+
+.PHONY: pin-table pin-table-compare pin-table-compare-bad
+
+pin-table:
+	@test -n "$(PIN_TABLE_LEF)" || { echo "FAIL: give the release 1.4 lef as PIN_TABLE_LEF"; exit 1; }
+	$(PYTHON_EXE) scripts/pin_table.py --lef $(PIN_TABLE_LEF) --macro $(FLOW_TOP) --release 1.4 --out $(PIN_TABLE)
+
+pin-table-compare:
+	$(PYTHON_EXE) scripts/pin_table.py --lef $(view_lef) --macro $(FLOW_TOP) --compare $(PIN_TABLE)
+
+# the view lef with out_valid moved by one track must be refused
+pin-table-compare-bad: tests/cases/lef_pins/out_valid_moved.sed
+	@mkdir -p $(pin_table_dir)
+	sed -f $< $(view_lef) > $(pin_table_dir)/$(FLOW_TOP).lef
+	test $$(diff $(view_lef) $(pin_table_dir)/$(FLOW_TOP).lef | grep -c '^>') -eq 1
+	@if $(PYTHON_EXE) scripts/pin_table.py --lef $(pin_table_dir)/$(FLOW_TOP).lef --macro $(FLOW_TOP) --compare $(PIN_TABLE) \
+	     > $(pin_table_dir)/bad.log 2>&1; then \
+	  echo "FAIL: a lef with out_valid moved passed"; exit 1; fi
+	grep -m 2 "^FAIL" $(pin_table_dir)/bad.log
