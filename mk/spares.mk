@@ -114,6 +114,26 @@ spares-reach-bad: scripts/spare_def_edit.py
 	done; \
 	test $$failed -eq 0
 
+# locks and the guard against change, which only the database holds, and a
+# copy with one spare freed that must be refused
+SPARES_DB   ?= $(handoff_dir)/$(FLOW_TOP).odb
+SPARES_OPEN ?= spare_band_3_1_and20
+
+.PHONY: spares-kept spares-kept-bad
+
+spares-kept:
+	@mkdir -p $(spare_layout_dir)
+	@SPARES_DB=$(SPARES_DB) $(PNR_RUN) -threads 1 scripts/spare_kept.tcl > $(spare_layout_dir)/kept.log 2>&1; \
+	status=$$?; grep '^\(FAIL\|PASS\|Error\)' $(spare_layout_dir)/kept.log; test $$status -eq 0
+
+spares-kept-bad: tests/cases/spares/open_spare.tcl
+	@mkdir -p $(spare_bad_dir)
+	DB_IN=$(SPARES_DB) DB_OUT=$(spare_bad_dir)/open.odb SPARE=$(SPARES_OPEN) \
+	  $(PNR_RUN) -threads 1 $< > $(spare_bad_dir)/open_edit.log 2>&1
+	@if SPARES_DB=$(spare_bad_dir)/open.odb $(PNR_RUN) -threads 1 scripts/spare_kept.tcl > $(spare_bad_dir)/kept.log 2>&1; then \
+	  echo "FAIL: a freed spare passed"; exit 1; fi
+	grep -m 1 "^FAIL: spare $(SPARES_OPEN) is PLACED and open to change" $(spare_bad_dir)/kept.log
+
 # pin table of release 1.4: name, layer and rectangle of every pin, written
 # from that release's lef (make pin-table PIN_TABLE_LEF=...) and compared
 # with the lef that make views writes
