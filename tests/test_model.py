@@ -245,6 +245,94 @@ def test_lane_beats_round_trip():
     assert model.lane_samples(beats[2:]) == samples[1:]
 
 
+# gap mark
+
+def lane_stream(count):
+    return [(n, -n) for n in range(count)]
+
+
+def marks_of(written):
+    return [mark for _, mark in written]
+
+
+def test_no_loss_gives_no_mark():
+    samples = lane_stream(300)
+    assert model.lane_marks(samples, set()) == [(sample, False) for sample in samples]
+
+
+@pytest.mark.parametrize("lost", [{0}, {1}, {57}, {57, 58, 59}, {298}])
+def test_first_sample_after_a_loss_is_marked(lost):
+    samples = lane_stream(300)
+    written = model.lane_marks(samples, lost)
+    assert [sample for sample, _ in written] == [s for n, s in enumerate(samples) if n not in lost]
+    marked = [sample for sample, mark in written if mark]
+    assert marked == [samples[max(lost) + 1]]
+
+
+def test_loss_of_the_last_sample_marks_nothing_yet():
+    written = model.lane_marks(lane_stream(300), {299})
+    assert len(written) == 299 and not any(marks_of(written))
+
+
+def test_faults_with_no_write_between_give_one_mark():
+    samples = lane_stream(300)
+    overflow_then_frame_error = {100, 101, 102, 103}
+    written = model.lane_marks(samples, overflow_then_frame_error)
+    assert [sample for sample, mark in written if mark] == [samples[104]]
+
+
+def test_faults_with_a_write_between_give_two_marks():
+    samples = lane_stream(300)
+    written = model.lane_marks(samples, {100, 102, 103, 104})
+    assert [sample for sample, mark in written if mark] == [samples[101], samples[105]]
+
+
+# x[0] is the written sample at index start; a fault of length one is an
+# overflow and of length three a frame error
+@pytest.mark.parametrize("length", [1, 3])
+@pytest.mark.parametrize("k", [0, 1, 1000, model.BLOCK - 1])
+def test_marked_sample_takes_the_place_of_the_gap(length, k):
+    start = 40
+    samples = lane_stream(start + model.BLOCK + 20)
+    lost = set(range(start + k, start + k + length))
+    written = model.lane_marks(samples, lost)
+    x = written[start:]
+    assert x[k] == (samples[start + k + length], True)
+    assert not any(marks_of(x[:k]))
+    assert model.gap_discard(marks_of(x))
+
+
+@pytest.mark.parametrize("length", [1, 3])
+def test_sound_block_right_after_a_gap_is_discarded(length):
+    start = 40
+    samples = lane_stream(start + model.BLOCK + 20)
+    lost = set(range(start - length, start))
+    written = model.lane_marks(samples, lost)
+    x = written[start - length:]
+    assert [sample for sample, _ in x[:model.BLOCK]] == samples[start:start + model.BLOCK]
+    assert x[0][1]
+    assert model.gap_discard(marks_of(x))
+
+
+@pytest.mark.parametrize("length", [1, 3])
+def test_mark_read_before_the_capture_opens_changes_nothing(length):
+    start = 40
+    samples = lane_stream(start + model.BLOCK + 20)
+    written = model.lane_marks(samples, set(range(start - length, start)))
+    x = written[start - length + 1:]
+    assert not model.gap_discard(marks_of(x))
+
+
+def test_marks_after_the_block_change_nothing():
+    marks = [False] * (model.BLOCK + 8)
+    marks[model.BLOCK - 1] = True
+    assert model.gap_discard(marks)
+    marks[model.BLOCK - 1] = False
+    for late in range(model.BLOCK, model.BLOCK + 8):
+        marks[late] = True
+    assert not model.gap_discard(marks)
+
+
 # estimation loop
 
 def image_level(truth, antenna, w):
