@@ -2040,3 +2040,55 @@ run pre_arm puts each fault 0 to 40 cycles before an arm. It fails on a
 kept block with a gap among its raw samples at any offset, for both faults,
 and on a discarded block whose marked sample was read before the capture
 opened, and it lists the offsets at which a sound block is discarded.
+
+Layout and spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of revision 0x04 is laid out from the start by the flow of
+release 1.1 at the frozen outline (RTL freeze). The floorplan, pin, grid,
+placement, tree and repair scripts are those of release 1.1 with the spare
+steps added, and the pin script is unchanged. The outline and every pin's
+name, layer and rectangle must equal those of release 1.4. ``make
+pin-table-compare`` holds the LEF of the hand-off to a table of the release
+1.4 pins, written from that release's LEF by a committed generator, and
+fails on any difference.
+
+Spare cells are part of the base flow. They are placed after global
+placement and before scan stitching and clock tree synthesis, each cell in
+the free sites nearest its cluster's point, and then locked and kept from
+every repair, resize and buffer removal, their tie nets too. The logic is
+not yet legal at that point, so the spares take their sites first and
+detailed placement fits the logic around them.
+
+The clusters follow Release 1.3 (Spare clusters, Grid): a uniform grid west
+of the SRAMs and over the band between the SRAM rows, whose outer band rows
+stand 1.08 um outside the halos, two clusters on the centre line of each
+channel, and mask clusters in the register file and the estimation control.
+The grid counts are those that bring the pitch nearest 17.5 um, and the
+placement stops on a pitch outside 15 to 20 um. Two things are new:
+
+* every uniform cluster holds one spare flip-flop besides the cells of
+  release 1.3, and every mask cluster two besides its 8 AND2x2, 4 NAND2x1,
+  4 INVx2 and TIELOx1,
+* the mask clusters stand at the k-means centres of their unit's registers
+  at global placement. Their number is the smallest that brings every
+  register within 14 um of a centre, which leaves 6 um of the 20 um bound
+  for legalization.
+
+A spare flip-flop is the kit's scan flop SDFHx1, the one master that the
+spare cells may take from the flow's barred cells, since the bar only keeps
+synthesis from mapping scan flops before the swap (Design review, Release
+2.0, R2-3). Its data input is on its cluster's tie-low net and its scan
+enable on scan_en. Its clock is taken from core_clk, and the tree builder
+gives it a leaf like any other sink, so it is balanced with the registers.
+The stitcher puts it in a core_clk chain, and its output drives the next
+scan input alone, so the scan shift simulation through every chain shifts
+it. The spare flops are released for the tree builder alone, which must
+move their clock pins, and are locked and kept again once the tree stands.
+A fix that uses a spare flop keeps it in its chain (Design review, Release
+2.0, R2-2).
+
+The spares serve later fixes and are counted and reported apart from the
+logic. ``make spares-check``, ``spares-list``, ``spares-reach`` and
+``spares-kept`` check and list them on the final layout, and their figures
+are given in Integration notes, Release 2.0.
