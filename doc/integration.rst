@@ -5,9 +5,10 @@ Wasaga-IQC is delivered as one hardened partition, ``wasaga_iqc``, with a
 single instance in the modem serving all four receive antennas. Its ports,
 registers and port budgets are given in the Interface document, and its reset
 behaviour in the Resets document. These notes give what the chip around it
-must provide, and how the hand-off views are to be read. Figures name the
-run that gave them; the release runs are recorded under Release 1.1,
-Release 1.2 and Release 1.3.
+must provide, and how the hand-off views are to be read. The current
+hand-off is release 2.0, of revision 0x04 (Release 2.0), and the sections on
+releases 1.2 and 1.4 keep what those releases changed. A figure names the
+run and the release that gave it.
 
 Clocks
 ------
@@ -92,8 +93,8 @@ At power-up both reset ports are asserted with core_clk and ctl_clk running,
 each for at least its minimum length. They may be released in either order.
 After the release, software brings the block up in this order:
 
-#. Read ID and check the code, the tap count and the revision (Release 1.2
-   and Release 1.4).
+#. Read ID and check the code, the tap count and the revision (Release 1.2,
+   Release 1.4 and Release 2.0).
 #. Enable the lanes in LANE_CTRL, with their reset bits at 0, once the DFE
    is sending.
 #. Wait for the ready and locked bits of those lanes in LANE_STATUS, then
@@ -114,6 +115,417 @@ has started has finished, and that block may still commit. To change taps
 after the loop has run, software clears run, waits for busy to read 0 and
 then writes the taps. A driver that waits only for run to read 0 will see
 SLVERR (Interface, COEF a,k).
+
+Release 2.0
+-----------
+
+Release 2.0 is the current hand-off. It is an all-layer revision
+(Specification, Release 2.0), in which the RTL of revision 0x04 is
+synthesized and laid out from the start with spare cells in the base flow,
+so every layer is new and no mask of release 1.4 is reused. The partition
+keeps its place in the chip. Its outline (216.162 x 146.88 um), every pin's
+name, direction, layer and rectangle, the M7 supply straps included, and so
+the pin order are those of release 1.4. ``make pin-table-compare`` holds the
+LEF of the hand-off to the pin table of release 1.4, written from that
+release's LEF, and fails on any shape lost or gained. The table holds the
+pins alone. The outline is set by the flow's settings and held by ``make
+check-floorplan`` and the die goal of the sign-off. Clocks, resets, port
+budgets and the scan ports are unchanged, as given in the sections of these
+notes.
+
+Software
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Release 1.4 (revision 0x03)
+     - Release 2.0 (revision 0x04)
+   * - ID bits 7:0
+     - 0x03
+     - 0x04
+   * - A fault of the lane under capture whose missing samples fall among
+       the block's raw samples
+     - discarded when the fault is seen in the lane window, and kept at the
+       offsets of the known limit of release 1.4
+     - discarded with the lane cause, whenever the fault was seen
+   * - A fault of that lane whose missing samples fall just before x[0], so
+       that x[0] is the marked sample and the block holds no gap
+     - kept, unless the lock is still low when the window opens
+     - discarded with the lane cause
+   * - A fault of that lane in the lane window whose marked sample comes
+       after the raw buffer holds the block
+     - discarded with the lane cause
+     - no effect
+   * - Loss of lock of that lane
+     - discarded while the lock is low in the window
+     - discarded by the silent cause after lane_timeout cycles, or by the
+       mark on the first sample after the relock
+   * - A fault of another lane
+     - no effect
+     - no effect
+
+Each lane marks the first sample that it writes into its FIFO after a
+sample that never reached it. An overflow loses one sample, and a frame
+error the misframed sample and the two on which the lane locks again. The
+mark is seen at no port. When the raw capture of a block takes a marked
+sample, from x[0] to x[2047], the block is discarded with no solve and no
+commit and counted in the lane field of EST_DISCARDS, bits 31:24 (Interface,
+Lane faults during a capture). That field therefore counts, besides a lane
+that is not ready or silent, every block with a gap among its raw samples,
+and on revision 0x04 it can rise while every lane stays ready and locked.
+LANE_STATUS and LANE_FAULT are unchanged.
+
+The known limit of release 1.4 is closed. No block with a gap among its raw
+samples commits, whether its fault was seen before the arm or during the
+capture, so the check of LANE_FAULT after each committed update that
+Release 1.4, Known limit, asks for is needed on revision 0x03 alone. A
+driver that serves both revisions chooses by the revision in ID.
+
+One mark bit cannot tell a gap just before x[0] from one in its slot, so a
+sound block that starts right after a gap is discarded too. That costs one
+block, which counts towards max_iterations as every discard does, and never
+commits a wrong update. The fault offsets before an arm at which it happens
+are given in Specification, Release 2.0, Sound blocks discarded right after
+a gap.
+
+Layout
+~~~~~~
+
+Every figure of these notes that was measured on a layout belongs to the
+release that it names. Releases 1.1 to 1.4 share one base layout. The
+release 2.0 layout is new, so each such figure is measured on it again by
+the target in the table, and its column is to be filled from the release
+run (``make release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 18 26
+
+   * - Figure
+     - Earlier figure
+     - Release 2.0
+     - Measured by
+   * - core_clk insertion and skew at SS
+     - 258.0 ps and 39.6 ps (releases 1.1 to 1.4)
+     - to be filled
+     - ``make clock-report``
+   * - largest lane clock insertion at SS
+     - 132.2 ps, rx_fclk0 (release 1.1)
+     - to be filled
+     - ``make clock-report``
+   * - scan chain lengths
+     - Scan chains (releases 1.1 to 1.4)
+     - to be filled
+     - ``make scan-shift-final``
+   * - utilization, cells and SRAMs over the core
+     - 55.9% placed, 57.1% routed (release 1.1)
+     - to be filled
+     - ``make check-floorplan``, and the sign-off run of ``make signoff``
+   * - static IR drop at SS, VDD and VSS
+     - 0.80% and 0.79% (release 1.1)
+     - to be filled
+     - the sign-off run of ``make signoff``
+   * - port arcs of the timing models against the layout
+     - within 4.2 ps (release 1.1)
+     - to be filled
+     - ``make check-model-arcs``
+   * - spare set, distances
+     - trial layout (Spare set below)
+     - to be filled
+     - ``make spares-list``, ``make spares-reach``
+
+The new flops lengthen the chains. Each lane chain takes the 9 flops of its
+lane's gap mark (8 FIFO bits and the pending register), and the core_clk
+chains take the issue bit and the spare flops (106 in the trial layout).
+
+Spare set
+~~~~~~~~~
+
+Spare cells stand in clusters over the standard-cell area, each with its own
+tie-low cell (Specification, Release 2.0, Layout and spare cells). They are
+placed after global placement and before scan stitching and clock tree
+synthesis, locked, and kept from every repair, resize and buffer removal.
+They serve later fixes and are counted apart from the logic. A uniform
+cluster holds the cells of release 1.3 and one spare flip-flop. A mask
+cluster, in the register file or the estimation control, holds the ANDs of a
+per-bit mask or clear and two spare flip-flops.
+
+.. list-table:: Cells of a spare cluster, all LVT (suffix _ASAP7_75t_L)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Uniform
+     - Mask
+     - Function in the list
+   * - INVx2
+     - 2
+     - 4
+     - inv
+   * - BUFx4
+     - 1
+     -
+     - buf
+   * - NAND2x1
+     - 2
+     - 4
+     - nand2
+   * - NOR2x1
+     - 2
+     -
+     - nor2
+   * - AND2x2
+     - 1
+     - 8
+     - and2
+   * - OR2x2, NAND3x1, NOR3x1, AOI22x1, OAI22x1, XOR2x1
+     - 1 each
+     -
+     - or2, nand3, nor3, aoi22, oai22, xor2
+   * - SDFHx1 (spare flip-flop)
+     - 1
+     - 2
+     - flop
+   * - TIELOx1
+     - 1
+     - 1
+     - tielo
+   * - TIEHIx1
+     - 1
+     -
+     - tiehi
+   * - Cells, inputs on the tie-low net
+     - 17, 32
+     - 19, 30
+     -
+
+Every logic input and the data input of every spare flop are on the
+cluster's tie-low net, every logic output is open, and the output of the
+TIEHIx1 is open too. A spare flop takes its clock from a core_clk leaf of
+the tree and is balanced like any register. Its scan enable is on scan_en,
+and it is a link of a core_clk chain, whose next scan input its output QN
+drives alone.
+
+The figures below come from a trial run of the flow on the revision 0x03
+RTL, at the release outline. The grid follows from the floorplan. The
+number of mask clusters and every distance follow from the placement, so
+the release run replaces them (``make spares-list`` and ``make
+spares-reach``).
+
+.. list-table:: Spare set by area, in the trial layout (``make spares-list``)
+   :header-rows: 1
+   :widths: 22 10 10 9 10 11 28
+
+   * - Area
+     - Kind
+     - Clusters
+     - Cells
+     - Spare flops
+     - Cell area
+     - Place
+   * - west
+     - grid
+     - 32
+     - 544
+     - 32
+     - 63.45 um2
+     - 4 columns of 8 at 18.38 x 17.82 um, west of the SRAM halos
+   * - band
+     - grid, edge
+     - 16, 16
+     - 544
+     - 32
+     - 63.46 um2
+     - 8 columns of 4 at 17.29 x 17.46 um between the SRAM rows, the two
+       outer rows 1.08 um outside the halos
+   * - channel_south_0 to 2, channel_north_0 to 2
+     - channel
+     - 2 each
+     - 34 each
+     - 2 each
+     - 3.97 um2 each
+     - on the channel's centre line, at a quarter and three quarters of its
+       height
+   * - register_file
+     - mask
+     - 4
+     - 76
+     - 8
+     - 8.22 um2
+     - at the k-means centres of the registers under u_regfile
+   * - estimation_control
+     - mask
+     - 11
+     - 209
+     - 22
+     - 22.61 um2
+     - at the k-means centres of the registers under u_estimator.u_control
+   * - all
+     -
+     - 91
+     - 1,577
+     - 106
+     - 181.54 um2
+     - 76 uniform and 15 mask clusters
+
+``make spares-list`` writes the list of spare cells and its count by area
+and kind from the final layout by query, into
+``build/flow/spares/wasaga_iqc_spares.csv`` and
+``build/flow/spares/wasaga_iqc_spares_count.csv``. Both are handed off with
+the views and begin with a comment line that names their generator.
+The columns are those of release 1.3 (Spare cells, Spare list), with flop
+among the functions and a flop column in the count. A spare flop is named
+spare_<cluster>_flop<n>, and its tie_net is the net of its data input.
+
+.. list-table:: Checks of the spare cells on the final layout
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - Holds
+     - Seen to fail by
+   * - ``make spares-check``
+     - every spare against the plan and the placement record of the spare
+       step: its master in the kit and as planned, no master that the flow
+       bars but the SDFHx1 of a spare flop, the place and orientation of the
+       record, fixed. Every
+       logic input and every flop data input on its own cluster's tie-low
+       net, every logic output open. Every flop clock reaching the core_clk
+       port through the tree, its scan pins connected, its output reaching
+       the next scan input alone. Every tie-low net with one driver, the
+       inputs of its own cluster alone and a wire. Every cluster complete
+     - ``make spares-check-bad``: nine copies of the layout, each with one
+       fault (a master not in the kit, a barred master, a logic input and a
+       flop data input off the tie net, a flop clock off the tree, a loaded
+       output, a loaded tie-high, a flop output with a second load, a moved
+       spare)
+   * - ``make spares-reach``
+     - every register of the register file and of the estimation control
+       within 20 um of one of its unit's mask clusters, and the distances
+       above
+     - ``make spares-reach-bad``: a mask cluster of the register file moved
+       40 um east, and a missing layout
+   * - ``make spares-kept``
+     - every spare locked and kept from change, and every tie-low net kept,
+       in the final database, which its DEF cannot show
+     - ``make spares-kept-bad``: a copy with one spare freed
+   * - ``make spares-list``
+     - the list and the count above
+     -
+
+The spare check does not judge whether the tie wires reach every pin, nor
+timing and the clock tree, which the sign-off run and the clock report
+measure.
+
+Distances are Manhattan, from the centre of a register to the centre of a
+cluster, the mean of its cells' centres. The registers are the flip-flops,
+without the spare flops, the clock gates and the SRAMs.
+
+.. list-table:: Register to cluster, in the trial layout (``make spares-reach``)
+   :header-rows: 1
+   :widths: 36 12 12 40
+
+   * - Registers to clusters
+     - Registers
+     - Largest
+     - Farthest register
+   * - every register to its nearest uniform cluster
+     - 9,835
+     - 18.01 um
+     - a FIFO word bit of lane 2, to west_1_4
+   * - register file (u_regfile) to its own mask clusters
+     - 276
+     - 13.53 um
+     - ack, to register_file_3
+   * - estimation control (u_estimator.u_control) to its own mask clusters
+     - 431
+     - 11.95 um
+     - commit_data_q[37], to estimation_control_2
+
+``make spares-reach`` fails when a register of the register file or the
+estimation control lies more than 20 um from its unit's nearest mask
+cluster. It reports the uniform distance and the registers over 20 um but
+does not fail on them, so the bound that integration can rely on for every
+register is the measured figure of the release run.
+
+Spare flops in a later fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix that needs a register uses a spare flop where it stands.
+The flop stays in its chain, on its clock leaf and on scan_en, and only its
+data input D is moved from the tie-low net to the new logic. The chains,
+the clock tree and the scan shift are then unchanged, and the scan shift
+simulation through every chain still holds. A fix must not take the flop
+out of its chain, because a working flop would then be on no chain and the
+chain that it left would change (Design review, Release 2.0, R2-2).
+
+No scan flop of the kit has a reset pin, so a register that needs a reset
+takes it in its data, as every other register does. The new logic is gated
+with the nearest leaf of the core reset tree, so that the next state is the
+reset value while core_rst_n is asserted, and the equivalence check
+proves it against the RTL of the fix (Design review, Release 1.4, M2).
+
+The spare flop has no enable, so a register that must hold its value takes
+it back through its data logic, with an AOI22x1 or OAI22x1 and an INVx2 on
+the select as the multiplexer. Its only output is QN, the inverse of the
+stored bit, which already drives the next scan input. The fix adds its
+loads to that net and inverts where the function needs the true value.
+
+The spare check of the base refuses a spare input that is not on its tie
+net, a loaded output and a flop output that reaches more than the next scan
+input. A fix therefore checks its spares against its own list of used
+cells, as release 1.4 did (Design review, Release 1.4, M3).
+
+Bits within reach
+~~~~~~~~~~~~~~~~~
+
+A per-bit mask or clear takes one two-input AND for each bit: an AND2x2, or
+a NAND2x1 followed by an INVx2. A mask cluster gives 12 of them (8 AND2x2
+and 4 NAND2x1 with their INVx2) and two register bits, and a uniform cluster
+gives 3 (its AND2x2 and two NAND2x1 with their INVx2) and one register bit.
+A new register bit that needs a reset takes one of the ANDs for its gate.
+The decode of a clear (a NAND3x1, or a NOR3x1 and an INVx2) comes from a
+uniform cluster, since a mask cluster holds none.
+
+.. list-table:: Bits from the clusters of each area, in the trial layout
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Area
+     - Clusters
+     - Mask or clear bits
+     - Register bits
+   * - register_file
+     - 4 mask
+     - 48
+     - 8
+   * - estimation_control
+     - 11 mask
+     - 132
+     - 22
+   * - west
+     - 32 uniform
+     - 96
+     - 32
+   * - band
+     - 32 uniform
+     - 96
+     - 32
+   * - each channel
+     - 2 uniform
+     - 6
+     - 2
+
+The counts take the clusters of each area alone. A fix reaches the clusters
+near its registers, of its own area and of the areas next to it, so a fix
+whose registers lie together can count on the clusters within about 20 um
+of them, down to one uniform cluster: 3 bits and one register bit. A 32-bit
+mask or clear fits in the mask clusters of the register file and of the
+estimation control. A fix with more bits than the clusters near its
+registers give remains an all-layer change.
 
 Release 1.2
 -----------
@@ -164,10 +576,13 @@ Release 1.4
 -----------
 
 Release 1.4 is a metal-only fix on the spare layout of release 1.3
-(Specification, Release 1.4). Its ports, pins, pin order, outline, clocks,
-resets, port budgets, scan chains, power pins and base layers are those of
-release 1.3. The change is in the function of the estimation loop, which
-software sees through one register field and the revision.
+(Specification, Release 1.4), and was the hand-off before release 2.0. Its
+ports, pins, pin order, outline, clocks, resets, port budgets, scan chains,
+power pins and base layers are those of release 1.3. The change is in the
+function of the estimation loop, which software sees through one register
+field and the revision. The make targets named for release 1.4 here and
+under Spare cells belong to its commit (06cbaa9) and are not in the current
+tree.
 
 Software
 ~~~~~~~~
@@ -329,7 +744,8 @@ Pins
 ----
 
 The die of release 1.1 is 216.162 x 146.88 um (31,750 um2), with the core
-2.16 um inside it on every side; release 1.0's was 225.666 x 151.20 um. The
+2.16 um inside it on every side, and every later release keeps it. Release
+1.0's was 225.666 x 151.20 um. The
 pin order is set by the flow's pin script (``flow/pins.tcl``), which finds
 the die size from the floorplan, so every side keeps its order and the lane
 groups and the output group move with the middle of their edges. The hand-off file
@@ -398,14 +814,17 @@ flops; the chain lists in the scan build give each flop's place.
      - 9
      - falling / rising
 
-The lengths are those of the final routed netlist (``make scan-shift-final``
-in the release run, every chain's shift delay equal to its flop count). The
+The lengths are those of the final routed netlist of releases 1.1 to 1.4
+(``make scan-shift-final`` in the release run, every chain's shift delay
+equal to its flop count). Release 2.0 adds flops to every chain (Release
+2.0, Layout), and its lengths are to be filled from the same target in its
+release run. The
 chains on core_clk are stitched along the clock tree once it is built, each
 taking the flops of one leaf buffer before it moves on, so the order of
 flops in a chain follows the tree and not the placement alone. Inside the
-block, scan_en drives its own buffer tree from the port (one buffer at the
-pin, 2 and 16 buffers on two branch levels and 144 leaf buffers over 9,906
-pins), so the chip sees
+block, scan_en drives its own buffer tree from the port (in release 1.1 one
+buffer at the pin, 2 and 16 buffers on two branch levels and 144 leaf
+buffers over 9,906 pins), so the chip sees
 one buffer input on it.
 
 Power
@@ -429,11 +848,12 @@ macro grid on the instance; the abstract is open on M7 over every supply
 pin (Chip grid on the block's abstract, run record).
 
 The block has a share of 3% of the supply for its static drop, measured from
-its M7 pins at SS with 4 mW on every SRAM. The release run reads 0.80%
-(5.1 mV) on VDD and 0.79% on VSS, an estimate. The drop of the chip's grid from its bumps down to
-these pins adds to it and must come out of the chip's own budget.
+its M7 pins at SS with 4 mW on every SRAM. The release run of release 1.1
+reads 0.80% (5.1 mV) on VDD and 0.79% on VSS, an estimate. The drop of the
+chip's grid from its bumps down to these pins adds to it and must come out
+of the chip's own budget.
 
-.. list-table:: Power on the sustained workload, func, SS (estimate)
+.. list-table:: Power on the sustained workload, func, SS, release 1.1 (estimate)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -573,26 +993,25 @@ whose corner conditions are not its own, a fast model whose clock-to-output
 is not below the slow one's on every arc, a port without parasitics, and an
 SDC that sources a file or has an exception without its reason.
 
-The hand-off views are those of release 1.4, of revision 0x03. They are
-written from the fixed layout, the spare layout of release 1.3 with the fix
-in its metal and via layers (Release 1.4), not from a new layout, and their
-LEF pins must equal those of release 1.1 (``make metal-lef-pins``). The
-list of spare cells, with the cells that the fix used marked, and its count
-go with them (``make metal-spare-list``). The views of release 1.3 were
-written from the spare layout, those of release 1.2 from the layout of the
-ECO on the routed database of release 1.1, and those of release 1.1 remain
-those of revision 0x01. A figure in these notes that names release 1.1, 1.2
-or 1.3 was measured on that release's layout.
+The hand-off views are those of release 2.0, of revision 0x04, written
+from its layout. Their LEF pins must equal the pin table of release 1.4
+(``make pin-table-compare``). The list of spare cells and its count go with
+them (``make spares-list``, Release 2.0, Spare set). The views of releases
+1.1 to 1.4 are built from the commits of those releases, and a figure in
+these notes that names one of them was measured on its layout.
 
 Spare cells
 -----------
 
-Release 1.3 adds 94 clusters of spare cells to the routed layout of release
-1.2, so that a later fix can be made in the metal and via layers alone
+This section keeps the spare cells of releases 1.3 and 1.4. The spare set
+of the current release is given in Release 2.0, Spare set. Release 1.3
+added 94 clusters of spare cells to the routed layout of release 1.2, so
+that a later fix can be made in the metal and via layers alone
 (Specification, Release 1.3). The function, revision 0x02, ports, pins,
 clocks, resets, port budgets, scan chains and power pins are those of
 release 1.2. The figures below are from the spare layout as ``make
-spares-final`` builds it.
+spares-final`` builds it at the commit of release 1.3 (e393df1), which also
+holds the other targets named for release 1.3.
 
 .. list-table:: Spare set by area and kind (``make spare-list``)
    :header-rows: 1
@@ -687,8 +1106,9 @@ fix uses must be taken off the tie net. An input that the fix leaves unused
 stays on the tie net only where a 0 suits the function (a NOR or OR input,
 say), and goes to a TIEHIx1 where it needs a 1 (a NAND or AND input).
 
-No spare flip-flop exists. A fix that needs a new register remains an
-all-layer ECO, as release 1.2 was.
+Release 1.3 has no spare flip-flop, so a fix on its layout that needs a new
+register remains an all-layer ECO, as release 1.2 was. Release 2.0 adds
+spare flops (Release 2.0, Spare flops in a later fix).
 
 Spare list
 ~~~~~~~~~~
@@ -778,8 +1198,8 @@ The 9,838 registers are the 9,835 flip-flops and the three clock gates, the
 SRAMs left out. The three estimation control registers over 20 um from their
 mask clusters are pivot_shift_q[0], pivot_shift_q[2] and delta_shift_q[3],
 which stand near the solver. Like every register they lie within 18.32 um
-of a uniform cluster. The bound that the integration can rely on is
-therefore 18.32 um to the nearest uniform cluster for every register.
+of a uniform cluster. The bound on the release 1.3 layout is therefore
+18.32 um to the nearest uniform cluster for every register.
 
 Reach of a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1073,9 +1493,20 @@ a later per-bit mask or clear can still reach (release 1.4, run record):
 Sign-off state
 --------------
 
-The fixed layout of release 1.4 is the one handed off. It passes the whole
-sign-off with its own configuration in both modes at SS, TT and FF, and the
-release bars: its frozen table against the release 1.3 spare layout (ports,
+The layout of release 2.0 is judged by the block's one sign-off
+configuration with the same locked limits, and ``make signoff`` builds it
+from a clean checkout and runs on it the sign-off command, the equivalence
+of the final netlist with the RTL of revision 0x04 (``make
+equivalence-final``), the scan shift simulation through every chain (``make
+scan-shift-final``), the project's own measurements (``make own-checks``),
+the checks of the hand-off views, the pin table comparison and the spare
+checks. ``make release`` runs it once with the release bars. The result of
+that run is to be filled here. Until it passes, release 2.0 is not signed
+off, and the fixed layout of release 1.4 is the last one that was.
+
+The fixed layout of release 1.4, the hand-off before release 2.0, passes
+the whole sign-off with its own configuration in both modes at SS, TT and
+FF, and the release bars: its frozen table against the release 1.3 spare layout (ports,
 pins, pin order, outline, clock tree and base layers) shows no change, and
 its goals from the fix are met (no cell added, removed, moved or resized,
 80 nets rerouted, exactly the touched nets). Its final netlist is
