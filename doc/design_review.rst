@@ -7,9 +7,11 @@ and the fix now in the Specification, or the reason for none. A second review
 of the plan followed, and its cases are in the second table. The plan's area
 recovery for release 1.1 was reviewed in the same way, and its cases are in
 the third table, as were the functional ECO of release 1.2, the spare cells
-of release 1.3 and the metal-only fix of release 1.4 in the tables after it.
-The last column names the test or run that covers the case. Bench runs are
-named by their plusargs.
+of release 1.3, the metal-only fix of release 1.4 and the all-layer revision
+of release 2.0 in the tables after it. The last column names the test or run
+that covers the case. Bench runs are named by their plusargs. The make
+targets named for releases 1.2 to 1.4 belong to the commits of those
+releases.
 
 First review
 ------------
@@ -511,3 +513,112 @@ touched.
          with the used-cell list, and make spare-check on the release 1.3
          layout
        * Integration notes, Spare cells, Spares after release 1.4
+
+Release 2.0: an all-layer revision
+----------------------------------
+
+Release 2.0 takes the fixes of releases 1.2 and 1.4 into the RTL as
+revision 0x04, whose gap mark closes the known limit of release 1.4, and
+lays the design out again in every layer at the frozen outline, with spare
+cells and spare flip-flops in the base flow (Specification, Release 2.0).
+The review read the plan of that revision against the released design of
+release 1.4, its RTL, patches, benches, spare stage and flow. The outline
+(216.162 x 146.88 um, 31,749.9 um2) keeps about 57.3% utilization with the
+spares, against 57.1% in release 1.4, inside the window of the floorplan
+check, and about 56,600 placed cells are expected against the ceiling of
+100,000. The mark crosses to core_clk with its word behind the Gray write
+pointer under the same maximum delay, so no synchronizer is added, but the
+qualified crossing entry of the sign-off configuration must reach the
+mark's issue bit. A lane reset with a marked word in its FIFO resets the
+pointers, and the stale word is never read. A mark on x[2047] discards the
+block, and one read after the raw buffer is full changes nothing. Each reset
+alone and shift mode add nothing new. Spare flops with their data input
+tied low are known after one clock edge in the four-state check, and about
+a hundred more sinks are small against the 258.0 ps insertion and 39.6 ps
+skew of core_clk. The mark does not pass through the corrector, whose
+11-cycle latency stays, and the capture flops and the pin script are not
+touched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R2-1
+     - high
+     - A frame error on lane 0 at T = 3 and tx_offset 0, with the FIFO
+       drained, loses three samples. The last lost slot falls about 19
+       cycles after the fault, and the marked sample is read 4 to 5 cycles
+       after that. With the fault 4 to 17 cycles before the arm the last
+       lost slot falls at the opening of the raw capture, so the block holds
+       a gap. At 18 to about 21 cycles it falls before the opening, so the
+       block is sound. In all these cases the marked sample is x[0] and the
+       lock level is high. With every FIFO backed up, the marked sample of
+       an overflow follows the sample before it in the next slot, so a mark
+       on x[0] must discard. Whatever the rule for x[0], the run pre_arm as
+       the plan first wrote it fails.
+     - A marked sample taken by the raw capture discards the block, x[0]
+       included, and the lock and event terms of revision 0x03 are dropped.
+       A sound block that starts right after a gap is then discarded too,
+       which costs one block and never commits a wrong update. pre_arm
+       fails on a kept block with a gap and on a discarded block whose
+       marked sample was read before the capture opened, and lists the
+       offsets at which a sound block is discarded.
+     - * bench runs test=pre_arm, both faults 0 to 40 cycles before an arm
+         at tx_offset 0, and test=lane_fault (sign-off bench check, make
+         signoff-function)
+       * make bench-revision-03, the revision 0x03 RTL refused by pre_arm
+       * make assertions-bad, a copy without the mark term and a copy that
+         writes beside a loss, each stopped by its assertion
+       * capture sequencer unit bench, marks on x[0], inside the block and
+         on other antennas (make unit-sequencer, unit-sequencer-bad)
+       * lane unit bench, the mark of every word read (make unit-lane,
+         which runs unit-datapath-lane, unit-datapath-random-start and
+         unit-lane-bad)
+       * model tests of lane_marks and gap_discard (make model-test)
+   * - R2-2
+     - medium
+     - A later metal fix uses a spare flop and cuts it out of its chain, as
+       the plan first said. A working flop is then on no chain, against scan
+       shift with every flop chained, the chain check reports it and an
+       unbalanced chain, and the fix's sign-off requires unchanged chains.
+     - A fix leaves the spare flop in its chain and moves only its data
+       input from the tie-low net to the new logic, gated with the nearest
+       core reset leaf where the register needs a reset. The spare flops are
+       clocked from core_clk leaves and stitched into the chains by the base
+       flow.
+     - * Integration notes, Release 2.0, Spare flops in a later fix
+       * make scan-shift-final, the scan shift simulation through every
+         chain of the final netlist, spare flops included
+       * make spares-check (every spare flop clocked from the core_clk tree,
+         its data input on its tie-low net, its output on the next scan
+         input alone), and make spares-check-bad
+   * - R2-3
+     - low
+     - The spare check of release 1.3 refuses a master on the flow's barred
+       list, which holds SDF*, so an SDFHx1 spare stops the spare placement.
+       A plain DFF spare placed after the scan swap has no scan input and
+       stops the stitcher.
+     - Spare flops are SDFHx1, which the spare placement and the spare
+       check alone let past the barred list, since the bar only keeps
+       synthesis from mapping scan flops before the swap.
+     - * make spares-check, and make spares-check-bad with a barred master
+         refused
+       * make check-floorplan in CI, which fails on a flop with a scan twin
+         that was not swapped
+   * - R2-4
+     - low
+     - The plan counted 33 new flops per lane, but widening 8 x 32 to 8 x
+       33 adds 8, and the pending register makes 9 a lane. It also named a
+       lane that loses lock as the not-ready cause, but ready has no lock
+       term, so such a lane ends its block by the silent cause
+       (lane_timeout) or by the mark after the relock.
+     - Counts and cause corrected in the plan: 9 flops a lane and one issue
+       bit on core_clk, and the silent cause or the mark for a lane that
+       loses its lock.
+     - * Specification, Release 2.0, Registers and Lane cause
+       * bench run test=lane_fault
