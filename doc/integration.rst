@@ -195,7 +195,8 @@ Layout
 ~~~~~~
 
 Every figure of these notes that was measured on a layout belongs to the
-release that it names. Releases 1.1 to 1.4 share one base layout. The
+release that it names. Releases 1.2 to 1.4 were made on the routed layout
+of release 1.1 and keep its clock tree and the places of its cells. The
 release 2.0 layout is new, so each such figure is measured on it again by
 the target in the table, and its column is to be filled from the release
 run (``make release``).
