@@ -2011,7 +2011,9 @@ a block with a gap.
 
 The offsets at which a sound block is discarded are measured by the
 top-level testbench's run pre_arm, at T = 3 and tx_offset 0, with the
-faults placed and counted as in Faults before the arm.
+faults placed and counted as in Faults before the arm. The run prints them
+(pre_arm sound blocks discarded), and gave the same offsets at T = 6 and in
+the four-state simulator (runs of commit 1800c15).
 
 .. list-table:: Sound blocks discarded after a fault before the arm, run pre_arm (cycles before the arm)
    :header-rows: 1
@@ -2020,9 +2022,9 @@ faults placed and counted as in Faults before the arm.
    * - Fault
      - Sound block discarded
    * - overflow
-     - not yet measured
+     - none of 0 to 40
    * - frame error
-     - not yet measured
+     - 18 to 23
 
 Checks
 ~~~~~~
