@@ -51,7 +51,9 @@ TAP_CELLS = "tap cells"
 FILL_CELLS = "fill and decap"
 NO_LOAD = "no load"
 MACROS = "SRAM macros"
-ROWS = UNITS + [CLOCK_TREE, PORT_BUFFERS, TIE_CELLS, NO_LOAD, TAP_CELLS, FILL_CELLS, MACROS]
+SPARE_CELLS = "spare cells"
+ROWS = UNITS + [CLOCK_TREE, PORT_BUFFERS, TIE_CELLS, NO_LOAD, SPARE_CELLS, TAP_CELLS, FILL_CELLS, MACROS]
+SPARE_NAME = re.compile(r"spare_\S+")
 
 # the first pattern that matches the start of a name gives its unit
 UNIT_MAP = [
@@ -87,7 +89,7 @@ GENERATED = re.compile(r"_\d+_|_\d+__\d+")
 LAYOUT_NAME = re.compile(
     r"(hold|rebuffer|split|remap|load_slew|wire|max_length|fanout|input|output|clkload)\d+"
     r"|clkbuf_\S+|scan_(in|out)_buffer_\d+|scan_enable_(leaf|branch\d+)_\d+|scan_enable_root"
-    r"|lane\d+_capture_buffer|ctl_clk_delay\d*"
+    r"|lane\d+_capture_buffer|ctl_clk_delay\d*|spare_\S+"
 )
 LAYOUT_SUFFIX = re.compile(r"_scan_(inv|mux)$|__\d+$")
 PORT_BUFFER = re.compile(r"(input|output)\d+|scan_(in|out)_buffer_\d+")
@@ -413,6 +415,9 @@ def attribute(netlist):
     for index, (name, master) in enumerate(netlist.cells):
         added[index] = bool(LAYOUT_NAME.fullmatch(name) or LAYOUT_SUFFIX.search(name))
         cell_class = master.cell_class
+        if SPARE_NAME.fullmatch(name):
+            row[index] = SPARE_CELLS
+            continue
         if cell_class.startswith("BLOCK"):
             row[index] = MACROS
         elif cell_class in ("CORE TIEHIGH", "CORE TIELOW"):
