@@ -170,37 +170,67 @@ proc register_places {prefix} {
   return $places
 }
 
-# k-means from a fixed start, so that the same placement gives the same points
-proc centres {places count} {
-  set sorted [lsort -real -index 1 [lsort -real -index 0 $places]]
-  set centres {}
-  for {set k 0} {$k < $count} {incr k} {
-    lappend centres [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
-  }
-  for {set round 0} {$round < 100} {incr round} {
-    set groups {}
-    foreach place $places {
-      dict lappend groups [nearest_centre $place $centres] $place
-    }
-    set moved {}
-    for {set k 0} {$k < $count} {incr k} {
-      if {![dict exists $groups $k]} {
-        lappend moved [lindex $centres $k]
-        continue
+# the fewest points, taken greedily, that bring every place within the aim.
+# Each round takes the place that reaches the most places still uncovered,
+# the first in a fixed order on a tie, so the same placement gives the same
+# points. A mean-distance clustering needed twice the clusters here, since a
+# few registers of each unit lie far from the rest.
+proc cover {places aim} {
+  set order [lsort -real -index 1 [lsort -real -index 0 $places]]
+  set left $order
+  set points {}
+  while {[llength $left] > 0} {
+    set best {}
+    set best_count 0
+    foreach candidate $order {
+      lassign $candidate cx cy
+      set count 0
+      foreach place $left {
+        lassign $place x y
+        if {abs($x - $cx) + abs($y - $cy) <= $aim} {
+          incr count
+        }
       }
-      set sx 0.0
-      set sy 0.0
-      foreach place [dict get $groups $k] {
-        set sx [expr {$sx + [lindex $place 0]}]
-        set sy [expr {$sy + [lindex $place 1]}]
+      if {$count > $best_count} {
+        set best $candidate
+        set best_count $count
       }
-      set n [llength [dict get $groups $k]]
-      lappend moved [list [expr {$sx / $n}] [expr {$sy / $n}]]
     }
-    if {$moved eq $centres} break
-    set centres $moved
+    lappend points $best
+    lassign $best cx cy
+    set rest {}
+    foreach place $left {
+      lassign $place x y
+      if {abs($x - $cx) + abs($y - $cy) > $aim} {
+        lappend rest $place
+      }
+    }
+    set left $rest
   }
-  return $centres
+  return $points
+}
+
+# each point moved to the centre of the places nearest to it, which is the
+# point of least largest distance in the rotated axes x + y and x - y
+proc centre_groups {places points} {
+  set groups {}
+  foreach place $places {
+    dict lappend groups [nearest_centre $place $points] $place
+  }
+  set centred {}
+  for {set k 0} {$k < [llength $points]} {incr k} {
+    set u {}
+    set v {}
+    foreach place [dict get $groups $k] {
+      lassign $place x y
+      lappend u [expr {$x + $y}]
+      lappend v [expr {$x - $y}]
+    }
+    set uc [expr {([tcl::mathfunc::min {*}$u] + [tcl::mathfunc::max {*}$u]) / 2.0}]
+    set vc [expr {([tcl::mathfunc::min {*}$v] + [tcl::mathfunc::max {*}$v]) / 2.0}]
+    lappend centred [list [expr {($uc + $vc) / 2.0}] [expr {($uc - $vc) / 2.0}]]
+  }
+  return $centred
 }
 
 proc nearest_centre {place centres} {
@@ -240,13 +270,11 @@ dict for {area prefix} $mask_units {
   if {[llength $places] == 0} {
     utl::error FLW 988 "no register under $prefix"
   }
-  for {set count 1} {$count <= 24} {incr count} {
-    set points [centres $places $count]
-    set worst [farthest $places $points]
-    if {$worst <= $mask_aim} break
-  }
+  set points [centre_groups $places [cover $places $mask_aim]]
+  set count [llength $points]
+  set worst [farthest $places $points]
   if {$worst > $mask_aim} {
-    utl::error FLW 989 [format "24 mask clusters leave a %s register %.2f um from its point" $area $worst]
+    utl::error FLW 989 [format "%d mask clusters leave a %s register %.2f um from its point" $count $area $worst]
   }
   set k 0
   foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
