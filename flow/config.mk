@@ -82,6 +82,7 @@ export TNS_END_PERCENT     = 100
 # extract, and hold repair here padded some 400 register inputs that the
 # routed layout does not need. Hold is repaired after the tree and in the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/supply_clearance.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -85,7 +85,7 @@ $(orfs_results)/3_place.def: $(FLOW_DIR)/place.key $(orfs_results)/2_floorplan.d
 
 # clock tree and the timing repair that follows it
 tree_inputs  := flow/config.mk flow/tree.tcl flow/post_tree.tcl $(FLOW_SDC) tools/tools.mk
-route_inputs := flow/config.mk flow/global_route.tcl
+route_inputs := flow/config.mk flow/supply_clearance.tcl flow/global_route.tcl
 
 tree: $(orfs_results)/4_cts.def
 global-route: $(orfs_results)/5_1_grt.odb
