@@ -88,16 +88,17 @@ spares-reach:
 	grep '^\(FAIL\|Error\)' $(spare_layout_dir)/reach.log; \
 	test $$status -eq 0 && tail -n 1 $(spare_layout_dir)/reach.log | grep -q '^PASS'
 
-# a copy with the first register file mask cluster moved 40 um east, and a
-# layout that does not exist
-SPARES_FAR_CLUSTER ?= register_file_0
+# a copy with every register file mask cluster moved 80 um east, and a
+# layout that does not exist. With several mask clusters a unit, moving one
+# of them leaves its registers within reach of the others.
+SPARES_FAR_AREA ?= register_file
 
 spares-reach-bad: scripts/spare_def_edit.py
 	@mkdir -p $(spare_bad_dir)
 	@failed=0; \
 	rm -f $(spare_bad_dir)/far_mask.def $(spare_bad_dir)/missing.def; \
 	$(PYTHON_EXE) scripts/spare_def_edit.py --def $(SPARES_DEF) --out $(spare_bad_dir)/far_mask.def \
-	  --shift 'spare_$(SPARES_FAR_CLUSTER)_*' 40 || exit 1; \
+	  --shift 'spare_$(SPARES_FAR_AREA)_*' 80 || exit 1; \
 	for case in far_mask missing; do \
 	  case $$case in \
 	    far_mask) expected="register_file register .* um from its nearest mask cluster";; \

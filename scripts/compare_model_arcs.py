@@ -8,8 +8,6 @@ from pathlib import Path
 UNTIMED = {
     "func": {
         "scan_en": "held at 0 by case analysis",
-        "scan_in[0]": "its only load is the scan leg of the multiplexer ahead of the first flop of "
-                      "chain 0, a reset synchronizer stage, which scan_en at 0 switches off",
         "s_axi_bresp[0]": "tied low, since the response is OKAY or SLVERR",
         "s_axi_rresp[0]": "tied low, since the response is OKAY or SLVERR",
     },
