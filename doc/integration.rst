@@ -197,9 +197,8 @@ Layout
 Every figure of these notes that was measured on a layout belongs to the
 release that it names. Releases 1.2 to 1.4 were made on the routed layout
 of release 1.1 and keep its clock tree and the places of its cells. The
-release 2.0 layout is new, so each such figure is measured on it again by
-the target in the table, and its column is to be filled from the release
-run (``make release``).
+release 2.0 layout is new, so each such figure was measured on it again by
+the target in the table, in the release run (``make release``).
 
 .. list-table::
    :header-rows: 1
@@ -211,36 +210,36 @@ run (``make release``).
      - Measured by
    * - core_clk insertion and skew at SS
      - 258.0 ps and 39.6 ps (releases 1.1 to 1.4)
-     - to be filled
+     - 288.9 ps and 51.3 ps
      - ``make clock-report``
    * - largest lane clock insertion at SS
      - 132.2 ps, rx_fclk0 (release 1.1)
-     - to be filled
+     - 127.7 ps, rx_fclk0
      - ``make clock-report``
    * - scan chain lengths
      - Scan chains (releases 1.1 to 1.4)
-     - to be filled
+     - Scan chains
      - ``make scan-shift-final``
    * - utilization, cells and SRAMs over the core
      - 55.9% placed, 57.1% routed (release 1.1)
-     - to be filled
-     - ``make check-floorplan``, and the sign-off run of ``make signoff``
+     - 57.8% routed with the spares, 57.2% without
+     - ``make vt-share``, and the sign-off run of ``make signoff``
    * - static IR drop at SS, VDD and VSS
      - 0.80% and 0.79% (release 1.1)
-     - to be filled
+     - 0.85% and 0.83%
      - the sign-off run of ``make signoff``
    * - port arcs of the timing models against the layout
      - within 4.2 ps (release 1.1)
-     - to be filled
+     - within 3.0 ps
      - ``make check-model-arcs``
    * - spare set, distances
-     - trial layout (Spare set below)
-     - to be filled
+     - 94 clusters on the layout of release 1.2 (release 1.3)
+     - Spare set below
      - ``make spares-list``, ``make spares-reach``
 
 The new flops lengthen the chains. Each lane chain takes the 9 flops of its
 lane's gap mark (8 FIFO bits and the pending register), and the core_clk
-chains take the issue bit and the spare flops (106 in the trial layout).
+chains take the issue bit and the 110 spare flops.
 
 Spare set
 ~~~~~~~~~
@@ -310,13 +309,11 @@ the tree and is balanced like any register. Its scan enable is on scan_en,
 and it is a link of a core_clk chain, whose next scan input its output QN
 drives alone.
 
-The figures below come from a trial run of the flow on the revision 0x03
-RTL, at the release outline. The grid follows from the floorplan. The
-number of mask clusters and every distance follow from the placement, so
-the release run replaces them (``make spares-list`` and ``make
-spares-reach``).
+The figures below come from the release run of release 2.0. The grid
+follows from the floorplan; the number of mask clusters and every distance
+follow from the placement (``make spares-list`` and ``make spares-reach``).
 
-.. list-table:: Spare set by area, in the trial layout (``make spares-list``)
+.. list-table:: Spare set by area, release 2.0 (``make spares-list``)
    :header-rows: 1
    :widths: 22 10 10 9 10 11 28
 
@@ -352,25 +349,26 @@ spares-reach``).
        height
    * - register_file
      - mask
-     - 4
-     - 76
      - 8
-     - 8.22 um2
-     - at the k-means centres of the registers under u_regfile
+     - 152
+     - 16
+     - 16.45 um2
+     - at the centres of a greedy cover of the registers under u_regfile
    * - estimation_control
      - mask
-     - 11
-     - 209
-     - 22
-     - 22.61 um2
-     - at the k-means centres of the registers under u_estimator.u_control
+     - 9
+     - 171
+     - 18
+     - 18.50 um2
+     - at the centres of a greedy cover of the registers under
+       u_estimator.u_control
    * - all
      -
-     - 91
-     - 1,577
-     - 106
-     - 181.54 um2
-     - 76 uniform and 15 mask clusters
+     - 93
+     - 1,615
+     - 110
+     - 185.65 um2
+     - 76 uniform and 17 mask clusters
 
 ``make spares-list`` writes the list of spare cells and its count by area
 and kind from the final layout by query, into
@@ -398,17 +396,17 @@ spare_<cluster>_flop<n>, and its tie_net is the net of its data input.
        port through the tree, its scan pins connected, its output reaching
        the next scan input alone. Every tie-low net with one driver, the
        inputs of its own cluster alone and a wire. Every cluster complete
-     - ``make spares-check-bad``: nine copies of the layout, each with one
-       fault (a master not in the kit, a barred master, a logic input and a
-       flop data input off the tie net, a flop clock off the tree, a loaded
-       output, a loaded tie-high, a flop output with a second load, a moved
-       spare)
+     - ``make spares-check-bad``: ten copies of the layout, each with one
+       fault (a master not in the kit, a barred logic master, a barred scan
+       flop in place of the SDFHx1, a logic input and a flop data input off
+       the tie net, a flop clock off the tree, a loaded output, a loaded
+       tie-high, a flop output with a second load, a moved spare)
    * - ``make spares-reach``
      - every register of the register file and of the estimation control
        within 20 um of one of its unit's mask clusters, and the distances
        above
-     - ``make spares-reach-bad``: a mask cluster of the register file moved
-       40 um east, and a missing layout
+     - ``make spares-reach-bad``: every mask cluster of the register file
+       moved 80 um east, and a missing layout
    * - ``make spares-kept``
      - every spare locked and kept from change, and every tie-low net kept,
        in the final database, which its DEF cannot show
@@ -425,7 +423,7 @@ Distances are Manhattan, from the centre of a register to the centre of a
 cluster, the mean of its cells' centres. The registers are the flip-flops,
 without the spare flops, the clock gates and the SRAMs.
 
-.. list-table:: Register to cluster, in the trial layout (``make spares-reach``)
+.. list-table:: Register to cluster, release 2.0 (``make spares-reach``)
    :header-rows: 1
    :widths: 36 12 12 40
 
@@ -434,17 +432,17 @@ without the spare flops, the clock gates and the SRAMs.
      - Largest
      - Farthest register
    * - every register to its nearest uniform cluster
-     - 9,835
-     - 18.01 um
-     - a FIFO word bit of lane 2, to west_1_4
+     - 9,872
+     - 17.88 um
+     - a FIFO word bit of lane 0 (memory_q[1][13]), to west_1_3
    * - register file (u_regfile) to its own mask clusters
      - 276
-     - 13.53 um
-     - ack, to register_file_3
+     - 11.14 um
+     - ctt_floor_q[18], to register_file_3
    * - estimation control (u_estimator.u_control) to its own mask clusters
      - 431
-     - 11.95 um
-     - commit_data_q[37], to estimation_control_2
+     - 13.59 um
+     - coef_in_q[54], to estimation_control_8
 
 ``make spares-reach`` fails when a register of the register file or the
 estimation control lies more than 20 um from its unit's nearest mask
@@ -491,7 +489,7 @@ A new register bit that needs a reset takes one of the ANDs for its gate.
 The decode of a clear (a NAND3x1, or a NOR3x1 and an INVx2) comes from a
 uniform cluster, since a mask cluster holds none.
 
-.. list-table:: Bits from the clusters of each area, in the trial layout
+.. list-table:: Bits from the clusters of each area, release 2.0
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -500,13 +498,13 @@ uniform cluster, since a mask cluster holds none.
      - Mask or clear bits
      - Register bits
    * - register_file
-     - 4 mask
-     - 48
-     - 8
+     - 8 mask
+     - 96
+     - 16
    * - estimation_control
-     - 11 mask
-     - 132
-     - 22
+     - 9 mask
+     - 108
+     - 18
    * - west
      - 32 uniform
      - 96
@@ -801,7 +799,8 @@ flops; the chain lists in the scan build give each flop's place.
      - scan_in launched / scan_out taken
    * - 0 to 7
      - core_clk
-     - 1,043 (even chains) and 1,044 (odd chains)
+     - 1,057 (chains 0, 1, 3, 4 and 6) and 1,058 (chains 2, 5 and 7), the
+       110 spare flops among them
      - 0
      - rising / rising
    * - 8
@@ -811,15 +810,15 @@ flops; the chain lists in the scan build give each flop's place.
      - rising / rising
    * - 9 to 12
      - rx_fclk0 to rx_fclk3
-     - 333 each
+     - 342 each
      - 9
      - falling / rising
 
-The lengths are those of the final routed netlist of releases 1.1 to 1.4
-(``make scan-shift-final`` in the release run, every chain's shift delay
-equal to its flop count). Release 2.0 adds flops to every chain (Release
-2.0, Layout), and its lengths are to be filled from the same target in its
-release run. The
+The lengths are those of the final routed netlist of release 2.0 (``make
+scan-shift-final`` in the release run, every chain's shift delay equal to
+its flop count). Releases 1.1 to 1.4 had 1,043 and 1,044 flops on the
+core_clk chains and 333 on each lane chain; release 2.0 adds the 9 flops of
+each lane's gap mark, the issue bit and the spare flops. The
 chains on core_clk are stitched along the clock tree once it is built, each
 taking the flops of one leaf buffer before it moves on, so the order of
 flops in a chain follows the tree and not the placement alone. Inside the
@@ -1501,9 +1500,11 @@ of the final netlist with the RTL of revision 0x04 (``make
 equivalence-final``), the scan shift simulation through every chain (``make
 scan-shift-final``), the project's own measurements (``make own-checks``),
 the checks of the hand-off views, the pin table comparison and the spare
-checks. ``make release`` runs it once with the release bars. The result of
-that run is to be filled here. Until it passes, release 2.0 is not signed
-off, and the fixed layout of release 1.4 is the last one that was.
+checks. ``make release`` runs it once with the release bars. From a clean
+checkout of commit 34d042c it gave SIGNOFF PASS with 29 checks, the release
+flag set and nothing left out, and every project script passed ("make
+signoff failed: none"), in 3,634 s. Setup is +28.6 ps at SS in the
+functional mode, hold +7.0 ps at FF in both modes, and the die 31,749.9 um2.
 
 The fixed layout of release 1.4, the hand-off before release 2.0, passes
 the whole sign-off with its own configuration in both modes at SS, TT and

@@ -2072,10 +2072,11 @@ placement stops on a pitch outside 15 to 20 um. Two things are new:
 * every uniform cluster holds one spare flip-flop besides the cells of
   release 1.3, and every mask cluster two besides its 8 AND2x2, 4 NAND2x1,
   4 INVx2 and TIELOx1,
-* the mask clusters stand at the k-means centres of their unit's registers
-  at global placement. Their number is the smallest that brings every
-  register within 14 um of a centre, which leaves 6 um of the 20 um bound
-  for legalization.
+* the mask clusters are placed from their unit's registers at global
+  placement, by a greedy cover: each cluster point in turn is the register
+  place that brings the most registers still uncovered within 14 um, and
+  each point then moves to the centre of the registers nearest to it. The
+  14 um leave 6 um of the 20 um bound for legalization.
 
 A spare flip-flop is the kit's scan flop SDFHx1, the one master that the
 spare cells may take from the flow's barred cells, since the bar only keeps

@@ -55,3 +55,8 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-26,3433f64 (bench patch not yet merged),signoff (metal configuration),0.036,0.000,0.007,0,0,8809,56426,SIGNOFF FAIL on bench coverage power ir: the bench of revision 0x02 read ID revision 03; every layout check passed (frozen base layers kept; goals; equiv)
 2026-12-26,aedb21b,signoff --record (metal configuration),0.036,0.000,0.007,0,0,8809,56426,SIGNOFF PASS 29 checks; goals 10 of 10; frozen base layers kept; 80 nets rerouted
 2026-12-26,06cbaa9 clean clone,make release,0.036,0.000,0.007,0,0,8809,56426,SIGNOFF PASS in all four configurations with the release bars (29 30 30 30 checks); every script on the fixed layout passes; 5335 s; see release_1_4.rst
+2026-12-26,6b0da87 (testbench of revision 0x03),signoff (first layout of revision 0x04 with spares),0.027,0.000,0.006,0,0,8911,57350,SIGNOFF FAIL on bench coverage mutants gatesim power ir goals record: the bench still read revision 03; every layout check passed; 109 spare clusters (24 mask clusters of the estimation control at the count search's cap)
+2026-12-26,6d22224 (record committed as ea4f3f7),signoff --record (mean-distance mask clusters),0.027,0.000,0.006,0,0,8911,57350,SIGNOFF PASS 28 checks; 1919 spare cells and 142 spare flops; make unit-cells refused the spare cells (no unit)
+2026-12-26,f507c9f (record committed as 14a3dc7),signoff --record (greedy mask clusters),0.037,0.000,0.008,0,0,8886,56896,SIGNOFF PASS 28 checks; 93 clusters and 110 spare flops; make views refused the abstract: an M7 jog of a scan link in the opening of a VDD pin
+2026-12-26,ab53a0e (record committed as c9d05f6),signoff --record (M7 bands round the supply pins),0.029,0.000,0.007,0,0,8883,56780,SIGNOFF PASS 28 checks; views and their checks pass; the model arc check's list and the reach's bad input needed changes for the new chains and cluster counts
+2026-12-26,34d042c clean clone,make release,0.029,0.000,0.007,0,0,8883,56780,SIGNOFF PASS with the release bars (29 checks; record 17 of 17); every project script passes; 3634 s; see release_2_0.rst
