@@ -1221,6 +1221,11 @@ Interface, Timing at the ports.
 Release 1.2
 -----------
 
+Releases 1.2 to 1.4 were made as patches and stages on the database of
+release 1.1, and each is built from its own commit (6e52c66, e393df1 and
+06cbaa9). The make targets and files that their sections name are those of
+those commits; revision 0x04 holds their function in rtl/ (Release 2.0).
+
 Release 1.2 makes EST_UPDATES and EST_DISCARDS clearable by a write and
 raises the revision to 0x02 (Register file). In release 1.1 software can
 clear the statistics only by core_rst_n, which also stops the corrected
