@@ -92,12 +92,22 @@ Closed for this release (review R2-1 to R2-4 in
   is gone with the lock and event terms.
 - The project's own checks, views and their checks run on the one layout
   that is handed off.
+- The points of the metal-only fix ended with it, since its function is now
+  in the RTL: the 34 spares where 12 to 24 were planned, the tapped nets
+  drawn again whole, the tie-high cells outside the count of added cells,
+  the counter-bit gate of the release 1.2 patch that the patch proof left
+  undecided, and the unit benches that drove the lock level from their own
+  ready.
 
 Open and weak points:
 
 - The least hold slack is +7.0 ps at FF in both modes (+6.6 ps in release
   1.4), on an AXI write address input; the 10 ps hold uncertainty is
   inside it.
+- The worst clock pin slew is 49.9 ps at SS against the 60 ps limit, at the
+  core_clk root buffer (52.0 ps in release 1.4).
+- The SLVT share is 9.1% of the placed cells; a power recovery pass was not
+  tried.
 - core_clk insertion is 288.9 ps at SS with 51.3 ps of skew over all sinks
   (258.0 and 39.6 ps in release 1.4), within 350 and 80 ps; the spare flops
   are 110 more sinks spread over the whole standard-cell area, and the
@@ -144,6 +154,12 @@ Open and weak points:
   of the partition; the views check compares them with the layout.
 - The top-level testbench is not run from a random start state; the unit
   benches are.
+- At T = 4 the testbench's run review fails (block 9: no output of antenna 0
+  with the new coefficients), as in release 1.0; at T = 5 and T = 6 every
+  run passes (`make bench-taps4 bench-taps5 bench-taps6`).
+- A clear in the cycle of a count cannot be placed from the ports, so at the
+  top level it rests on the RTL's assertions; the unit bench of the
+  estimation control places it exactly.
 - Release 1.1's `make equivalence-final-bad` ended undecided; on this layout
   it was not run.
 - CI took 1,023 s on four pinned cores on a clone of 14a3dc7, within its
