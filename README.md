@@ -41,7 +41,8 @@ the release bars and nothing pending, and every project script of `make
 signoff` passed, in 3,634 s (synthesis to GDS 277 s, the sign-off run 839
 s). CI passed on a clean clone of 14a3dc7, which differs from the release
 commit in scripts that act after placement, where CI stops (29 steps, 1,023
-s on four pinned cores). The figures below come
+s on four pinned cores), and on a clean clone of 7dcebf1, the release record
+(29 steps, 1,260 s). The figures below come
 from that release run unless a row names another.
 
 | release | commit | how to rebuild it | the locked limits of today |
@@ -162,8 +163,10 @@ Open and weak points:
   estimation control places it exactly.
 - Release 1.1's `make equivalence-final-bad` ended undecided; on this layout
   it was not run.
-- CI took 1,023 s on four pinned cores on a clone of 14a3dc7, within its
-  20-minute aim; the CI time varies by some minutes from run to run.
+- CI took 1,023 s on four pinned cores on a clone of 14a3dc7 and 1,260 s on
+  a clone of 7dcebf1, whose four cores were shared with two testbench runs
+  at T = 4 and T = 5, over its 20-minute aim; the pivot proof and the early
+  run vary most.
 
 ## Targets against measured results
 
