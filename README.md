@@ -48,7 +48,7 @@ from that release run unless a row names another.
 | release | commit | how to rebuild it | the locked limits of today |
 | --- | --- | --- | --- |
 | 2.0 | 34d042c | `make release` at this commit | admitted (SIGNOFF PASS) |
-| 1.4 | 06cbaa9 | `make release` at its commit: releases 1.1 to 1.4 in four configurations | admitted (lock check passes at that commit; rebuilt and signed off from it on this machine's previous build) |
+| 1.4 | 06cbaa9 | `make release` at its commit: releases 1.1 to 1.4 in four configurations | admitted (lock check passes at that commit, and its own release run from a clean clone passed) |
 | 1.3 | e393df1 | `make release` at its commit | admitted (lock check passes at that commit) |
 | 1.2 | 6e52c66 | `make release` at its commit | admitted (lock check passes; a rebuild from this commit was not run) |
 | 1.1 | 19739c0 | `make release` at its commit | refused: the lock check fails, since the locked limits moved on (the die goal now carries the outline of release 1.1) |
