@@ -41,8 +41,9 @@ the release bars and nothing pending, and every project script of `make
 signoff` passed, in 3,634 s (synthesis to GDS 277 s, the sign-off run 839
 s). CI passed on a clean clone of 14a3dc7, which differs from the release
 commit in scripts that act after placement, where CI stops (29 steps, 1,023
-s on four pinned cores), and on a clean clone of 7dcebf1, the release record
-(29 steps, 1,260 s). The figures below come
+s on four pinned cores), and on clean clones of 7dcebf1, the release record
+(29 steps, 1,260 s), and 29e3cbc (1,231 s); later commits change the README
+alone. The figures below come
 from that release run unless a row names another.
 
 | release | commit | how to rebuild it | the locked limits of today |
@@ -163,9 +164,11 @@ Open and weak points:
   estimation control places it exactly.
 - Release 1.1's `make equivalence-final-bad` ended undecided; on this layout
   it was not run.
-- CI took 1,023 s on four pinned cores on a clone of 14a3dc7 and 1,260 s on
-  a clone of 7dcebf1, whose four cores were shared with two testbench runs
-  at T = 4 and T = 5, over its 20-minute aim; the pivot proof and the early
+- CI took 1,023 s on four pinned cores on a clone of 14a3dc7, 1,260 s on a
+  clone of 7dcebf1, whose cores were shared with two testbench runs, and
+  1,231 s on a clone of 29e3cbc with nothing else running, so two of three
+  runs were over its 20-minute aim; the sign-off command's coverage and
+  mutant run (419 to 520 s), the pivot proof (163 to 228 s) and the early
   run vary most.
 
 ## Targets against measured results
