@@ -63,6 +63,19 @@ module wiq_axi_slave (
     end
   end
 
+  // the core reset as the engine judges it: cleared at once by core_arst_n,
+  // so that no access outstanding when core_rst_n falls is answered OKAY, and
+  // set from core_srst_n, so that it rises no later than the readies
+  logic core_up_q;
+
+  always_ff @(posedge clk or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= core_srst_n;
+    end
+  end
+
   assign s_axi_awready = ready_q[2];
   assign s_axi_wready  = ready_q[1];
   assign s_axi_arready = ready_q[0];
@@ -173,10 +186,10 @@ module wiq_axi_slave (
     if (phase == PHASE_IDLE) begin
       respond = (issue_write | issue_read) & misaligned;
     end else if (phase == PHASE_SETUP) begin
-      respond = ~core_srst_n;
+      respond = ~core_up_q;
     end else begin
-      respond = ~core_srst_n | ack;
-      if (core_srst_n & ~ack_error) begin
+      respond = ~core_up_q | ack;
+      if (core_up_q & ~ack_error) begin
         respond_error = 1'b0;
         respond_data  = ack_rdata;
       end
@@ -195,7 +208,7 @@ module wiq_axi_slave (
           phase <= PHASE_SETUP;
         end
       end else if (phase == PHASE_SETUP) begin
-        if (!core_srst_n) begin
+        if (!core_up_q) begin
           phase <= PHASE_IDLE;
         end else if (!ack) begin
           phase <= PHASE_REQUEST;
