@@ -273,16 +273,20 @@ While a lane is locked, a frame error is either of:
 * a cycle pattern other than alternating (1, 1) and (0, 0) cycles.
 
 A frame error drops the partial sample and the lock, raises the lane's frame
-error bit in the fault register, and starts the alignment again. Beats that
-break the pattern before lock only restart the alignment and are not counted.
+error bit in the fault register, and starts the alignment again. A (1, 1)
+cycle that breaks the pattern begins the first sample of the new alignment.
+Beats that break the pattern before lock only restart the alignment and are
+not counted.
 
 Overflow
 ~~~~~~~~
 
 Each FIFO holds 8 samples. A complete sample that arrives while the FIFO is
 full is dropped and raises the lane's overflow bit in the fault register. The
-lane stays locked. In normal running the FIFOs are nearly empty
-(Specification, Data flow).
+lane stays locked. The write side sees the reads through a two-flop
+synchronizer on rx_fclkN, so the place that a read frees is used from the
+third (or fourth) rising edge of rx_fclkN after it. In normal running the
+FIFOs are nearly empty (Specification, Data flow).
 
 A lane that is held delivers nothing and counts no event. The hold and its
 release are described in Resets, Lane hold.
@@ -294,8 +298,9 @@ tx_data carries the uplink's baseband reference at the receive sample rate,
 one sample for each cycle in which tx_valid is high. There is no flow
 control. Both ports are registered at the pins on core_clk. The reference is
 used only by the estimation loop while it captures, so tx_valid may be low
-for any number of cycles. During a capture, more than tx_gap_max
-cycles without a tx_valid beat discard the block (Specification, Discards). Both
+for any number of cycles. From t[0] until t is complete and beat tx_offset,
+which opens the capture of x, has arrived, more than tx_gap_max cycles
+without a tx_valid beat discard the block (Specification, Discards). Both
 ports are ignored while core_rst_n is asserted.
 
 Corrected output
@@ -343,7 +348,8 @@ An access fails in these cases:
    * - Write to a coefficient while run (EST_CTRL) or busy (EST_STATUS) is
        set
      - no effect, SLVERR
-   * - Access outstanding when core_rst_n is asserted
+   * - Access outstanding when core_rst_n is asserted, that is, accepted
+       with its response not yet valid
      - SLVERR, read returns 0
 
 A write to EST_UPDATES or EST_DISCARDS does not fail. It gives OKAY and
@@ -372,7 +378,7 @@ are set, whatever the data.
    * - 0x000
      - ID
      - RO
-     - 0x5749_TT03
+     - 0x5749_TT04
      - identity, tap count and revision
    * - 0x004
      - LANE_CTRL
@@ -572,7 +578,8 @@ EST_CTRL (0x010)
      - restart
      - 0
      - writing 1 clears the iteration count and the converged and limit
-       flags and returns to first_antenna, and reads 0
+       flags, and reads 0. The next run starts at first_antenna, and
+       EST_STATUS keeps its antenna until then
    * - 5:4
      - first_antenna
      - 0
@@ -611,7 +618,7 @@ EST_CONFIG (0x014)
    * - 23:16
      - max_iterations
      - 16
-     - blocks per antenna before its limit flag is set
+     - blocks per antenna before its limit flag is set, 0 acting as 1
 
 EST_LIMITS (0x018)
 ~~~~~~~~~~~~~~~~~~
@@ -631,7 +638,8 @@ EST_LIMITS (0x018)
    * - 23:12
      - tx_gap_max
      - 64
-     - longest gap in cycles between tx_valid beats during a capture
+     - longest gap in cycles between tx_valid beats from t[0] until t is
+       complete and beat tx_offset has arrived
 
 CTT_FLOOR, METRIC_LEVEL and LANE_TIMEOUT
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1099,7 +1107,11 @@ with the outcome, or with a statement that the order is free.
        lanes, Alignment and lock).
    * - core_rst_n asserted with an AXI access outstanding
      - The access completes with SLVERR, and a read returns 0. The register
-       file is reset whether or not it had performed the access.
+       file is reset whether or not it had performed the access. A response
+       already valid when core_rst_n falls stays as it is until its ready.
+       A write with only its address or only its data accepted is not
+       outstanding. It waits for its other half and is performed after the
+       release.
    * - ctl_rst_n asserted with an AXI access outstanding
      - The access is abandoned with no response. The register file may or
        may not have performed it, and the order is free. The master is

@@ -185,10 +185,12 @@ A disabled lane is thus held in reset on both sides, and enabling it never
 delivers stale samples or a gap in its history (Design review, S4).
 
 The hold flop follows a write to the lane control register by one core_clk
-cycle. After the hold falls, ready rises no earlier than three rising edges
-of rx_fclkN and then two core_clk edges later. With rx_fclkN stopped,
-the lane stays not ready. The first sample written after the release is
-given in Interface, Alignment and lock.
+cycle. After the hold falls, the lane looks for the frame pattern from the
+beat pair that begins on the second rising edge of rx_fclkN, or on the third
+where the hold falls close to an edge. Ready rises no earlier than three
+rising edges of rx_fclkN and then two core_clk edges later. With rx_fclkN
+stopped, the lane stays not ready. The first sample written after the
+release is given in Interface, Alignment and lock.
 
 Minimum lengths
 ---------------
@@ -268,7 +270,10 @@ Both ports together
 When both ports are asserted, each domain behaves as under its own reset. The
 AXI engine abandons any outstanding access, and the ready outputs stay low
 until both ports have been released and both synchronizers have let go. The
-two ports may be released in either order. The ready outputs rise on the
-third rising edge of each domain's clock after its port rises, with the
-synchronous reset of the later domain. An access offered in the first cycle
-after the release waits for them and is then performed normally.
+two ports may be released in either order. The ready outputs are registered
+from both synchronous resets, so they rise on the first rising edge of
+ctl_clk after the third rising edge of each domain's clock after its port
+rises. That is the fourth ctl_clk edge after ctl_rst_n rises, and the first
+ctl_clk edge after the third core_clk edge after core_rst_n rises, whether the
+port is released alone or with the other. An access offered in the first
+cycle after the release waits for them and is then performed normally.

@@ -428,11 +428,15 @@ Capture
 The loop runs while the run bit of the estimation control register is set
 (Interface, Register map). For the antenna under estimation a, the sequencer
 arms and waits for the next tx_valid beat, which is the first of 2,048
-transmit reference samples t. The capture of x and e starts with the first
-sample of antenna a that is read after tx_offset further tx_valid beats have
-passed, so that t leads x by tx_offset samples. x is the sample in the read
-register and e is the corrector output of the same sample, taken 10 cycles
-later. 2,048 samples of each are written.
+transmit reference samples t. t[0] is the first beat registered at the pins
+at or after the core_clk edge at which the loop arms (EST_STATUS phase 1).
+The capture of x and e starts with the first sample of antenna a that is
+read after tx_offset further tx_valid beats have passed, so that t leads x
+by tx_offset samples. x[0] is the first sample of antenna a loaded into the
+read register at an edge after the one that registers beat tx_offset at the
+pins, t[0] being beat 0. x is the sample in the read register and e is the
+corrector output of the same sample, taken 10 cycles later. 2,048 samples of
+each are written.
 
 Each buffer word holds two samples, sample 2i in bits 31:0 and sample 2i + 1
 in bits 63:32, and is written when its second sample arrives. Word address w
@@ -572,7 +576,9 @@ Discards
 ~~~~~~~~
 
 A block is discarded with no solve and no commit, counted in the discard
-register of its cause, and counted as an iteration, when:
+register of its cause, and counted as an iteration, when the condition below
+holds. It is counted once, under the cause raised first, and under lane where
+lane and tx_gap rise in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -583,8 +589,12 @@ register of its cause, and counted as an iteration, when:
    * - ctt
      - c_tt[47:16] is below the c_tt floor (an idle uplink)
    * - tx_gap
-     - during the capture of t, more than tx_gap_max cycles pass without a
-       tx_valid beat (two beats more than tx_gap_max + 1 cycles apart)
+     - more than tx_gap_max cycles pass without a tx_valid beat (two beats
+       more than tx_gap_max + 1 cycles apart) from t[0] until t is complete
+       and beat tx_offset, which opens the capture of x, has arrived. A gap
+       after both has no effect. With tx_offset of 2,048 or more, this also
+       ends a block whose reference stops after t, which would otherwise
+       keep the loop busy
    * - pivot
      - a pivot is zero, or the size of a later pivot, with its exponent raised
        by pivot_shift, is below the size of the first pivot
@@ -643,11 +653,18 @@ Iteration control
      - start at first_antenna, or at the next antenna in antenna_mask after
        it, with the iteration count at 0
    * - block finished
-     - the iteration count rises, whether the block was committed or
-       discarded
-   * - metric below level, or iteration count at max_iterations
+     - the iteration count rises, whether the block was committed, discarded
+       or converged
+   * - metric below level, or iteration count at or above max_iterations
      - the antenna is marked converged or at its limit, and the loop moves to
-       the next antenna in antenna_mask (wrapping) if cycle is set, else stops
+       the next antenna in antenna_mask (wrapping) if cycle is set, else
+       stops with run still set. A limit lowered during a pass thus ends it
+       at the next block. A converged block sets converged alone, also when
+       it reaches max_iterations
+   * - antenna_mask written while a block runs, dropping its antenna
+     - the block finishes. The next arm goes to the next antenna of the new
+       mask, with the iteration count at 0, when cycle is set, and the loop
+       stays idle otherwise
    * - run cleared
      - a block whose capture has started is finished and may commit, an arm
        that has seen no tx_valid beat is dropped and not counted, and the
@@ -669,7 +686,10 @@ Update time
 
 The update time is counted from the cycle in which the last of the three
 buffers receives its last word to the cycle of the commit, and its limit is
-given in Sign-off targets. Three passes take about 6,300 cycles and the solve
+given in Sign-off targets. The first of these cycles begins two core_clk
+edges after the edge that loads the output of x[2047] into the output
+register. The new taps apply to every sample read from the edge that begins
+the commit cycle. Three passes take about 6,300 cycles and the solve
 at most 1,429 at T = 6 (Solver storage and schedule). The bench prints the
 largest update time that it measures at the ports as FIGURE update_cycles,
 and the register file keeps the last one (Interface, Register map).
