@@ -3,7 +3,7 @@ CHECKS_THREADS    := 2
 CHECKS_DEF        ?= build/flow/final/wasaga_iqc.def
 CHECKS_CORNERS    ?= SS TT FF
 CHECKS_MODES      ?= func shift
-CHECKS_NETLIST    ?= build/flow/synth/wasaga_iqc.v
+CHECKS_NETLIST    ?= build/flow/final/wasaga_iqc.v
 
 # parasitics of each corner: spef reads the sign-off command's extraction,
 # extract runs the extractor here, placement estimates an unrouted layout
@@ -81,7 +81,7 @@ vt-share:
 	  --lef $(checks_lef)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(checks_lef)/asap7sc7p5t_28_SRAM_1x_220121a.lef \
 	  --lef $(checks_lef)/fakeram_256x64.lef
 
-# four-state start after both resets, on the rtl and on the synthesized netlist
+# four-state start after both resets, on the rtl and on the hand-off netlist
 # with the kit's models under the names of the flavors used
 checks_reset_dir  := $(CHECKS_DIR)/reset_x
 checks_cell_copy  := $(checks_reset_dir)/cells.v
@@ -103,7 +103,7 @@ define checks_reset_run
 endef
 
 reset-x: $(checks_cell_copy)
-	@test -f $(CHECKS_NETLIST) || { echo "FAIL: no synthesized netlist at $(CHECKS_NETLIST)"; exit 1; }
+	@test -f $(CHECKS_NETLIST) || { echo "FAIL: no netlist at $(CHECKS_NETLIST)"; exit 1; }
 	@failed=0; \
 	echo "rtl:"; \
 	$(call checks_reset_run,$(CHECKS_RTL),$(checks_reset_dir)/rtl.log) || failed=1; \

@@ -45,7 +45,7 @@ CHECKS_PARASITICS    ``spef``                             ``extract`` to run the
 CHECKS_SPEF_DIR      ``build/signoff/full/parasitics``    one ``CORNER.spef`` for each corner
 CHECKS_CORNERS       ``SS TT FF``
 CHECKS_MODES         ``func shift``                       modes of the slew script
-CHECKS_NETLIST       ``build/flow/synth/wasaga_iqc.v``    netlist of the four-state run
+CHECKS_NETLIST       ``build/flow/final/wasaga_iqc.v``    netlist of the four-state run
 CHECKS_RTL           the files of ``design.json``         RTL of the four-state run
 ===================  ===================================  ==========================================
 
@@ -82,9 +82,12 @@ over the sinks, without pessimism removal.
 * Four-state run. The simulator starts every register in the unknown state,
   holds core_rst_n low for 16 core_clk cycles and ctl_rst_n for 4 ctl_clk
   cycles with every clock running, waits 8 core_clk cycles after the later
-  release and then reads out_valid, the AXI readies, valids and responses and
-  scan_out at 64 falling edges. It runs on the RTL with the own models of the
-  clock gate and the SRAM, and on the synthesized netlist with a run-time copy
+  release and then reads out_valid and the AXI readies, valids and responses
+  at 64 falling edges. scan_out is left out, since a stitched netlist drives
+  it from the last flop of each chain, which may have no reset. The run is
+  made on the RTL with the own models of the clock gate and the SRAM, and on
+  the hand-off netlist (scan multiplexers, spare cells, clock trees and
+  repair buffers included) with a run-time copy
   of the kit's RVT models under the LVT and SLVT names
   (``tests/reset_x/cell_models.py``, written under ``build/checks/reset_x``).
   The copy drops the specify blocks and feeds each delayed input from its pin.
