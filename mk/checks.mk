@@ -110,3 +110,20 @@ reset-x: $(checks_cell_copy)
 	echo "netlist $(CHECKS_NETLIST):"; \
 	$(call checks_reset_run,$(CHECKS_NETLIST) $(checks_cell_copy),$(checks_reset_dir)/netlist.log) || failed=1; \
 	test $$failed -eq 0
+
+# the same run on a copy of the netlist whose bvalid flop feeds its own
+# output back, which must leave bvalid unknown and fail
+checks_reset_bad := $(checks_reset_dir)/bad
+
+.PHONY: reset-x-bad
+reset-x-bad: $(checks_cell_copy)
+	@test -f $(CHECKS_NETLIST) || { echo "FAIL: no netlist at $(CHECKS_NETLIST)"; exit 1; }
+	@mkdir -p $(checks_reset_bad)
+	$(PYTHON_EXE) tests/reset_x/bad_netlist.py $(CHECKS_NETLIST) --out $(checks_reset_bad)/netlist.v
+	@if $(call checks_reset_run,$(checks_reset_bad)/netlist.v $(checks_cell_copy),$(checks_reset_bad)/netlist.log); then \
+	  echo "FAIL: the netlist with bvalid fed back passed the four-state run"; exit 1; \
+	fi; \
+	grep -q '^unknown control output .* bvalid x' $(checks_reset_bad)/netlist.log \
+	  && grep -q '^RESET X FAIL' $(checks_reset_bad)/netlist.log \
+	  || { echo "FAIL: the bad netlist failed for another reason ($(checks_reset_bad)/netlist.log)"; exit 1; }; \
+	echo "refused as expected: bvalid unknown after reset"
