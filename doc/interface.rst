@@ -1111,7 +1111,9 @@ with the outcome, or with a statement that the order is free.
        already valid when core_rst_n falls stays as it is until its ready.
        A write with only its address or only its data accepted is not
        outstanding. It waits for its other half and is performed after the
-       release.
+       release. Where core_rst_n falls so shortly before the ctl_clk edge
+       that gives the response that its clear has not yet reached the
+       response registers, the response may be OKAY or SLVERR.
    * - ctl_rst_n asserted with an AXI access outstanding
      - The access is abandoned with no response. The register file may or
        may not have performed it, and the order is free. The master is

@@ -161,6 +161,10 @@ and a mux on their data input for shift:
        mark
      - as the write pointers. A stopped lane would otherwise keep a mark and
        put it on its first sample after the release
+   * - AXI ready flops and the engine's core reset flag (ctl_clk)
+     - the readies fall with either port, and an access outstanding when
+       core_rst_n falls is answered SLVERR even where the register file
+       performs it before its synchronous reset
 
 A synchronous reset would leave a stopped lane with its old write pointer.
 After the release the read side would see stale samples as valid, and the
