@@ -2428,6 +2428,292 @@ module wasaga_iqc_tb;
     end
   endtask
 
+  // core_rst_n in one core_clk cycle of an access, counted from its acceptance
+  localparam logic [31:0] CONFIG_HELD = 32'h0008_1235;
+  localparam logic [31:0] LEVEL_HELD = 32'h0000_5A5A;
+  localparam logic [31:0] LEVEL_WRITTEN = 32'h9644_C375;
+
+  function automatic string access_name(input bit is_write);
+    string name;
+    name = is_write ? "write of METRIC_LEVEL" : "read of EST_CONFIG";
+    return name;
+  endfunction
+
+  function automatic string ready_name(input bit ready_late);
+    string name;
+    name = ready_late ? "from the release" : "high";
+    return name;
+  endfunction
+
+  task automatic reset_in_access(input bit is_write, input bit ready_late, input int offset,
+                                 output bit valid_at_reset, output bit after_response);
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      accepted_at;
+    bit          aw_taken;
+    bit          w_taken;
+    bit          responded;
+    bit          reset_done;
+    bit          gave_up;
+    string       what;
+
+    addr = is_write ? REG_METRIC_LEVEL : REG_EST_CONFIG;
+    what = $sformatf("%s with core_rst_n in core_clk cycle %0d after its acceptance (ready %s)",
+                     access_name(is_write), offset, ready_name(ready_late));
+    reg_write(addr, is_write ? LEVEL_HELD : CONFIG_HELD);
+    accepted_at = -1;
+    aw_taken = 1'b0;
+    w_taken = 1'b0;
+    responded = 1'b0;
+    reset_done = 1'b0;
+    gave_up = 1'b0;
+    valid_at_reset = 1'b0;
+    after_response = 1'b0;
+    resp = 2'bxx;
+    data = 32'hx;
+
+    @(posedge ctl_clk);
+    #(DRIVE_NS);
+    if (is_write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = LEVEL_WRITTEN;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = !ready_late;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = !ready_late;
+    end
+
+    fork
+      begin : master
+        for (int n = 0; !(responded && (reset_done || after_response)); n++) begin
+          @(posedge ctl_clk);
+          aw_taken = aw_taken || (s_axi_awvalid && s_axi_awready === 1'b1);
+          w_taken = w_taken || (s_axi_wvalid && s_axi_wready === 1'b1);
+          if (accepted_at < 0 && (is_write ? aw_taken && w_taken : s_axi_arvalid && s_axi_arready === 1'b1)) begin
+            accepted_at = cycle;
+          end
+          if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+            responded = 1'b1;
+            resp = s_axi_bresp;
+          end
+          if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+            responded = 1'b1;
+            resp = s_axi_rresp;
+            data = s_axi_rdata;
+          end
+          #(DRIVE_NS);
+          if (aw_taken) begin
+            s_axi_awvalid = 1'b0;
+          end
+          if (w_taken) begin
+            s_axi_wvalid = 1'b0;
+          end
+          if (accepted_at >= 0) begin
+            s_axi_arvalid = 1'b0;
+          end
+          s_axi_bready = is_write && !responded && (!ready_late || reset_done);
+          s_axi_rready = !is_write && !responded && (!ready_late || reset_done);
+          if (n > 200) begin
+            fail($sformatf("%s: no acceptance or response", what));
+            gave_up = 1'b1;
+            break;
+          end
+        end
+      end
+      begin : reset_driver
+        wait (accepted_at >= 0 || gave_up);
+        if (!gave_up) begin
+          repeat (offset + 1) @(negedge core_clk);
+          if (responded) begin
+            after_response = 1'b1;
+          end else begin
+            valid_at_reset = (is_write ? s_axi_bvalid : s_axi_rvalid) === 1'b1;
+            core_rst_n = 1'b0;
+            in_core_reset = 1'b1;
+            quiet_from = cycle + 3;
+            clear_expectations();
+            #(0.01);
+            if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+              fail($sformatf("%s: a ready output stays high after the assertion", what));
+            end
+            repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+            if (!responded && (is_write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) begin
+              fail($sformatf("%s: no response by the release", what));
+            end
+            core_rst_n = 1'b1;
+            in_core_reset = 1'b0;
+            reset_done = 1'b1;
+          end
+        end
+      end
+    join
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (gave_up) begin
+      return;
+    end
+
+    // a response valid at the assertion keeps its value, any other gets SLVERR and a read 0
+    if (!after_response) begin
+      if (valid_at_reset) begin
+        if (resp !== OKAY || (!is_write && data !== CONFIG_HELD)) begin
+          fail($sformatf("%s: response valid at the assertion changed to %0d with %08h", what, resp, data));
+        end
+      end else if (is_write && resp !== SLVERR) begin
+        fail($sformatf("%s: response not yet valid, answered %0d, expected SLVERR", what, resp));
+      end else if (!is_write && (resp !== SLVERR || data !== 32'h0)) begin
+        fail($sformatf("%s: response not yet valid, answered %0d with %08h, expected SLVERR with 0", what, resp,
+                       data));
+      end
+    end
+
+    repeat (2) begin
+      @(posedge ctl_clk);
+      if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) begin
+        fail($sformatf("%s: a second response", what));
+      end
+    end
+    if (after_response) begin
+      reg_expect(addr, is_write ? LEVEL_WRITTEN : CONFIG_HELD, what);
+    end else begin
+      reg_expect(addr, is_write ? 32'h0 : 32'h0010_0C34, what);
+    end
+  endtask
+
+  // one half of a write accepted before core_rst_n, the other offered during it
+  task automatic reset_in_half_write(input bit address_first, input int offset);
+    logic [1:0] resp;
+    bit         first_taken;
+    bit         second_taken;
+    bit         responded;
+    string      what;
+
+    what = $sformatf("write with only its %s accepted at core_rst_n in core_clk cycle %0d after it",
+                     address_first ? "address" : "data", offset);
+    reg_write(REG_METRIC_LEVEL, LEVEL_HELD);
+    first_taken = 1'b0;
+    second_taken = 1'b0;
+    responded = 1'b0;
+    resp = 2'bxx;
+
+    @(posedge ctl_clk);
+    #(DRIVE_NS);
+    s_axi_awaddr = REG_METRIC_LEVEL;
+    s_axi_wdata = LEVEL_WRITTEN;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = address_first;
+    s_axi_wvalid = !address_first;
+    s_axi_bready = 1'b1;
+    for (int n = 0; n < 200 && !first_taken; n++) begin
+      @(posedge ctl_clk);
+      first_taken = address_first ? s_axi_awready === 1'b1 : s_axi_wready === 1'b1;
+    end
+    if (!first_taken) begin
+      fail($sformatf("%s: first half not accepted", what));
+      return;
+    end
+    #(DRIVE_NS);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+
+    repeat (offset + 1) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    quiet_from = cycle + 3;
+    clear_expectations();
+    s_axi_awvalid = !address_first;
+    s_axi_wvalid = address_first;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        in_core_reset = 1'b0;
+      end
+      for (int n = 0; n < 200 && !responded; n++) begin
+        @(posedge ctl_clk);
+        if (s_axi_bvalid === 1'b1) begin
+          responded = 1'b1;
+          resp = s_axi_bresp;
+          if (!second_taken) begin
+            fail($sformatf("%s: a response before its other half was accepted", what));
+          end
+        end
+        if ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1)) begin
+          second_taken = 1'b1;
+          if (core_rst_n !== 1'b1) begin
+            fail($sformatf("%s: other half accepted during core_rst_n", what));
+          end
+        end
+        #(DRIVE_NS);
+        if (second_taken) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+      end
+    join
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+
+    if (!responded) begin
+      fail($sformatf("%s: no response", what));
+    end else begin
+      expect_response(resp, OKAY, what);
+    end
+    reg_expect(REG_METRIC_LEVEL, LEVEL_WRITTEN, what);
+  endtask
+
+  task automatic test_axi_core_reset();
+    bit valid_at_reset;
+    bit after_response;
+    int failed_until;
+    int kept_until;
+    int kept;
+    watchdog_ns = $realtime + 60000.0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int late = 0; late < 2; late++) begin
+        failed_until = -1;
+        kept_until = -1;
+        kept = 0;
+        for (int offset = 0; offset < 40; offset++) begin
+          reset_in_access(kind[0], late[0], offset, valid_at_reset, after_response);
+          if (after_response) begin
+            break;
+          end
+          if (valid_at_reset) begin
+            kept_until = offset;
+            kept++;
+          end else begin
+            failed_until = offset;
+          end
+          // with the ready held, a response stays valid, so two such cycles are enough
+          if (late && kept == 2) begin
+            break;
+          end
+        end
+        $display("%s, ready %s: SLVERR expected with core_rst_n in cycles 0 to %0d, response kept to cycle %0d",
+                 access_name(kind[0]), ready_name(late[0]), failed_until, kept_until);
+        if (failed_until < 0 || kept_until <= failed_until) begin
+          fail($sformatf("%s: the assertions did not reach the response", access_name(kind[0])));
+        end
+      end
+    end
+    for (int offset = 0; offset < 4; offset += 3) begin
+      reset_in_half_write(1'b1, offset);
+      reset_in_half_write(1'b0, offset);
+    end
+    reg_write(REG_METRIC_LEVEL, 32'h0);
+    check_reset_values("after core_rst_n in each cycle of an access");
+  endtask
+
   task automatic random_state();
     logic [31:0] value;
     judge = 1'b0;
@@ -2596,6 +2882,7 @@ module wasaga_iqc_tb;
       transfer_reset(1'b1, 1'b1, offset);
       transfer_reset(1'b1, 1'b0, offset);
     end
+    test_axi_core_reset();
   endtask
 
   task automatic test_lanes();
@@ -3283,6 +3570,7 @@ module wasaga_iqc_tb;
       "review": test_review();
       "axi": test_axi();
       "resets": test_resets();
+      "axi_core_reset": test_axi_core_reset();
       "lanes": test_lanes();
       "schedule": test_schedule();
       "lanereset": test_lanereset();
