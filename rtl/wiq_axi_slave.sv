@@ -34,12 +34,6 @@ module wiq_axi_slave (
   input  logic        ack_error
 );
 
-  typedef enum logic [1:0] {
-    PHASE_IDLE,
-    PHASE_SETUP,
-    PHASE_REQUEST
-  } phase_t;
-
   // ready flops
   logic       ready_rst_n;
   logic       aw_held;
@@ -65,7 +59,10 @@ module wiq_axi_slave (
 
   // the core reset as the engine judges it: cleared at once by core_arst_n,
   // so that no access outstanding when core_rst_n falls is answered OKAY, and
-  // set from core_srst_n, so that it rises no later than the readies
+  // set from core_srst_n, so that it rises no later than the readies. It
+  // falls between ctl_clk edges, so at any edge it decides one response
+  // register, or the request bit and one valid, whose two outcomes are both
+  // safe (see the response below)
   logic core_up_q;
 
   always_ff @(posedge clk or negedge core_arst_n) begin
@@ -144,18 +141,22 @@ module wiq_axi_slave (
     end
   end
 
-  // issue, write first
-  phase_t phase;
+  // issue, write first. The phases are two plain flops, so that leaving the
+  // request changes one register alone
+  logic   setup_q;
+  logic   request_q;
+  logic   idle;
   logic   write_pending;
   logic   read_pending;
   logic   issue_write;
   logic   issue_read;
   logic   misaligned;
 
+  assign idle          = ~setup_q & ~request_q;
   assign write_pending = aw_held & w_held & ~s_axi_bvalid;
   assign read_pending  = ar_held & ~s_axi_rvalid;
-  assign issue_write   = (phase == PHASE_IDLE) & write_pending;
-  assign issue_read    = (phase == PHASE_IDLE) & read_pending & ~write_pending;
+  assign issue_write   = idle & write_pending;
+  assign issue_read    = idle & read_pending & ~write_pending;
   assign misaligned    = issue_write ? |aw_addr[1:0] : |ar_addr[1:0];
 
   always_ff @(posedge clk) begin
@@ -170,57 +171,55 @@ module wiq_axi_slave (
   end
 
   // handshake with the register file and responses
-  logic        op_write;
-  logic        respond;
-  logic        respond_error;
-  logic [31:0] respond_data;
-  logic        b_error;
-  logic        r_error;
+  logic op_write;
+  logic answered;
+  logic respond;
+  logic respond_error;
+  logic b_error;
+  logic r_error;
+  logic [31:0] r_data;
 
-  assign op_write = (phase == PHASE_IDLE) ? issue_write : req_write;
+  assign op_write = idle ? issue_write : req_write;
+  assign answered = op_write ? s_axi_bvalid : s_axi_rvalid;
 
+  // with ack high the engine responds whatever core_up_q is, and core_up_q
+  // sets only the error bit. With ack low it sets the valid and ends the
+  // request, and the error is 1 either way. If those two split, the access
+  // is issued again and refused, or the request ends on the next edge
+  // because its response is already valid, so it is answered exactly once
   always_comb begin
     respond       = 1'b0;
     respond_error = 1'b1;
-    respond_data  = '0;
-    if (phase == PHASE_IDLE) begin
+    if (idle) begin
       respond = (issue_write | issue_read) & misaligned;
-    end else if (phase == PHASE_SETUP) begin
-      respond = ~core_up_q;
-    end else begin
-      respond = ~core_up_q | ack;
-      if (core_up_q & ~ack_error) begin
-        respond_error = 1'b0;
-        respond_data  = ack_rdata;
-      end
+    end else if (request_q) begin
+      respond       = (ack | ~core_up_q) & ~answered;
+      respond_error = ~(ack & core_up_q & ~ack_error);
     end
   end
 
-  // only req is reset. Address and data keep their values through a ctl_clk
-  // reset, so a request that clears can never pair with a cleared address.
+  // address and data keep their values through a ctl_clk reset, so a request
+  // that clears can never pair with a cleared address
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      phase <= PHASE_IDLE;
-      req   <= 1'b0;
+      setup_q   <= 1'b0;
+      request_q <= 1'b0;
     end else begin
-      if (phase == PHASE_IDLE) begin
-        if ((issue_write | issue_read) & ~misaligned) begin
-          phase <= PHASE_SETUP;
-        end
-      end else if (phase == PHASE_SETUP) begin
-        if (!core_up_q) begin
-          phase <= PHASE_IDLE;
-        end else if (!ack) begin
-          phase <= PHASE_REQUEST;
-          req   <= 1'b1;
-        end
-      end else if (respond) begin
-        phase <= PHASE_IDLE;
-        req   <= 1'b0;
+      if ((issue_write | issue_read) & ~misaligned) begin
+        setup_q <= 1'b1;
+      end else if (setup_q & ~ack) begin
+        setup_q   <= 1'b0;
+        request_q <= 1'b1;
+      end else if (request_q & (respond | answered)) begin
+        request_q <= 1'b0;
       end
     end
   end
 
+  assign req = request_q;
+
+  // the error bits and the read data follow the request until the response
+  // is valid, so that the valid alone decides when it is given
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       s_axi_bvalid <= 1'b0;
@@ -228,16 +227,20 @@ module wiq_axi_slave (
       s_axi_rvalid <= 1'b0;
       r_error      <= 1'b0;
     end else begin
+      if (op_write & ~s_axi_bvalid & (request_q | respond)) begin
+        b_error <= respond_error;
+      end
       if (respond & op_write) begin
         s_axi_bvalid <= 1'b1;
-        b_error      <= respond_error;
       end else if (b_done) begin
         s_axi_bvalid <= 1'b0;
       end
 
+      if (~op_write & ~s_axi_rvalid & (request_q | respond)) begin
+        r_error <= respond_error;
+      end
       if (respond & ~op_write) begin
         s_axi_rvalid <= 1'b1;
-        r_error      <= respond_error;
       end else if (r_done) begin
         s_axi_rvalid <= 1'b0;
       end
@@ -245,11 +248,13 @@ module wiq_axi_slave (
   end
 
   always_ff @(posedge clk) begin
-    if (respond & ~op_write) begin
-      s_axi_rdata <= respond_data;
+    if (request_q & ~op_write & ~s_axi_rvalid) begin
+      r_data <= ack_rdata;
     end
   end
 
+  // a failed read returns 0, gated by the one error register
+  assign s_axi_rdata = r_data & {32{~r_error}};
   assign s_axi_bresp = {b_error, 1'b0};
   assign s_axi_rresp = {r_error, 1'b0};
 
