@@ -7,12 +7,15 @@ define refused_patch
 	  git diff --no-color -R $(2) -- rtl/; } > $(3)
 endef
 
-# copy rtl/ into folder $(1) and apply patch $(2), which must change it
+# copy rtl/ into folder $(1) and apply patch $(2), which must change it and give rtl/ of commit $(3);
+# a patch written before the last change to rtl/ fails here and is written again by make $(4)
 define refused_copy
-	@rm -rf $(1) && mkdir -p $(1)
+	@rm -rf $(1) && mkdir -p $(1)/commit
 	cp -r rtl $(1)/rtl
-	patch -s -p1 -d $(1) < $(2)
+	patch -s -p1 --batch -d $(1) < $(2)
 	@! diff -rq rtl $(1)/rtl > /dev/null || { echo "FAIL: $(2) leaves rtl/ as it is"; exit 1; }
+	git archive $(3) rtl | tar -x -C $(1)/commit
+	@diff -rq $(1)/commit/rtl $(1)/rtl || { echo "FAIL: $(2) does not give rtl/ of commit $(3); make $(4) writes it again"; exit 1; }
 endef
 
 # build the copy in folder $(1) and run $(2) on it, which must print a line matching $(3) and no pass;
@@ -39,7 +42,7 @@ revision-03-patch:
 	$(call refused_patch,revision-03-patch,$(REVISION_03_COMMIT),$(REVISION_03_PATCH))
 
 bench-revision-03: $(REVISION_03_PATCH) design.json $(BENCH_RTL) tb/$(BENCH_TOP).sv $(BENCH_MODELS)
-	$(call refused_copy,$(REVISION_03_DIR),$(REVISION_03_PATCH))
+	$(call refused_copy,$(REVISION_03_DIR),$(REVISION_03_PATCH),$(REVISION_03_COMMIT),revision-03-patch)
 	@grep -q "ID_REVISION = 8'h03;" $(REVISION_03_DIR)/rtl/wiq_pkg.sv \
 	  || { echo "FAIL: the patched copy does not read revision 0x03"; exit 1; }
 	$(call refused_run,$(REVISION_03_DIR),pre_arm,$(REVISION_03_REFUSAL),revision 0x03)
@@ -59,5 +62,5 @@ release-2-0-patch:
 	$(call refused_patch,release-2-0-patch,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_PATCH))
 
 bench-release-2-0: $(RELEASE_2_0_PATCH) design.json $(BENCH_RTL) tb/$(BENCH_TOP).sv $(BENCH_MODELS)
-	$(call refused_copy,$(RELEASE_2_0_DIR),$(RELEASE_2_0_PATCH))
+	$(call refused_copy,$(RELEASE_2_0_DIR),$(RELEASE_2_0_PATCH),$(RELEASE_2_0_COMMIT),release-2-0-patch)
 	$(call refused_run,$(RELEASE_2_0_DIR),axi_core_reset,$(RELEASE_2_0_REFUSAL),the release 2.0 AXI slave)
