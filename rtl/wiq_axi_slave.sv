@@ -60,9 +60,9 @@ module wiq_axi_slave (
   // the core reset as the engine judges it: cleared at once by core_arst_n,
   // so that no access outstanding when core_rst_n falls is answered OKAY, and
   // set from core_srst_n, so that it rises no later than the readies. It
-  // falls between ctl_clk edges, so at any edge it decides one response
-  // register, or the request bit and one valid, whose two outcomes are both
-  // safe (see the response below)
+  // falls between ctl_clk edges, so at any edge it decides one error bit, or
+  // one phase bit and one valid, whose outcomes are all safe (see the
+  // response below)
   logic core_up_q;
 
   always_ff @(posedge clk or negedge core_arst_n) begin
@@ -182,19 +182,19 @@ module wiq_axi_slave (
   assign op_write = idle ? issue_write : req_write;
   assign answered = op_write ? s_axi_bvalid : s_axi_rvalid;
 
-  // with ack high the engine responds whatever core_up_q is, and core_up_q
-  // sets only the error bit. With ack low it sets the valid and ends the
-  // request, and the error is 1 either way. If those two split, the access
-  // is issued again and refused, or the request ends on the next edge
+  // in a request with ack high the engine responds whatever core_up_q is,
+  // and core_up_q sets only the error bit. Otherwise it sets the valid and
+  // ends the phase, and the error is 1 either way. If those two split, the
+  // access is issued again and refused, or the phase ends on the next edge
   // because its response is already valid, so it is answered exactly once
   always_comb begin
     respond       = 1'b0;
     respond_error = 1'b1;
     if (idle) begin
       respond = (issue_write | issue_read) & misaligned;
-    end else if (request_q) begin
-      respond       = (ack | ~core_up_q) & ~answered;
-      respond_error = ~(ack & core_up_q & ~ack_error);
+    end else begin
+      respond       = ((request_q & ack) | ~core_up_q) & ~answered;
+      respond_error = ~(request_q & ack & core_up_q & ~ack_error);
     end
   end
 
@@ -207,6 +207,8 @@ module wiq_axi_slave (
     end else begin
       if ((issue_write | issue_read) & ~misaligned) begin
         setup_q <= 1'b1;
+      end else if (setup_q & (respond | answered)) begin
+        setup_q <= 1'b0;
       end else if (setup_q & ~ack) begin
         setup_q   <= 1'b0;
         request_q <= 1'b1;
@@ -218,7 +220,7 @@ module wiq_axi_slave (
 
   assign req = request_q;
 
-  // the error bits and the read data follow the request until the response
+  // the error bits and the read data follow the access until the response
   // is valid, so that the valid alone decides when it is given
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -227,7 +229,7 @@ module wiq_axi_slave (
       s_axi_rvalid <= 1'b0;
       r_error      <= 1'b0;
     end else begin
-      if (op_write & ~s_axi_bvalid & (request_q | respond)) begin
+      if (op_write & ~s_axi_bvalid & (~idle | respond)) begin
         b_error <= respond_error;
       end
       if (respond & op_write) begin
@@ -236,7 +238,7 @@ module wiq_axi_slave (
         s_axi_bvalid <= 1'b0;
       end
 
-      if (~op_write & ~s_axi_rvalid & (request_q | respond)) begin
+      if (~op_write & ~s_axi_rvalid & (~idle | respond)) begin
         r_error <= respond_error;
       end
       if (respond & ~op_write) begin
