@@ -1,7 +1,8 @@
 # the test command of the README: every step runs, and the summary counts them
 CI_STEPS := model-test unit-datapath latency unit-estimator unit-solver unit-solver-bad unit-control \
             unit-control-bad-busy unit-control-bad-clear unit-control-bad-strobes unit-estimation-control \
-            unit-sequencer unit-sequencer-bad unit-survivors unit-lane bench-revision-03 bench-release-2-0 \
+            unit-sequencer unit-sequencer-bad unit-survivors unit-lane unit-axi-split unit-axi-split-bad \
+            bench-revision-03 bench-release-2-0 \
             assertions-bad solver-pivot-widths solver-pivot-proof bench-taps6 bench-four-state bench-four-state-bad \
             signoff-function place check-floorplan scan-shift equivalence early test-unit-cells
 CI_LOG   := build/ci

@@ -215,7 +215,8 @@ The test command, which `.ci/run` calls on every landing:
 
 It runs the model tests, the unit benches with their bad copies (solver,
 register file, estimation control, capture sequencer, lane capture and
-FIFO, and the survivors of a second mutant draw), the refusal of the
+FIFO, the AXI slave at a falling core reset flag, and the survivors of a
+second mutant draw), the refusal of the
 revision 0x03 RTL by pre_arm and of the release 2.0 AXI slave by
 axi_core_reset, the gap-mark assertions on bad copies, the
 latency report, the pivot proof and the widest sum under it, the testbench
@@ -235,6 +236,7 @@ DEF and the bad inputs of the unit split. Other targets:
 | `make bench-revision-03 assertions-bad` | pre_arm on the revision 0x03 RTL, which must fail, and the gap-mark assertions on bad copies |
 | `make bench-release-2-0` | axi_core_reset, a core reset in every core_clk cycle of a read and a write (also part of resets), on the release 2.0 AXI slave, which must fail |
 | `make unit-datapath unit-lane unit-estimator unit-solver unit-control unit-estimation-control unit-sequencer` | unit benches |
+| `make unit-axi-split unit-axi-split-bad` | the AXI slave with each register split by the falling core reset flag, and three bad copies that it must refuse |
 | `make unit-solver-bad unit-control-bad-busy unit-control-bad-clear unit-control-bad-strobes unit-sequencer-bad unit-lane-bad unit-survivors` | unit benches on bad copies |
 | `make latency` | corrector latency from FIFO read to output register, from reset and from random starts, and its failure on a late output register |
 | `make place` | synthesis, floorplan, placement with the spare cells and the scan chains, each stage redone only when its inputs change |
