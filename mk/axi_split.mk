@@ -59,7 +59,7 @@ AXI_SPLIT_REFUSAL_phase_request := ^SPLIT FAIL write, edge [0-9]* after acceptan
 
 # bad copies by sed: a valid response no longer ends the request, or a
 # request whose response is valid is answered again
-AXI_SPLIT_BAD_no_answered_guard := -e 's/respond       = (ack | ~core_up_q) \& ~answered;/respond       = ack | ~core_up_q;/'
+AXI_SPLIT_BAD_no_answered_guard := -e 's/respond       = ((request_q \& ack) | ~core_up_q) \& ~answered;/respond       = (request_q \& ack) | ~core_up_q;/'
 AXI_SPLIT_BAD_no_answered_term  := -e 's/end else if (request_q \& (respond | answered)) begin/end else if (request_q \& respond) begin/'
 AXI_SPLIT_REFUSAL_no_answered_guard := ^SPLIT FAIL write, .* \[request_q with flag 1, s_axi_bvalid with flag 0\]: 2 responses to the write, expected exactly one$$
 AXI_SPLIT_REFUSAL_no_answered_term  := ^SPLIT FAIL write, .* \[request_q with flag 1, s_axi_bvalid with flag 0\]: req high 1 ctl_clk edges after the response was given$$
