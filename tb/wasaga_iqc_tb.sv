@@ -2432,11 +2432,72 @@ module wasaga_iqc_tb;
   localparam logic [31:0] CONFIG_HELD = 32'h0008_1235;
   localparam logic [31:0] LEVEL_HELD = 32'h0000_5A5A;
   localparam logic [31:0] LEVEL_WRITTEN = 32'h9644_C375;
+  localparam logic [11:0] UNMAPPED = 12'h02C;
+  localparam logic [11:0] READ_MISALIGNED = 12'h016;
+  localparam logic [11:0] WRITE_MISALIGNED = 12'h022;
 
-  function automatic string access_name(input bit is_write);
+  // an outstanding access is answered within the longest chain of Resets, Minimum lengths (core_rst_n)
+  localparam int CORE_RESET_CHAIN = 4;
+
+  // where the assertion fell, in the order of an access
+  localparam int RESET_IN_HALF = 0;
+  localparam int RESET_OUTSTANDING = 1;
+  localparam int RESET_WITH_VALID = 2;
+  localparam int RESET_AFTER = 3;
+
+  // responses seen at the ports, a new one wherever a valid is high after a low or a handshake
+  int   responses = 0;
+  bit   hold_valid = 1'b0;
+  logic b_valid_last = 1'b0;
+  logic b_ready_last = 1'b0;
+  logic r_valid_last = 1'b0;
+  logic r_ready_last = 1'b0;
+
+  always @(posedge ctl_clk) begin : response_count
+    if (s_axi_bvalid === 1'b1 && (!b_valid_last || b_ready_last)) begin
+      responses++;
+    end
+    if (s_axi_rvalid === 1'b1 && (!r_valid_last || r_ready_last)) begin
+      responses++;
+    end
+    if (hold_valid && ((b_valid_last && !b_ready_last && s_axi_bvalid !== 1'b1) ||
+                       (r_valid_last && !r_ready_last && s_axi_rvalid !== 1'b1))) begin
+      fail("a response valid fell before its ready");
+    end
+    b_valid_last = s_axi_bvalid === 1'b1;
+    b_ready_last = s_axi_bready;
+    r_valid_last = s_axi_rvalid === 1'b1;
+    r_ready_last = s_axi_rready;
+  end
+
+  function automatic bit refused_address(input logic [11:0] addr);
+    return addr == UNMAPPED || addr[1:0] != 2'b00;
+  endfunction
+
+  function automatic string access_name(input bit is_write, input logic [11:0] addr, input int gap);
     string name;
-    name = is_write ? "write of METRIC_LEVEL" : "read of EST_CONFIG";
+    string verb;
+    verb = is_write ? "write to" : "read of";
+    if (addr == UNMAPPED) begin
+      name = $sformatf("%s unmapped %03h", verb, addr);
+    end else if (addr[1:0] != 2'b00) begin
+      name = $sformatf("misaligned %s %03h", verb, addr);
+    end else if (!is_write) begin
+      name = "read of EST_CONFIG";
+    end else if (gap > 0) begin
+      name = $sformatf("write of METRIC_LEVEL, address %0d ctl_clk cycles ahead of data", gap);
+    end else if (gap < 0) begin
+      name = $sformatf("write of METRIC_LEVEL, data %0d ctl_clk cycles ahead of address", -gap);
+    end else begin
+      name = "write of METRIC_LEVEL";
+    end
     return name;
+  endfunction
+
+  function automatic string first_word(input int gap);
+    string word;
+    word = (gap != 0) ? "first " : "";
+    return word;
   endfunction
 
   function automatic string ready_name(input bit ready_late);
@@ -2445,33 +2506,56 @@ module wasaga_iqc_tb;
     return name;
   endfunction
 
-  task automatic reset_in_access(input bit is_write, input bit ready_late, input int offset,
-                                 output bit valid_at_reset, output bit after_response);
-    logic [11:0] addr;
+  // gap is the number of ctl_clk cycles by which the address (above 0) or the data (below 0) of a write
+  // is accepted ahead of the other half. valid_edge is the core_clk edge after the assertion from which the
+  // response of an outstanding access was seen valid.
+  task automatic reset_in_access(input bit is_write, input logic [11:0] addr, input int gap, input bit ready_late,
+                                 input int offset, output int place, output int valid_edge);
+    logic [11:0] target;
     logic [31:0] data;
+    logic [31:0] expected;
     logic [1:0]  resp;
     longint      accepted_at;
+    int          first_edge;
+    int          responses_before;
+    bit          refused;
     bit          aw_taken;
     bit          w_taken;
+    bit          ar_taken;
+    bit          both_taken;
+    bit          early_reported;
     bit          responded;
+    bit          after_response;
+    bit          half_at_reset;
+    bit          valid_at_reset;
     bit          reset_done;
     bit          gave_up;
     string       what;
 
-    addr = is_write ? REG_METRIC_LEVEL : REG_EST_CONFIG;
-    what = $sformatf("%s with core_rst_n in core_clk cycle %0d after its acceptance (ready %s)",
-                     access_name(is_write), offset, ready_name(ready_late));
-    reg_write(addr, is_write ? LEVEL_HELD : CONFIG_HELD);
+    target = is_write ? REG_METRIC_LEVEL : REG_EST_CONFIG;
+    refused = refused_address(addr);
+    what = $sformatf("%s with core_rst_n in core_clk cycle %0d after its %sacceptance (ready %s)",
+                     access_name(is_write, addr, gap), offset, first_word(gap), ready_name(ready_late));
+    reg_write(target, is_write ? LEVEL_HELD : CONFIG_HELD);
     accepted_at = -1;
+    first_edge = -1;
     aw_taken = 1'b0;
     w_taken = 1'b0;
+    ar_taken = 1'b0;
+    both_taken = 1'b0;
+    early_reported = 1'b0;
     responded = 1'b0;
+    after_response = 1'b0;
+    half_at_reset = 1'b0;
+    valid_at_reset = 1'b0;
     reset_done = 1'b0;
     gave_up = 1'b0;
-    valid_at_reset = 1'b0;
-    after_response = 1'b0;
+    place = RESET_AFTER;
+    valid_edge = -1;
     resp = 2'bxx;
     data = 32'hx;
+    responses_before = responses;
+    hold_valid = 1'b1;
 
     @(posedge ctl_clk);
     #(DRIVE_NS);
@@ -2479,8 +2563,8 @@ module wasaga_iqc_tb;
       s_axi_awaddr = addr;
       s_axi_wdata = LEVEL_WRITTEN;
       s_axi_wstrb = 4'hF;
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
+      s_axi_awvalid = gap >= 0;
+      s_axi_wvalid = gap <= 0;
       s_axi_bready = !ready_late;
     end else begin
       s_axi_araddr = addr;
@@ -2492,10 +2576,22 @@ module wasaga_iqc_tb;
       begin : master
         for (int n = 0; !(responded && (reset_done || after_response)); n++) begin
           @(posedge ctl_clk);
+          if (is_write && !both_taken && !early_reported && s_axi_bvalid === 1'b1) begin
+            fail($sformatf("%s: a response before both halves were accepted", what));
+            early_reported = 1'b1;
+          end
           aw_taken = aw_taken || (s_axi_awvalid && s_axi_awready === 1'b1);
           w_taken = w_taken || (s_axi_wvalid && s_axi_wready === 1'b1);
-          if (accepted_at < 0 && (is_write ? aw_taken && w_taken : s_axi_arvalid && s_axi_arready === 1'b1)) begin
+          ar_taken = ar_taken || (s_axi_arvalid && s_axi_arready === 1'b1);
+          if (is_write && !both_taken && aw_taken && w_taken) begin
+            both_taken = 1'b1;
+            if (core_rst_n !== 1'b1) begin
+              fail($sformatf("%s: other half accepted during core_rst_n", what));
+            end
+          end
+          if (accepted_at < 0 && (aw_taken || w_taken || ar_taken)) begin
             accepted_at = cycle;
+            first_edge = n;
           end
           if (s_axi_bready && s_axi_bvalid === 1'b1) begin
             responded = 1'b1;
@@ -2513,8 +2609,12 @@ module wasaga_iqc_tb;
           if (w_taken) begin
             s_axi_wvalid = 1'b0;
           end
-          if (accepted_at >= 0) begin
+          if (ar_taken) begin
             s_axi_arvalid = 1'b0;
+          end
+          if (gap != 0 && first_edge >= 0 && n == first_edge + ((gap > 0) ? gap : -gap) - 1) begin
+            s_axi_awvalid = !aw_taken;
+            s_axi_wvalid = !w_taken;
           end
           s_axi_bready = is_write && !responded && (!ready_late || reset_done);
           s_axi_rready = !is_write && !responded && (!ready_late || reset_done);
@@ -2532,6 +2632,7 @@ module wasaga_iqc_tb;
           if (responded) begin
             after_response = 1'b1;
           end else begin
+            half_at_reset = is_write && !both_taken;
             valid_at_reset = (is_write ? s_axi_bvalid : s_axi_rvalid) === 1'b1;
             core_rst_n = 1'b0;
             in_core_reset = 1'b1;
@@ -2541,9 +2642,22 @@ module wasaga_iqc_tb;
             if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
               fail($sformatf("%s: a ready output stays high after the assertion", what));
             end
-            repeat (CORE_RESET_CYCLES) @(negedge core_clk);
-            if (!responded && (is_write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) begin
-              fail($sformatf("%s: no response by the release", what));
+
+            // count the edges from the assertion to the valid
+            for (int edge_count = 1; edge_count <= CORE_RESET_CYCLES; edge_count++) begin
+              @(negedge core_clk);
+              if (valid_edge < 0 && !half_at_reset && !valid_at_reset &&
+                  (is_write ? s_axi_bvalid : s_axi_rvalid) === 1'b1) begin
+                valid_edge = edge_count;
+              end
+            end
+            if (!half_at_reset && !valid_at_reset) begin
+              if (valid_edge < 0) begin
+                fail($sformatf("%s: no response by the release", what));
+              end else if (valid_edge > CORE_RESET_CHAIN) begin
+                fail($sformatf("%s: response valid from core_clk edge %0d after the assertion, due by edge %0d",
+                               what, valid_edge, CORE_RESET_CHAIN));
+              end
             end
             core_rst_n = 1'b1;
             in_core_reset = 1'b0;
@@ -2558,33 +2672,113 @@ module wasaga_iqc_tb;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
     if (gave_up) begin
+      hold_valid = 1'b0;
       return;
     end
+    place = after_response ? RESET_AFTER : half_at_reset ? RESET_IN_HALF :
+            valid_at_reset ? RESET_WITH_VALID : RESET_OUTSTANDING;
 
-    // a response valid at the assertion keeps its value, any other gets SLVERR and a read 0
-    if (!after_response) begin
-      if (valid_at_reset) begin
-        if (resp !== OKAY || (!is_write && data !== CONFIG_HELD)) begin
-          fail($sformatf("%s: response valid at the assertion changed to %0d with %08h", what, resp, data));
-        end
-      end else if (is_write && resp !== SLVERR) begin
+    // a refused access fails wherever the reset falls. Otherwise a response valid at the assertion keeps its
+    // value, a write with one half accepted is performed after the release, and any other gets SLVERR and
+    // a read 0.
+    if (refused) begin
+      if (is_write && resp !== SLVERR) begin
+        fail($sformatf("%s: answered %0d, expected SLVERR", what, resp));
+      end else if (!is_write && (resp !== SLVERR || data !== 32'h0)) begin
+        fail($sformatf("%s: answered %0d with %08h, expected SLVERR with 0", what, resp, data));
+      end
+    end else if (place == RESET_WITH_VALID) begin
+      if (resp !== OKAY || (!is_write && data !== CONFIG_HELD)) begin
+        fail($sformatf("%s: response valid at the assertion changed to %0d with %08h", what, resp, data));
+      end
+    end else if (place == RESET_OUTSTANDING) begin
+      if (is_write && resp !== SLVERR) begin
         fail($sformatf("%s: response not yet valid, answered %0d, expected SLVERR", what, resp));
       end else if (!is_write && (resp !== SLVERR || data !== 32'h0)) begin
         fail($sformatf("%s: response not yet valid, answered %0d with %08h, expected SLVERR with 0", what, resp,
                        data));
       end
+    end else if (is_write && resp !== OKAY) begin
+      fail($sformatf("%s: answered %0d, expected OKAY", what, resp));
+    end else if (!is_write && (resp !== OKAY || data !== CONFIG_HELD)) begin
+      fail($sformatf("%s: answered %0d with %08h, expected OKAY with %08h", what, resp, data, CONFIG_HELD));
     end
 
-    repeat (2) begin
-      @(posedge ctl_clk);
-      if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) begin
-        fail($sformatf("%s: a second response", what));
+    // exactly one response, and none left over from the reset
+    repeat (8) @(posedge ctl_clk);
+    #(DRIVE_NS);
+    if (responses - responses_before != 1) begin
+      fail($sformatf("%s: %0d responses, expected one", what, responses - responses_before));
+    end
+    hold_valid = 1'b0;
+
+    if (place == RESET_AFTER) begin
+      expected = !is_write ? CONFIG_HELD : refused ? LEVEL_HELD : LEVEL_WRITTEN;
+    end else if (place == RESET_IN_HALF) begin
+      expected = LEVEL_WRITTEN;
+    end else begin
+      expected = is_write ? 32'h0 : 32'h0010_0C34;
+    end
+    reg_expect(target, expected, what);
+  endtask
+
+  // the assertion in every core_clk cycle from the first acceptance to the response, or to the second
+  // cycle with the response held valid
+  task automatic reset_sweep(input bit is_write, input logic [11:0] addr, input int gap, input bit ready_late);
+    int    place;
+    int    valid_edge;
+    int    half_until;
+    int    failed_from;
+    int    failed_until;
+    int    kept_until;
+    int    kept;
+    int    latest_edge;
+    string name;
+    string summary;
+
+    half_until = -1;
+    failed_from = -1;
+    failed_until = -1;
+    kept_until = -1;
+    kept = 0;
+    latest_edge = -1;
+    name = access_name(is_write, addr, gap);
+    for (int offset = 0; offset < 40; offset++) begin
+      reset_in_access(is_write, addr, gap, ready_late, offset, place, valid_edge);
+      if (place == RESET_AFTER) begin
+        break;
+      end
+      if (place == RESET_IN_HALF) begin
+        half_until = offset;
+      end else if (place == RESET_WITH_VALID) begin
+        kept_until = offset;
+        kept++;
+      end else begin
+        if (failed_from < 0) begin
+          failed_from = offset;
+        end
+        failed_until = offset;
+        if (valid_edge > latest_edge) begin
+          latest_edge = valid_edge;
+        end
+      end
+      // with the ready held, a response stays valid, so two such cycles are enough
+      if (ready_late && kept == 2) begin
+        break;
       end
     end
-    if (after_response) begin
-      reg_expect(addr, is_write ? LEVEL_WRITTEN : CONFIG_HELD, what);
-    end else begin
-      reg_expect(addr, is_write ? 32'h0 : 32'h0010_0C34, what);
+
+    summary = "";
+    if (gap != 0) begin
+      summary = $sformatf(" performed after the release in cycles 0 to %0d,", half_until);
+    end
+    $display("%s, ready %s:%s SLVERR expected in cycles %0d to %0d (valid by core_clk edge %0d), response kept to cycle %0d",
+             name, ready_name(ready_late), summary, failed_from, failed_until, latest_edge, kept_until);
+    if (failed_until < 0 || kept_until <= failed_until) begin
+      fail($sformatf("%s: the assertions did not reach the response", name));
+    end
+    if (gap != 0 && half_until < 0) begin
+      fail($sformatf("%s: no assertion fell between the two halves", name));
     end
   endtask
 
@@ -2672,40 +2866,29 @@ module wasaga_iqc_tb;
   endtask
 
   task automatic test_axi_core_reset();
-    bit valid_at_reset;
-    bit after_response;
-    int failed_until;
-    int kept_until;
-    int kept;
     watchdog_ns = $realtime + 60000.0;
+
+    // accesses that the register file performs
     for (int kind = 0; kind < 2; kind++) begin
       for (int late = 0; late < 2; late++) begin
-        failed_until = -1;
-        kept_until = -1;
-        kept = 0;
-        for (int offset = 0; offset < 40; offset++) begin
-          reset_in_access(kind[0], late[0], offset, valid_at_reset, after_response);
-          if (after_response) begin
-            break;
-          end
-          if (valid_at_reset) begin
-            kept_until = offset;
-            kept++;
-          end else begin
-            failed_until = offset;
-          end
-          // with the ready held, a response stays valid, so two such cycles are enough
-          if (late && kept == 2) begin
-            break;
-          end
-        end
-        $display("%s, ready %s: SLVERR expected with core_rst_n in cycles 0 to %0d, response kept to cycle %0d",
-                 access_name(kind[0]), ready_name(late[0]), failed_until, kept_until);
-        if (failed_until < 0 || kept_until <= failed_until) begin
-          fail($sformatf("%s: the assertions did not reach the response", access_name(kind[0])));
-        end
+        reset_sweep(kind[0], kind ? REG_METRIC_LEVEL : REG_EST_CONFIG, 0, late[0]);
       end
     end
+
+    // accesses that fail anyway
+    for (int late = 0; late < 2; late++) begin
+      reset_sweep(1'b0, READ_MISALIGNED, 0, late[0]);
+      reset_sweep(1'b0, UNMAPPED, 0, late[0]);
+      reset_sweep(1'b1, WRITE_MISALIGNED, 0, late[0]);
+      reset_sweep(1'b1, UNMAPPED, 0, late[0]);
+    end
+
+    // writes whose halves are accepted at different edges
+    for (int late = 0; late < 2; late++) begin
+      reset_sweep(1'b1, REG_METRIC_LEVEL, 3, late[0]);
+      reset_sweep(1'b1, REG_METRIC_LEVEL, -2, late[0]);
+    end
+
     for (int offset = 0; offset < 4; offset += 3) begin
       reset_in_half_write(1'b1, offset);
       reset_in_half_write(1'b0, offset);

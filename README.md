@@ -233,7 +233,7 @@ DEF and the bad inputs of the unit split. Other targets:
 | `make bench-taps4 bench-taps5 bench-taps6` | the same testbench at another tap count, from a copy of the package |
 | `make bench-four-state bench-four-state-bad` | the testbench in the four-state simulator, and a solver copy whose unknowns it must refuse |
 | `make bench-revision-03 assertions-bad` | pre_arm on the revision 0x03 RTL, which must fail, and the gap-mark assertions on bad copies |
-| `make bench-release-2-0` | axi_core_reset, a core reset in every core_clk cycle of a read and a write (also part of resets), on the release 2.0 AXI slave, which must fail |
+| `make bench-release-2-0` | axi_core_reset, a core reset in every core_clk cycle of reads and writes from acceptance to response, refused and split writes included (also part of resets), on the release 2.0 AXI slave, which must fail |
 | `make unit-datapath unit-lane unit-estimator unit-solver unit-control unit-estimation-control unit-sequencer` | unit benches |
 | `make unit-solver-bad unit-control-bad-busy unit-control-bad-clear unit-control-bad-strobes unit-sequencer-bad unit-lane-bad unit-survivors` | unit benches on bad copies |
 | `make latency` | corrector latency from FIFO read to output register, from reset and from random starts, and its failure on a late output register |
