@@ -159,6 +159,15 @@ module latency_tb;
     do @(posedge ctl_clk); while (!bvalid);
   endtask
 
+  // the RTL's assertions hold from reset on. From a random start the first
+  // edges can still carry a request that the register file takes before
+  // its synchronous reset, so they are checked from the fourth edge
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge core_clk);
+    $asserton;
+  end
+
   initial begin
     repeat (40) @(posedge core_clk);
     core_rst_n = 1'b1;
