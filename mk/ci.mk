@@ -33,7 +33,8 @@ ci:
 # before it gave: the layout to GDS, the sign-off command on it, and then
 # every project script on the same layout and the parasitics of that run
 SIGNOFF_STEPS := signoff-full equivalence-final scan-shift-final unit-cells worst-paths own-checks reset-x-bad \
-                 check-views check-handoff-sdc check-model-arcs grid-trial pin-table-compare pin-table-compare-bad \
+                 check-views check-handoff-sdc check-model-arcs test-model-arcs-untimed grid-trial pin-table-compare \
+                 pin-table-compare-bad \
                  spares-check spares-check-bad spares-list spares-reach spares-reach-bad spares-kept spares-kept-bad
 
 SIGNOFF_BARS ?=

@@ -62,10 +62,30 @@ model-arcs-%:
 	@$(call arcs_session,model,$(call arcs_sdc,$(call arcs_mode,$*)),$(ARCS_DIR)/$*/model.txt)
 	@$(PYTHON_EXE) scripts/compare_model_arcs.py compare --mode $(call arcs_mode,$*) --corner $(call arcs_corner,$*) \
 	  --tolerance $(ARCS_TOLERANCE_PS) --layout $(ARCS_DIR)/$*/layout.txt --model $(ARCS_DIR)/$*/model.txt \
-	  --without-to $(ARCS_DIR)/$*/layout_without_to.txt > $(ARCS_DIR)/$*/compare.log; \
+	  --without-to $(ARCS_DIR)/$*/layout_without_to.txt --netlist $(view_netlist) --top $(FLOW_TOP) \
+	  > $(ARCS_DIR)/$*/compare.log; \
 	status=$$?; cat $(ARCS_DIR)/$*/compare.log; exit $$status
 
 # the check must refuse a model with one arc moved, one left out, and other faults
 test-model-arcs: arcs-inputs
 	PYTHON_EXE=$(PYTHON_EXE) PNR_RUN="$(PNR_RUN)" PLATFORM_DIR=$(arcs_platform) ARCS_THREADS=$(arcs_threads) \
 	  ARCS_TOLERANCE_PS=$(ARCS_TOLERANCE_PS) tests/views/test_model_arcs.sh $(views_dir) $(FLOW_TOP) $(ARCS_DIR)/test
+
+# a scan input that begins on an asynchronous flop is untimed in func only
+# where the netlist shows its scan multiplexer; with every such multiplexer
+# renamed, the tables of func at SS must be refused for those inputs
+arcs_untimed_bad := $(ARCS_DIR)/untimed_bad
+
+.PHONY: test-model-arcs-untimed
+test-model-arcs-untimed: arcs-inputs
+	@test -s $(ARCS_DIR)/func_SS/layout.txt || { echo "FAIL: no tables of func at SS, make check-model-arcs writes them"; exit 1; }
+	@mkdir -p $(arcs_untimed_bad)
+	sed 's/_scan_mux /_scan_mix /' $(view_netlist) > $(arcs_untimed_bad)/netlist.v
+	@test $$(grep -c '_scan_mix ' $(arcs_untimed_bad)/netlist.v) -ge 1 || { echo "FAIL: no scan multiplexer renamed"; exit 1; }
+	@if $(PYTHON_EXE) scripts/compare_model_arcs.py compare --mode func --corner SS --tolerance $(ARCS_TOLERANCE_PS) \
+	     --layout $(ARCS_DIR)/func_SS/layout.txt --model $(ARCS_DIR)/func_SS/model.txt \
+	     --netlist $(arcs_untimed_bad)/netlist.v --top $(FLOW_TOP) > $(arcs_untimed_bad)/compare.log; then \
+	  echo "FAIL: the tables passed with the scan multiplexers renamed"; exit 1; \
+	fi; \
+	grep '^FAIL func SS: scan_in\[[0-9]*\]: no arcs in either session, and not listed as untimed' $(arcs_untimed_bad)/compare.log \
+	  || { echo "FAIL: refused for another reason ($(arcs_untimed_bad)/compare.log)"; exit 1; }

@@ -36,6 +36,63 @@ class Refused(Exception):
     pass
 
 
+# the scan swap puts a multiplexer in front of each asynchronous flop, named
+# after the flop, whose scan input case analysis holds off in func
+SCAN_MUX = re.compile(r"_scan_mux$")
+
+
+def netlist_loads(path, top):
+    text = Path(path).read_text()
+    start = re.search(rf"^module\s+{re.escape(top)}\b", text, re.M)
+    if not start:
+        raise Refused(f"no module {top} in {path}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    loads = {}
+    drives = {}
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for cell, name, pins in instance.findall(body):
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^)]*?)\s*\)", pins):
+            if not net:
+                continue
+            if re.match(r"BUF", cell) and pin == "Y":
+                drives[name] = net
+            else:
+                loads.setdefault(net, []).append((name, cell, pin))
+    return loads, drives
+
+
+# the pins that a port reaches through buffers alone
+def port_ends(port, loads, drives):
+    ends = []
+    nets = [port]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, cell, pin in loads.get(net, []):
+            if name in drives and pin == "A":
+                nets.append(drives[name])
+            else:
+                ends.append((name, cell, pin))
+    return ends
+
+
+def scan_mux_inputs(path, top, ports):
+    loads, drives = netlist_loads(path, top)
+    held = {}
+    for port in ports:
+        if not port.startswith("scan_in["):
+            continue
+        ends = port_ends(port, loads, drives)
+        if ends and all(SCAN_MUX.search(name.lstrip("\\")) for name, _, _ in ends):
+            flop = ends[0][0].lstrip("\\").removesuffix("_scan_mux")
+            held[port] = (f"held off by case analysis on scan_en at the scan multiplexer of {flop}, "
+                          "the asynchronous flop that begins its chain")
+    return held
+
+
 def netlist_ports(path, top):
     text = Path(path).read_text()
     start = re.search(rf"^module\s+{re.escape(top)}\b", text, re.M)
@@ -144,10 +201,14 @@ def arc_name(key):
 
 def compare(args):
     label = f"{args.mode} {args.corner}"
-    untimed = UNTIMED[args.mode]
+    untimed = dict(UNTIMED[args.mode])
     skipped = NOT_COMPARED[args.mode]
     layout_ports, layout_arcs = read_table(args.layout)
     model_ports, model_arcs = read_table(args.model)
+    if args.mode == "func":
+        if not args.netlist:
+            raise Refused("func needs --netlist, to find the scan inputs that begin on a scan multiplexer")
+        untimed.update(scan_mux_inputs(args.netlist, args.top, layout_ports))
     print(f"{label}: layout {args.layout}, model {args.model}")
 
     failures = []
@@ -253,6 +314,8 @@ def main():
     check.add_argument("--corner", required=True)
     check.add_argument("--tolerance", type=float, required=True)
     check.add_argument("--show", type=int, default=20)
+    check.add_argument("--netlist")
+    check.add_argument("--top")
 
     args = parser.parse_args()
     try:

@@ -27,7 +27,7 @@ session() {
 
 compare() {
   "$PYTHON_EXE" scripts/compare_model_arcs.py compare --mode $mode --corner $corner --tolerance "$tolerance" \
-    --layout "$1" --model "$2" > "$3" 2>&1
+    --layout "$1" --model "$2" --netlist "$views/$top.v" --top "$top" > "$3" 2>&1
 }
 
 # a case passes when the comparison refuses it with the expected line
