@@ -51,12 +51,13 @@ SURVIVOR_EDITS_mu_shift_live := 2
 SURVIVOR_BENCH_mu_shift_live := estimation
 SURVIVOR_REFUSAL_mu_shift_live := ^BENCH FAIL mu_shift to the solver changed from [0-9]* to [0-9]* during the solve
 
-# survivor 106: a write is issued while a read is still with the register file
+# survivor 106: a write is issued outside the idle phase. In the release 2.0 engine that met a read under
+# way; in this one every write stalls in its setup phase, so the write is never answered
 SURVIVOR_FILE_write_issue := wiq_axi_slave.sv
-SURVIVOR_SED_write_issue := -e 's/^  assign issue_write   = (phase == PHASE_IDLE) & write_pending;/  assign issue_write   = write_pending;/'
+SURVIVOR_SED_write_issue := -e 's/^  assign issue_write   = idle & write_pending;/  assign issue_write   = write_pending;/'
 SURVIVOR_EDITS_write_issue := 1
 SURVIVOR_BENCH_write_issue := control
-SURVIVOR_REFUSAL_write_issue := write during a read of [0-9a-f]* (delay [0-9]*):
+SURVIVOR_REFUSAL_write_issue := UNIT FAIL: no write response in 200 ctl_clk cycles
 
 # survivor 109: the buffer clock runs at all times
 SURVIVOR_FILE_buffer_clock := wiq_estimation_control.sv

@@ -420,9 +420,13 @@ module wiq_control_tb;
     araddr  = 12'($urandom);
   endtask
 
+  // an engine that never answers stops the run here rather than at the watchdog
+  localparam int RESPONSE_LIMIT = 200;
+
   // B held until taken, with its response unchanged
   task automatic take_b(output logic [1:0] resp);
     int hold = $urandom_range(0, bready_hold_max);
+    int waited = 0;
     bit seen = 1'b0;
     bready = (hold == 0);
     while (!seen) begin
@@ -430,6 +434,10 @@ module wiq_control_tb;
       seen = bvalid;
       resp = bresp;
       ctl_edge();
+      waited++;
+      if (!seen && waited == RESPONSE_LIMIT) begin
+        $fatal(1, "UNIT FAIL: no write response in %0d ctl_clk cycles", RESPONSE_LIMIT);
+      end
     end
     if (hold != 0) begin
       repeat (hold) begin
@@ -451,6 +459,7 @@ module wiq_control_tb;
 
   task automatic take_r(output logic [31:0] data, output logic [1:0] resp);
     int hold = $urandom_range(0, rready_hold_max);
+    int waited = 0;
     bit seen = 1'b0;
     rready = (hold == 0);
     while (!seen) begin
@@ -459,6 +468,10 @@ module wiq_control_tb;
       data = rdata;
       resp = rresp;
       ctl_edge();
+      waited++;
+      if (!seen && waited == RESPONSE_LIMIT) begin
+        $fatal(1, "UNIT FAIL: no read response in %0d ctl_clk cycles", RESPONSE_LIMIT);
+      end
     end
     if (hold != 0) begin
       repeat (hold) begin
