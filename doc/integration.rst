@@ -6,9 +6,9 @@ single instance in the modem serving all four receive antennas. Its ports,
 registers and port budgets are given in the Interface document, and its reset
 behaviour in the Resets document. These notes give what the chip around it
 must provide, and how the hand-off views are to be read. The current
-hand-off is release 2.0, of revision 0x04 (Release 2.0), and the sections on
-releases 1.2 and 1.4 keep what those releases changed. A figure names the
-run and the release that gave it.
+hand-off is release 2.1, of revision 0x04 (Release 2.1). The sections on
+releases 2.0, 1.2 and 1.4 keep what those releases changed. A figure names
+the run and the release that gave it.
 
 Clocks
 ------
@@ -116,10 +116,99 @@ after the loop has run, software clears run, waits for busy to read 0 and
 then writes the taps. A driver that waits only for run to read 0 will see
 SLVERR (Interface, COEF a,k).
 
+Release 2.1
+-----------
+
+Release 2.1 is the current hand-off. It is a new layout of every mask, made
+by the flow of release 2.0 from an RTL that differs in the AXI engine
+alone. The outline, every pin and the pin order, the clocks, resets, port
+budgets and scan ports are those of release 2.0, and so of release 1.4
+(``make pin-table-compare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Release 2.0
+     - Release 2.1
+   * - ID bits 7:0
+     - 0x04
+     - 0x04
+   * - An access accepted before core_rst_n falls, whose response is not
+       yet valid
+     - SLVERR, except where the register file performs it in the cycles
+       before the core's synchronous reset and the engine sees its ack
+       first, which gives OKAY (and a read the value from before the reset)
+     - SLVERR, and a read returns 0
+   * - A failed read's data
+     - 0
+     - 0, gated by the error bit
+
+Both releases read revision 0x04, so a driver cannot tell them apart by ID.
+A driver that treats every response given across a core reset as failed
+serves both.
+
+Every layout figure of these notes that names release 2.0 was measured on
+the release 2.0 layout. The release 2.1 layout gives these, in its release
+run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Measured by
+   * - core_clk insertion and skew at SS
+     - 288.9 ps and 51.3 ps
+     - 263.5 ps and 34.8 ps
+     - ``make clock-report``
+   * - largest lane clock insertion at SS
+     - 127.7 ps, rx_fclk0
+     - 123.4 ps, rx_fclk1
+     - ``make clock-report``
+   * - scan chain lengths
+     - Scan chains
+     - Scan chains
+     - ``make scan-shift-final``
+   * - utilization with and without the spares
+     - 57.8% and 57.2%
+     - 57.8% and 57.2%
+     - ``make vt-share``
+   * - static IR drop at SS, VDD and VSS
+     - 0.85% and 0.83%
+     - 0.80% and 0.79%
+     - the sign-off run of ``make signoff``
+   * - port arcs of the timing models against the layout
+     - within 3.0 ps
+     - within 3.44 ps
+     - ``make check-model-arcs``
+   * - spare clusters and cells
+     - 93 clusters (8 and 9 mask), 1,615 cells, 110 flops
+     - 94 clusters (6 and 12 mask), 1,634 cells, 112 flops
+     - ``make spares-list``
+   * - register to cluster, largest: uniform, register file, estimation
+       control
+     - 17.88, 11.14 and 13.59 um
+     - 17.99, 14.07 and 12.67 um
+     - ``make spares-reach``
+
+The spare set of Release 2.0, Spare set, stands on this layout with these
+counts. With 6 mask clusters in the register file and 12 in the estimation
+control, those areas give 72 and 144 mask or clear bits and 12 and 24
+register bits (Release 2.0, Bits within reach); the uniform clusters are
+as in release 2.0.
+
+In func, scan_in[0] and scan_in[8] have no timing arcs on this layout: their
+chains begin on the first stages of the reset synchronizers, whose scan
+multiplexer case analysis on scan_en holds on its functional input.
+
 Release 2.0
 -----------
 
-Release 2.0 is the current hand-off. It is an all-layer revision
+Release 2.0 was the hand-off before release 2.1. It is an all-layer revision
 (Specification, Release 2.0), in which the RTL of revision 0x04 is
 synthesized and laid out from the start with spare cells in the base flow,
 so every layer is new and no mask of release 1.4 is reused. The partition
@@ -799,8 +888,8 @@ flops; the chain lists in the scan build give each flop's place.
      - scan_in launched / scan_out taken
    * - 0 to 7
      - core_clk
-     - 1,057 (chains 0, 1, 3, 4 and 6) and 1,058 (chains 2, 5 and 7), the
-       110 spare flops among them
+     - 1,057 (chains 0, 2 and 5) and 1,058 (chains 1, 3, 4, 6 and 7), the
+       112 spare flops among them
      - 0
      - rising / rising
    * - 8
@@ -814,11 +903,12 @@ flops; the chain lists in the scan build give each flop's place.
      - 9
      - falling / rising
 
-The lengths are those of the final routed netlist of release 2.0 (``make
+The lengths are those of the final routed netlist of release 2.1 (``make
 scan-shift-final`` in the release run, every chain's shift delay equal to
 its flop count). Releases 1.1 to 1.4 had 1,043 and 1,044 flops on the
-core_clk chains and 333 on each lane chain; release 2.0 adds the 9 flops of
-each lane's gap mark, the issue bit and the spare flops. The
+core_clk chains and 333 on each lane chain; release 2.0 added the 9 flops
+of each lane's gap mark, the issue bit and 110 spare flops, with chains of
+1,057 and 1,058 flops, and release 2.1 has 112 spare flops. The
 chains on core_clk are stitched along the clock tree once it is built, each
 taking the flops of one leaf buffer before it moves on, so the order of
 flops in a chain follows the tree and not the placement alone. Inside the
@@ -993,10 +1083,11 @@ whose corner conditions are not its own, a fast model whose clock-to-output
 is not below the slow one's on every arc, a port without parasitics, and an
 SDC that sources a file or has an exception without its reason.
 
-The hand-off views are those of release 2.0, of revision 0x04, written
+The hand-off views are those of release 2.1, of revision 0x04, written
 from its layout. Their LEF pins must equal the pin table of release 1.4
 (``make pin-table-compare``). The list of spare cells and its count go with
-them (``make spares-list``, Release 2.0, Spare set). The views of releases
+them (``make spares-list``, Release 2.0, Spare set, with the counts of
+Release 2.1). The views of releases
 1.1 to 1.4 are built from the commits of those releases, and a figure in
 these notes that names one of them was measured on its layout.
 
@@ -1004,7 +1095,8 @@ Spare cells
 -----------
 
 This section keeps the spare cells of releases 1.3 and 1.4. The spare set
-of the current release is given in Release 2.0, Spare set. Release 1.3
+of the current release is given in Release 2.0, Spare set, with the counts
+of release 2.1 in Release 2.1. Release 1.3
 added 94 clusters of spare cells to the routed layout of release 1.2, so
 that a later fix can be made in the metal and via layers alone
 (Specification, Release 1.3). The function, revision 0x02, ports, pins,

@@ -2120,3 +2120,16 @@ The spares serve later fixes and are counted and reported apart from the
 logic. ``make spares-check``, ``spares-list``, ``spares-reach`` and
 ``spares-kept`` check and list them on the final layout, and their figures
 are given in Integration notes, Release 2.0.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of revision 0x04, made by the flow of release
+2.0 at the outline and with the pins of release 1.4. It changes the AXI
+engine alone: an access whose response is not yet valid when core_rst_n
+falls is answered SLVERR, and a read returns 0 (Interface, Concurrent
+requests). The engine judges the core reset by a ctl_clk flag that the
+asynchronous core reset clears at once (Resets, Asynchronous flops). ID
+still reads revision 0x04. The limits, goals and checks are those of
+release 2.0, and the figures of the layout are given in Integration notes,
+Release 2.1.

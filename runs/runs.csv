@@ -60,3 +60,6 @@ date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 2026-12-26,f507c9f (record committed as 14a3dc7),signoff --record (greedy mask clusters),0.037,0.000,0.008,0,0,8886,56896,SIGNOFF PASS 28 checks; 93 clusters and 110 spare flops; make views refused the abstract: an M7 jog of a scan link in the opening of a VDD pin
 2026-12-26,ab53a0e (record committed as c9d05f6),signoff --record (M7 bands round the supply pins),0.029,0.000,0.007,0,0,8883,56780,SIGNOFF PASS 28 checks; views and their checks pass; the model arc check's list and the reach's bad input needed changes for the new chains and cluster counts
 2026-12-26,34d042c clean clone,make release,0.029,0.000,0.007,0,0,8883,56780,SIGNOFF PASS with the release bars (29 checks; record 17 of 17); every project script passes; 3634 s; see release_2_0.rst
+2026-12-27,696e46d working build,make signoff,0.033,0.000,0.006,0,0,8876,56759,SIGNOFF FAIL on the record alone (wire length against release 2.0); make signoff failed: the latency report from random start 2 (a register file assertion before reset) and the model arc check (scan_in[0] and scan_in[8] untimed in func)
+2026-12-27,b1c8933 clean clone (record committed as 8aa5f86),signoff --record,0.033,0.000,0.006,0,0,8876,56759,SIGNOFF PASS 28 checks; routed DEF and netlist equal to the working build
+2026-12-27,e41bb0a clean clone,make release,0.033,0.000,0.006,0,0,8876,56759,SIGNOFF PASS with the release bars (29 checks; record 17 of 17); every project script passes; 3778 s; see release_2_1.rst

@@ -11,7 +11,7 @@ partition. The specification is in [doc/](doc/index.rst).
 
 ![routed layout](runs/wasaga_iqc_route.png)
 
-The routed layout of release 2.0 ([runs/release_2_0.rst](runs/release_2_0.rst)),
+The routed layout of release 2.1 ([runs/release_2_1.rst](runs/release_2_1.rst)),
 drawn with its placement density: twelve SRAMs in two rows on the east, the
 four lanes on the west edge, the corrector between them, the solver in the
 east of the band between the residual buffer's SRAMs. The 93 spare clusters
@@ -21,34 +21,31 @@ register file and the estimation control.
 
 ## State
 
-Release 2.0 is commit 34d042c. It is an all-layer revision of every
-mask at the frozen outline (216.162 x 146.88 um) with the pins of release
-1.4 (Specification, Release 2.0). The RTL in `rtl/` is revision 0x04: the
-statistics clear of revision 0x02 and the lane cause of revision 0x03,
-taken in from the patches of releases 1.2 and 1.4, with the known limit of
-release 1.4 closed. Each lane marks the first sample that it writes after a
-dropped or misframed sample; the mark travels through the FIFO as a 33rd
-bit behind the Gray write pointer to an issue bit on core_clk, and a marked
-sample taken by the raw capture of the antenna under capture discards the
-block with the lane cause, its first raw sample included. ID reads revision
-0x04. Spare cells, 110 spare scan flops among them, are designed into the
-base flow: placed after global placement and before scan stitching and the
-clock tree, locked and kept from every repair, clocked from core_clk and
-stitched into the chains.
+Release 2.1 is commit e41bb0a. It is a new layout of every mask at the frozen
+outline (216.162 x 146.88 um) with the pins of release 1.4, and the RTL in
+`rtl/` is revision 0x04 with one change in the AXI engine: every access
+whose response is not yet valid when core_rst_n falls is answered SLVERR,
+and a read returns 0 (Interface, AXI4-Lite slave and Concurrent requests).
+The engine judges the core reset by a ctl_clk flag that the asynchronous
+core reset clears at once. Each decision that a ctl_clk edge takes on that
+flag rests on one error bit, or on one phase bit and one valid whose every
+outcome answers the access exactly once, so an edge close to the assertion
+cannot leave a request behind or tear a response. ID still reads revision
+0x04; release 2.1 replaces release 2.0 as the hand-off. The four-state
+reset check runs on the hand-off netlist in `make signoff`.
 
 `make release` from a clean checkout of it ended in **SIGNOFF PASS** with
-the release bars and nothing pending, and every project script of `make
-signoff` passed, in 3,634 s (synthesis to GDS 277 s, the sign-off run 839
-s). CI passed on a clean clone of 14a3dc7, which differs from the release
-commit in scripts that act after placement, where CI stops (29 steps, 1,023
-s on four pinned cores), and on clean clones of 7dcebf1, the release record
-(29 steps, 1,260 s), and 29e3cbc (1,231 s); later commits change the README
-alone. The figures below come
-from that release run unless a row names another.
+the release bars and nothing pending (29 checks, record 17 of 17), and
+every project script of `make signoff` passed, in 3,778 s (synthesis to
+GDS 311 s, the sign-off run 1,019 s). CI passed on a clean clone of the
+same commit (32 steps, 1,084 s on four pinned cores whose neighbours ran
+the release's scripts). Later commits change documents alone. The figures
+below come from that release run unless a row names another.
 
 | release | commit | how to rebuild it | the locked limits of today |
 | --- | --- | --- | --- |
-| 2.0 | 34d042c | `make release` at this commit | admitted (SIGNOFF PASS) |
+| 2.1 | e41bb0a | `make release` at this commit | admitted (SIGNOFF PASS) |
+| 2.0 | 34d042c | `make release` at its commit | admitted (lock check passes at that commit, and its own release run from a clean clone passed) |
 | 1.4 | 06cbaa9 | `make release` at its commit: releases 1.1 to 1.4 in four configurations | admitted (lock check passes at that commit, and its own release run from a clean clone passed) |
 | 1.3 | e393df1 | `make release` at its commit | admitted (lock check passes at that commit) |
 | 1.2 | 6e52c66 | `make release` at its commit | admitted (lock check passes; a rebuild from this commit was not run) |
@@ -56,67 +53,70 @@ from that release run unless a row names another.
 | 1.0 | e327bc3 | `make release` at its commit | refused: the lock check fails, and the die (34,121 um2) is over the die goal (31,750 um2) |
 
 To rebuild a release, check out its commit, link `build` to an empty
-folder and run `make release` there. The lock check of each earlier commit
-was run on this machine with `signoff lock` for this release; only
-release 2.0 was rebuilt.
+folder and run `make release` there. Only release 2.1 was rebuilt for this
+release. The scripts, patches, bad inputs and sign-off configurations of
+the ECO of release 1.2, the spare stage of release 1.3 and the metal-only
+fix of release 1.4 are kept in [archive/](archive/README.rst), outside the
+build and CI; they run from a checkout of commit 4a7739e.
 
-Closed for this release (review R2-1 to R2-4 in
-[doc/design_review.rst](doc/design_review.rst)):
+Closed for this release:
 
-- The known limit of release 1.4. No block is kept with a gap among its
-  samples at any fault offset from 0 to 40 cycles before an arm, for either
-  fault (run pre_arm, which fails on such a block and on a discarded block
-  whose marked sample was read before the capture opened). The revision
-  0x03 RTL, kept as a patch, fails pre_arm (`make bench-revision-03`, in CI).
-- A sound block that starts right after a gap is discarded when its first
-  raw sample carries the mark: for a frame error 18 to 23 cycles before the
-  arm, for no overflow offset (Specification, Sound blocks discarded right
-  after a gap). That costs one block and never a wrong update.
-- The patches of `eco/` and `eco/metal/` are in `rtl/`, `tb/` and the unit
-  benches, and the ECO, spare and metal stages with their three sign-off
-  configurations left the head; the bad copies of their unit benches run on
-  `rtl/` (`make unit-control-bad-clear unit-control-bad-strobes
-  unit-estimation-control unit-sequencer-bad unit-survivors`).
-- A unit bench of the lane capture and FIFO checks the mark of every word
-  read through overflows, frame errors, relocks, a lane reset with a marked
-  word queued and the core reset, and refuses a copy that marks overflows
-  only and one that loses the mark across a full FIFO (`make unit-lane`).
-- Spare flops (review R2-2, R2-3): one SDFHx1 in each uniform cluster and two
-  in each mask cluster, in the chains and on the tree; the spare check
-  exempts SDFHx1 alone from the barred list and refuses a barred flop; the
-  integration notes say how a fix uses a spare flop without leaving its
-  chain.
-- Mask clusters placed from their registers by query: every register of the
-  register file and the estimation control within 13.6 um of its mask
-  cluster (bound 20 um; `make spares-reach`), where release 1.3 left three
-  estimation control registers 45.9 um away.
-- The frame-error event term of revision 0x03, redundant at the top level,
-  is gone with the lock and event terms.
-- The project's own checks, views and their checks run on the one layout
-  that is handed off.
-- The points of the metal-only fix ended with it, since its function is now
-  in the RTL: the 34 spares where 12 to 24 were planned, the tapped nets
-  drawn again whole, the tie-high cells outside the count of added cells,
-  the counter-bit gate of the release 1.2 patch that the patch proof left
-  undecided, and the unit benches that drove the lock level from their own
-  ready.
+- An access outstanding when core_rst_n falls is answered SLVERR, with read
+  data 0, at every assertion from its acceptance to its response. The run
+  axi_core_reset of the testbench asserts core_rst_n in every core_clk
+  cycle of reads, writes, misaligned and unmapped accesses and writes whose
+  halves are accepted apart, and requires SLVERR within four core_clk
+  edges, an unchanged response where it was already valid, a half-accepted
+  write performed after the release, and one response each. The release
+  2.0 RTL, kept as a patch, fails it (`make bench-release-2-0`, in CI).
+- The split of the registers that read the falling flag: `make
+  unit-axi-split` injects every split after the edge of the fall and
+  requires one response, SLVERR and data 0 after that edge, and no request
+  left behind; it refuses the first form of the fix (a request raised while
+  the phase went idle) and two copies without the guards (`make
+  unit-axi-split-bad`, in CI).
+- The four-state reset check runs on the hand-off netlist, with its scan
+  multiplexers, spare cells, clock trees and repair buffers, in `make
+  signoff`, and refuses a copy of it whose bvalid flop takes its own output
+  (`make reset-x reset-x-bad`).
+- The documents: the ready outputs rise on the first ctl_clk edge after the
+  third edge of each domain's clock (Resets, Both ports together); the
+  tx_gap window runs from t[0] until t is complete and beat tx_offset has
+  arrived (Specification, Discards, and two places of the Interface); ID
+  resets to 0x5749_TT04; and the capture's t[0] and x[0], a breaking (1, 1)
+  cycle, a lane's first beat pair after its hold, the overflow's view of
+  the reads, max_iterations 0, restart, the loop's count, limit, converged
+  and antenna_mask rules, one count per discard, the update time's edges
+  and what an outstanding access is are given where a reader looks.
+- The kept patches of revision 0x03 and release 2.0 are compared with
+  `rtl/` of their commits after patching, so a patch left behind by a
+  change to `rtl/` fails; the revision 0x03 patch had gone stale that way.
 
 Open and weak points:
 
-- The least hold slack is +7.0 ps at FF in both modes (+6.6 ps in release
-  1.4), on an AXI write address input; the 10 ps hold uncertainty is
-  inside it.
-- The worst clock pin slew is 49.9 ps at SS against the 60 ps limit, at the
-  core_clk root buffer (52.0 ps in release 1.4).
-- The SLVT share is 9.1% of the placed cells; a power recovery pass was not
+- The least hold slack is +6.3 ps at FF (+7.0 ps in release 2.0); the 10 ps
+  hold uncertainty is inside it.
+- The worst clock pin slew is 53.8 ps at SS against the 60 ps limit, at an
+  rx_fclk1 tree buffer (49.9 ps in release 2.0).
+- The SLVT share is 8.5% of the placed cells; a power recovery pass was not
   tried.
-- core_clk insertion is 288.9 ps at SS with 51.3 ps of skew over all sinks
-  (258.0 and 39.6 ps in release 1.4), within 350 and 80 ps; the spare flops
-  are 110 more sinks spread over the whole standard-cell area, and the
-  change was not traced further.
-- Utilization with the spares is 57.8% of the core (57.2% without them),
-  against the 56% at which the outline was frozen; the floorplan check
-  reports it and does not judge it.
+- Utilization with the spares is 57.8% of the core, against the 56% at
+  which the outline was frozen; the floorplan check reports it and does not
+  judge it.
+- The readies fall with core_rst_n through their asynchronous clear, as
+  the Resets document asks. At an edge close to that fall the master and
+  the engine can disagree on whether a half of a write was taken; a probe
+  of the split bench left such a write without a response. This predates
+  release 2.1 and was not changed.
+- The split bench gives each register one clean value just after the edge;
+  a metastable value that resolves later is not modelled. The answered term
+  of the setup phase guards a setup edge with ack high, which the register
+  file never gives, so no bench reaches it. The split bench reads and
+  forces the engine's internal registers.
+- The SLVERR deadline of four core_clk edges is met with no edge to spare,
+  and axi_core_reset asserts core_rst_n mid-cycle in a zero-delay
+  simulation, so the either-way case just before a responding edge is not
+  run.
 - The sign-off command's rtl check rests 90 of 30,658 compare points (the
   high slices of the solver's multiplier) on random cycles; the project's
   own proof of the final netlist against the RTL is complete.
@@ -125,19 +125,18 @@ Open and weak points:
   copies of 15 and 90 and the pivot property check proves the invariant
   behind 27. Of the seed-2 draw, 93 and 95 change nothing that the loop can
   reach, and the check that refuses 102 requires the solver's settings to
-  stay fixed through a solve, which the Interface leaves open. The draw put
-  no mutant in the mark logic.
-- The testbench does not place ctl_rst_n alone against the mark, nor a lane
-  reset with a marked word queued at the top level (the lane unit bench
-  does), and two register writes cannot make a lane hold as short as its
-  4-cycle minimum. The lane unit bench reads the pending register, the FIFO
-  memory and its pointers for its preconditions.
+  stay fixed through a solve, which the Interface leaves open.
+- The testbench does not place ctl_rst_n alone against the gap mark, nor a
+  lane reset with a marked word queued at the top level (the lane unit
+  bench does), and two register writes cannot make a lane hold as short as
+  its 4-cycle minimum. The lane unit bench reads the pending register, the
+  FIFO memory and its pointers for its preconditions.
 - pre_arm judges a gap from port observations and the RTL's fixed latency:
   the read cycle of the marked sample is its output cycle less 11, and the
   raw capture opens 2 cycles after the arm.
 - The unit benches run only in the project's simulator.
-- The spare reach bounds the mask clusters alone; the largest distance from
-  a register to the uniform grid (17.9 um) is reported.
+- The spare reach bounds the mask clusters alone; the distance from a
+  register to the uniform grid is reported.
 - The spare flops are released from do-not-touch for the tree step, since
   the tree builder moves their clock pins, and kept again after it; they
   stay locked, and the spare check finds each where it was placed.
@@ -151,11 +150,13 @@ Open and weak points:
   405 pins in release 1.1. `make review` names that release's nets and clock
   pins and was not adapted to the new netlist, so the reset tree and the
   worst clock pins' causes were not traced again; the clock slew itself was
-  measured (49.9 ps).
+  measured.
 - The reset ports' model arcs were not measured again against a simulation
   of the partition; the views check compares them with the layout.
 - The top-level testbench is not run from a random start state; the unit
-  benches are.
+  benches and the latency report are, and the latency report checks the
+  RTL's assertions only from the fourth core_clk edge, after the resets have
+  taken hold.
 - At T = 4 the testbench's run review fails (block 9: no output of antenna 0
   with the new coefficients), as in release 1.0; at T = 5 and T = 6 every
   run passes (`make bench-taps4 bench-taps5 bench-taps6`).
@@ -164,48 +165,47 @@ Open and weak points:
   estimation control places it exactly.
 - Release 1.1's `make equivalence-final-bad` ended undecided; on this layout
   it was not run.
-- CI took 1,023 s on four pinned cores on a clone of 14a3dc7, 1,260 s on a
-  clone of 7dcebf1, whose cores were shared with two testbench runs, and
-  1,231 s on a clone of 29e3cbc with nothing else running, so two of three
-  runs were over its 20-minute aim; the sign-off command's coverage and
-  mutant run (419 to 520 s), the pivot proof (163 to 228 s) and the early
-  run vary most.
+- CI took 1,084 s on a clone of e41bb0a with its four cores beside the
+  release's scripts, under the 20-minute aim; the earlier run of release
+  2.0 took up to 1,260 s. The sign-off command's coverage and mutant run
+  (about 550 s) and the pivot proof (about 200 s) take most of it.
 
 ## Targets against measured results
 
-Every figure is from the release run of commit 34d042c on the release
-2.0 layout ([runs/release_2_0.rst](runs/release_2_0.rst)), unless the row
-says otherwise; release 1.4's figure follows in parentheses where it
+Every figure is from the release run of commit e41bb0a on the release
+2.1 layout ([runs/release_2_1.rst](runs/release_2_1.rst)), unless the row
+says otherwise; release 2.0's figure follows in parentheses where it
 differs.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +28.6 ps (+36.3) | signoff slack |
-| setup, shift, SS | 100 MHz | +584.9 ps | signoff slack |
-| hold, every mode, SS to FF | 10 ps uncertainty | +7.0 ps, func and shift at FF (+6.6) | signoff slack |
-| core_clk insertion / skew over all sinks | 350 / 80 ps | 288.9 / 51.3 ps at SS (258.0 / 39.6) | make clock-report |
-| SRAM clock pins against registers | about 25 ps early | 29.2 ps early (SS means) | make clock-report |
-| rx_fclk insertion | 350 ps | 127.7 ps (rx_fclk0, SS) | make clock-report |
-| per-lane spread of data minus clock | 50 ps | 1.4 ps (lane 1 rising edge, SS) (1.7) | make lane-skew |
-| clock slew at every tree pin, SS | 60 ps | 49.9 ps at the root buffer (52.0) | make clock-slew |
+| core_clk setup, func, SS with 5% OCV | 1.125 GHz, 25 ps uncertainty | +33.4 ps (+28.6) | signoff slack |
+| setup, shift, SS | 100 MHz | +575.4 ps (+584.9) | signoff slack |
+| hold, every mode, SS to FF | 10 ps uncertainty | +6.3 ps, func and shift at FF (+7.0) | signoff slack |
+| core_clk insertion / skew over all sinks | 350 / 80 ps | 263.5 / 34.8 ps at SS (288.9 / 51.3) | make clock-report |
+| SRAM clock pins against registers | about 25 ps early | 20.3 ps early (SS means) (29.2) | make clock-report |
+| rx_fclk insertion | 350 ps | 123.4 ps (rx_fclk1, SS) (127.7) | make clock-report |
+| per-lane spread of data minus clock | 50 ps | 0.7 ps (lane 3 rising edge, SS) (1.4) | make lane-skew |
+| clock slew at every tree pin, SS | 60 ps | 53.8 ps at two rx_fclk1 branch buffers (49.9) | make clock-slew |
 | corrector latency | 11 cycles | 11 cycles | RTL assertion, make latency |
 | corrector rate | at least 983.04 Msps | 1,124.99 Msps | signoff goals |
 | update, block to live coefficients | under 14,000 cycles | 6,619 cycles (7,618 at T = 6, make bench-taps6) | signoff goals |
 | die area | 31,750 um2 | 31,749.9 um2 (216.162 x 146.88 um) | signoff goals |
 | pins | those of release 1.4 | 247 pins, 285 shapes, equal to the table of release 1.4 | make pin-table-compare |
-| SLVT share | 28% | 9.1% of the placed cells (9.0) | make vt-share |
-| static IR drop at SS, 4 mW per SRAM | 3% | 0.85% VDD, 0.83% VSS (0.80), estimate | signoff ir |
-| power, workload at TT | none | 104.1 mW (103.6), estimate | signoff power |
-| utilization | 56% at freeze | 57.8% with the spares, 57.2% without (57.6 and 57.1) | make vt-share |
-| cells | 100,000 ceiling | 56,780 placed: 55,165 logic, tree and repair cells and 1,615 spare cells; 52,554 synthesized (56,426 placed in release 1.4) | signoff size, make unit-cells |
+| SLVT share | 28% | 8.5% of the placed cells (9.1) | make vt-share |
+| static IR drop at SS, 4 mW per SRAM | 3% | 0.80% VDD, 0.79% VSS (0.85, 0.83), estimate | signoff ir |
+| power, workload at TT | none | 104.0 mW (104.1), estimate | signoff power |
+| utilization | 56% at freeze | 57.8% with the spares, 57.2% without | make vt-share |
+| cells | 100,000 ceiling | 56,759 placed: 55,125 logic, tree and repair cells and 1,634 spare cells; 52,650 synthesized (56,780 and 52,554 in release 2.0) | signoff size, make unit-cells |
 | routing layers, DRC, LVS | M1 to M7, clean | M2 to M7, 0 router violations, pass | signoff routing, drc, lvs |
-| coverage, lines / branches | 90% | 100% / 99.3% | signoff coverage |
+| coverage, lines / branches | 90% | 100% / 99.66% (100 / 99.3) | signoff coverage |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% | signoff mutants |
-| scan chains | every flop chained, spare flops included | 13 chains, 9,982 scan flops, pass on the final netlist | make scan-shift-final |
-| outputs after reset in four states | none unknown | pass, RTL and final netlist | make reset-x |
+| scan chains | every flop chained, spare flops included | 13 chains, 9,984 scan flops, pass on the final netlist | make scan-shift-final |
+| outputs after reset in four states | none unknown | pass, RTL and the hand-off netlist; a hand-off netlist with bvalid fed back refused | make reset-x reset-x-bad |
+| access outstanding at core_rst_n | SLVERR, read data 0 | SLVERR at every core_clk cycle of the access, within 4 core_clk edges; release 2.0 RTL refused | bench run axi_core_reset, make bench-release-2-0 unit-axi-split |
 | final netlist against the RTL | equivalent | EQUIVALENT | make equivalence-final, signoff equiv and rtl |
-| spare clusters | mask clusters within 20 um of every register of their unit | 93 clusters (76 uniform, 17 mask), 1,615 cells, 110 spare flops, 185.7 um2; 11.1 um register file, 13.6 um estimation control, 17.9 um to the uniform grid | make spares-check spares-list spares-reach |
-| hand-off views | GDS, LEF, SS and FF models, SDC, pin order, spare list | written from the layout; views check, SDC per mode and corner against sign-off, model arcs, chip grid trial and pin table pass | make check-views check-handoff-sdc check-model-arcs grid-trial pin-table-compare spares-list |
+| spare clusters | mask clusters within 20 um of every register of their unit | 94 clusters (76 uniform, 18 mask), 1,634 cells, 112 spare flops, 187.7 um2; 14.1 um register file, 12.7 um estimation control, 18.0 um to the uniform grid | make spares-check spares-list spares-reach |
+| hand-off views | GDS, LEF, SS and FF models, SDC, pin order, spare list | written from the layout; views check, SDC per mode and corner against sign-off, model arcs (within 3.44 ps), chip grid trial and pin table pass | make check-views check-handoff-sdc check-model-arcs grid-trial pin-table-compare spares-list |
 
 ## Building and testing
 
@@ -249,9 +249,10 @@ DEF and the bad inputs of the unit split. Other targets:
 | `make spares-check spares-check-bad spares-list spares-reach spares-reach-bad spares-kept spares-kept-bad` | the spare cells of the layout against their plan and record, with faulty copies; the hand-off spare list; the distances from the registers to the clusters; the locks and do-not-touch marks of the database |
 | `make pin-table pin-table-compare pin-table-compare-bad` | the pin table of a LEF, the hand-off LEF against the table of release 1.4, and a LEF with one pin moved |
 | `make scan-shift scan-shift-final own-checks` | scan chains of the placement and of the final netlist, and the project's own measurements |
+| `make reset-x reset-x-bad` | the four-state reset run on the RTL and the hand-off netlist, and a hand-off netlist with bvalid fed back, which it must refuse |
 | `make views check-views test-views` | hand-off views from the routed layout, their check, and the check's bad copies |
 | `make check-handoff-sdc test-check-handoff-sdc` | the hand-off SDC against the source constraints on the layout, and a bad copy |
-| `make check-model-arcs test-model-arcs` | every port arc of the timing models against the routed netlist, and bad models |
+| `make check-model-arcs test-model-arcs test-model-arcs-untimed` | every port arc of the timing models against the routed netlist, bad models, and a netlist whose scan multiplexers hide the untimed scan inputs |
 | `make grid-trial grid-trial-bad` | the abstract in a chip floorplan with an M8 and M9 grid, and bad abstracts |
 | `make unit-cells unit-cells-taps test-unit-cells` | cells by unit, synthesized and placed, and at the planned tap count |
 | `make worst-paths worst-paths-bad` | the five worst paths of every group |
@@ -277,10 +278,11 @@ the project's own hooks in `flow/`, and the constraints are in
 | --- | --- |
 | rtl/ | the RTL of revision 0x04, one module per file |
 | tb/ | the top-level testbench and simulation models of the kit's clock gate and SRAM |
-| tests/ | unit benches, the scan shift, reset and views tests, the solver's property check, the model's tests; tests/cases holds generated vectors, bad edits, the revision 0x03 patch and the pin table of release 1.4 |
+| tests/ | unit benches (the AXI split bench among them), the scan shift, reset and views tests, the solver's property check, the model's tests; tests/cases holds generated vectors, bad edits, the patches of revision 0x03 and of the release 2.0 AXI slave, and the pin table of release 1.4 |
 | model/ | the bit-exact reference model and the vector generators |
 | constraints/, flow/ | SDC for func and shift; floorplan, grid, spare cells, scan, placement and later stages |
 | scripts/ | the floorplan, scan and spare checks, the pin table and the project's own sign-off measurements |
 | signoff/ | the sign-off configuration and limits |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, resets, integration notes, design review, reference model |
+| archive/ | the retired ECO, spare and metal stages of releases 1.2 to 1.4, outside the build |
