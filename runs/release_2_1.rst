@@ -264,7 +264,10 @@ The worst setup path runs inside the correlator (delay_q[2][17] to a lane's
 rows_re_q[0][17]) at SS, the worst hold path from s_axi_wdata[16] to its AXI
 register at FF. Coverage of the release run: lines 100%, branches 99.66%.
 Mutants: 93.3% of all caught and 95% of control, with the survivors of
-release 1.1 (15, 27 and 90). The record check compared the figures with
+release 1.1 (15, 27 and 90). The rtl check rests 92 of 30,669 compare
+points (the high slices of the solver's multiplier) on 20,000 random
+cycles, and the DRC deck ran on 66 of the die's 330 windows, with 32,613
+markers in 15 rules that stock blocks break too, not judged. The record check compared the figures with
 ``runs/signoff.csv``, which ``make signoff-record`` wrote on a clean clone of
 b1c8933, and the routed DEF and netlist of the release build are byte for
 byte those of that run and of the working build (DEF sha256

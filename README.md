@@ -113,13 +113,19 @@ Open and weak points:
   of the setup phase guards a setup edge with ack high, which the register
   file never gives, so no bench reaches it. The split bench reads and
   forces the engine's internal registers.
+- Releases 2.0 and 2.1 both read revision 0x04, so software cannot tell
+  them apart by ID (Integration notes, Release 2.1).
+- The removal check of the engine's core reset flag, against the release
+  of the core reset synchronizer, holds by 12.7 ps at FF, the least removal
+  slack of the layout.
 - The SLVERR deadline of four core_clk edges is met with no edge to spare,
   and axi_core_reset asserts core_rst_n mid-cycle in a zero-delay
   simulation, so the either-way case just before a responding edge is not
   run.
-- The sign-off command's rtl check rests 90 of 30,658 compare points (the
-  high slices of the solver's multiplier) on random cycles; the project's
-  own proof of the final netlist against the RTL is complete.
+- The sign-off command's rtl check rests 92 of 30,669 compare points (the
+  high slices of the solver's multiplier) on random cycles (90 of 30,658 in
+  release 2.0); the project's own proof of the final netlist against the
+  RTL is complete.
 - Three mutants of the sign-off draw survive (15, 27 and 90, in the residual
   buffer and the solver, as in release 1.1); `make unit-solver-bad` refuses
   copies of 15 and 90 and the pivot property check proves the invariant
