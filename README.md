@@ -39,7 +39,8 @@ the release bars and nothing pending (29 checks, record 17 of 17), and
 every project script of `make signoff` passed, in 3,778 s (synthesis to
 GDS 311 s, the sign-off run 1,019 s). CI passed on a clean clone of the
 same commit (32 steps, 1,084 s on four pinned cores whose neighbours ran
-the release's scripts). Later commits change documents alone. The figures
+the release's scripts) and on a clean clone of 2e00050 (1,235 s, nothing
+else running). Later commits change documents alone. The figures
 below come from that release run unless a row names another.
 
 | release | commit | how to rebuild it | the locked limits of today |
@@ -172,9 +173,11 @@ Open and weak points:
 - Release 1.1's `make equivalence-final-bad` ended undecided; on this layout
   it was not run.
 - CI took 1,084 s on a clone of e41bb0a with its four cores beside the
-  release's scripts, under the 20-minute aim; the earlier run of release
-  2.0 took up to 1,260 s. The sign-off command's coverage and mutant run
-  (about 550 s) and the pivot proof (about 200 s) take most of it.
+  release's scripts and 1,235 s on a clone of 2e00050 with nothing else
+  running, so one of the two runs was over its 20-minute aim, as two of
+  three were in release 2.0. The sign-off command's coverage and mutant run
+  (about 550 s), the pivot proof (about 200 s) and the early run (about
+  170 s) take most of it.
 
 ## Targets against measured results
 
