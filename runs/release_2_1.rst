@@ -309,7 +309,9 @@ Every project script of ``make signoff`` then passed on the same layout:
        cluster; each faulty copy refused
 
 CI passed on a clean clone of e41bb0a: 32 steps, 0 failed, in 1,084 s on
-four pinned cores, whose neighbours ran the release's project scripts. An
+four pinned cores, whose neighbours ran the release's project scripts, and
+on a clean clone of 2e00050, which changes documents alone, in 1,235 s with
+nothing else running, 35 s over the 20-minute aim. An
 earlier CI run on 8aa5f86 failed unit-survivors, whose bad copy no longer
 matched the rewritten engine; that is mended in e41bb0a.
 
